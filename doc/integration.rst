@@ -1,0 +1,269 @@
+==============================
+Junagadh-SCB integration notes
+==============================
+
+``scb_top`` is a hardened block of about 754.1 x 293.1 um in ASAP7 with one
+supply pair (VDD, VSS), two clocks and 72 SRAM macros inside. The SoC places
+two of them. The block's behaviour at its pins is given in *Junagadh-SCB
+interface*, and the derivation of the figures below in *Junagadh-SCB plan*,
+section "Sizes and margins".
+
+Hand-off views
+==============
+
+Make builds every view from the routed databases of the top and the slices.
+None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - View
+     - Content
+     - Per
+   * - GDS
+     - the top merged with the eight slices
+     - one
+   * - LEF
+     - abstract of ``scb_top``: pins, routing obstructions up to M7, supply
+       pins on M9
+     - one
+   * - Liberty
+     - timing view of ``scb_top``
+     - corner: SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - Verilog netlist
+     - ``scb_top`` with the slice netlists
+     - one
+   * - SPEF
+     - parasitics of the top and of each slice
+     - corner
+   * - SDC
+     - constraints of ``scb_top``
+     - mode: ``func``, ``mbist``, ``shift``
+   * - scan and BIST map
+     - stitched order of every chain, and the macro numbering below
+     - one
+
+Pins
+====
+
+Functional pins sit where the data flow meets the die edge. Ingress enters on
+the west edge and the decoder ports leave on the east edge, both within the
+45 um of the spine (y 124.1 to 169.1 um), on the horizontal layers M4 and M6.
+The remaining pins sit on the south edge on M7, which runs over the south row
+of slices to the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Edge
+     - Place
+     - Pins, in order
+   * - west
+     - spine, south to north
+     - ``ing0_``, ``ing1_``, ``ing2_``, ``ing3_``, each as ``valid``,
+       ``ready``, ``tag[0]`` to ``tag[39]``, ``llr[0]`` to ``llr[63]``
+       (424 pins)
+   * - east
+     - spine, south to north
+     - ``dec0_``, ``dec1_``, each as ``valid``, ``ready``, ``data[0]`` to
+       ``data[71]`` (148 pins)
+   * - south
+     - southwest corner
+     - ``clk_core``, then ``rst_core_n`` and ``slot_strobe``
+   * - south
+     - under column c (c 0 to 3), west to east
+     - ``scan_in`` and ``scan_out`` of chains 10c to 10c + 9 (slice c) and
+       10c + 40 to 10c + 49 (slice c + 4), in and out of each chain side by
+       side
+   * - south
+     - centre, between columns 1 and 2
+     - ``scan_en``, ``scan_mode``, ``clk_reg``, ``rst_reg_n``, ``rp_req``,
+       ``rp_write``, ``rp_addr``, ``rp_wdata``, ``rp_ack``, ``rp_rdata``,
+       ``scan_in[80]``, ``scan_out[80]``
+
+Port budgets
+============
+
+The external delays below belong to the SoC, and the rest of each period,
+less the 20 ps setup uncertainty, belongs to the block. The minimum external
+delay is 0 for every port, with a hold uncertainty of 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 16 18
+
+   * - Ports
+     - Clock
+     - Period
+     - External delay
+     - Inside the block
+   * - ``ingN_valid``, ``ingN_llr``, ``ingN_tag``, ``ingN_ready``
+     - ``clk_core``
+     - 714 ps
+     - 290 ps
+     - 404 ps
+   * - ``decN_valid``, ``decN_data``, ``decN_ready``
+     - ``clk_core``
+     - 714 ps
+     - 360 ps
+     - 334 ps
+   * - ``slot_strobe``
+     - ``clk_core``
+     - 714 ps
+     - 390 ps
+     - 304 ps
+   * - ``rp_``
+     - ``clk_reg``
+     - 5 ns
+     - 2.25 ns
+     - 2.73 ns
+   * - ``scan_`` (``shift`` mode)
+     - both
+     - 10 ns
+     - 4 ns
+     - 5.98 ns
+
+Clocks
+======
+
+``clk_core`` enters at the southwest corner and reaches every flop and macro
+within 650 ps. Of that the top spends at most 400 ps on a trunk to the spine
+centre and a balanced tree to the column taps, and a slice at most 200 ps.
+Skew stays within 60 ps inside a slice and within 120 ps across levels. The
+Liberty view carries the block's insertion delay to its port registers, so
+the SoC balances its own tree against it. ``clk_reg`` enters on the south
+edge and feeds only the register front end. The two clocks are asynchronous,
+and every crossing between them is inside the block. In ``shift`` mode the SoC
+drives both clock pins at 100 MHz.
+
+Resets
+======
+
+Both resets are asserted low, may assert and release asynchronously, and are
+synchronized inside the block. Each is seen for certain when it is held low
+over two rising edges of its own running clock.
+
+* At power-on the SoC asserts both resets with both clocks running, and
+  releases them in any order.
+* After ``rst_core_n`` is released the block stretches the reset, clears all
+  memories and then raises ``ingN_ready``, about 280 ``clk_core`` cycles
+  later. The SoC may poll REG_STATUS[1], which reads 0 once the core is ready,
+  and core registers answer only from then on.
+* A reset of the core domain alone loses every occasion and every word in
+  flight, cuts a packet that is going out, and aborts a register access in
+  progress (REG_STATUS[2]). The decoders should discard a packet cut in this
+  way.
+* A reset of the register domain alone leaves traffic undisturbed.
+
+BIST
+====
+
+March C- runs on all 72 macros at once and at speed, in about 2,600
+``clk_core`` cycles (limit 4,000). The procedure on the register port:
+
+#. Stop ingress traffic, let every occasion drain or time out, and wait for
+   STATUS[4] (idle) to read 1.
+#. Write 0x1 to BIST_CONTROL (0x0010). A refused start sets ERROR[2], so
+   check that it stayed 0.
+#. Poll BIST_CONTROL until bit 0 (busy) is 0 and bit 1 (done) is 1.
+#. Read bit 2 (pass) and the cycle count in bits 31:16. On a fail read
+   BIST_FAIL0 to BIST_FAIL2 (0x0011 to 0x0013), where bit m stands for macro m.
+#. Configure occasions again, because BIST leaves every memory zero and
+   every row idle.
+
+Macro m is bank k of slice s when ``m = s * 9 + k``, and k = 8 is the slice's
+context table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Banks 0 to 7
+     - Context table
+   * - 0
+     - 0 to 7
+     - 8
+   * - 1
+     - 9 to 16
+     - 17
+   * - 2
+     - 18 to 25
+     - 26
+   * - 3
+     - 27 to 34
+     - 35
+   * - 4
+     - 36 to 43
+     - 44
+   * - 5
+     - 45 to 52
+     - 53
+   * - 6
+     - 54 to 61
+     - 62
+   * - 7
+     - 63 to 70
+     - 71
+
+Banks are ``fakeram_256x64`` and context tables ``fakeram7_128x64``.
+
+Scan
+====
+
+The block has 81 full-scan chains of mux-D flops. Every chain stays within one
+clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 48 20
+
+   * - Chain
+     - Clock
+     - Content
+     - Length
+   * - 10s + c (s 0 to 7, c 0 to 9)
+     - ``clk_core``
+     - top flops, a lockup latch, then chain c of slice s
+     - at most 1,600, about 1,380 planned
+   * - 80
+     - ``clk_reg``
+     - register front end
+     - about 150
+
+The lockup latch sits on the top side of each slice boundary and is
+transparent while ``clk_core`` is low. It holds the last top flop's value for
+half a cycle, so skew between the top's and the slice's clock cannot cause a
+hold race during shift. Within a slice the chains differ
+by at most 10%.
+
+* Function: the SoC ties ``scan_en`` and ``scan_mode`` to 0.
+* Shift: ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 100 MHz. Clock
+  gates are forced on, and the longest chain loads in at most 1,600 cycles
+  (16 us).
+* Capture: ``scan_mode`` = 1, ``scan_en`` = 0, one clock pulse at 100 MHz.
+  The capture register beside every macro then loads a fold of the macro's
+  address, write data and controls, so the logic on both sides of every macro
+  is observed. Capture at speed is not constrained.
+
+The macros themselves are covered by BIST, not by scan.
+
+Power
+=====
+
+VDD and VSS reach the block on an M8 and M9 mesh over the whole die, joined
+through M7 to the slices' M6 supply pins and to the spine's grid.
+
+For IR analysis we assume that the SoC feeds the M9 straps through power and
+ground bumps on a regular pitch over the die, VDD and VSS alternating. The
+power-grid settings set the pitch, and the IR report lists every fed point.
+The static IR limit of 3% per rail (18.9 mV at 0.63 V) is split into 1% inside
+a slice and 2% at the top, because the drops of the two levels add. An SoC
+grid with fewer feed points than assumed takes margin from the top's share.
+
+The power estimate takes 3 mW per ``fakeram_256x64`` and 2 mW per
+``fakeram7_128x64``, that is 26 mW per slice and 208 mW per block for the
+macros. These figures rest on the typical-only SRAM models and are estimates.
+The power of the standard cells is to come from the activity of the workload
+run, which is planned.

@@ -1,0 +1,694 @@
+=================
+Junagadh-SCB plan
+=================
+
+Junagadh-SCB is the PUCCH soft-combining buffer of the uplink baseband. The
+demappers send soft bits (LLRs) of overlapping slots, repetitions and both hop
+halves. The block weights them, adds them per occasion into SRAM, keeps an
+energy and a noise metric per occasion, and sends each occasion to the UCI
+decoders as one packet when all its repetitions are in or its deadline slot
+has passed.
+
+We build it in ASAP7 for 1.4 GHz (``clk_core``, period 714 ps) as eight
+hardened slices (``scb_slice``, instances ``u_slice0`` to ``u_slice7``) around
+a spine of top logic (``scb_top``). Each slice owns 128 occasions, eight bank
+macros and one context macro, so the block holds 72 SRAM macros. Memory BIST
+covers the macros and full scan covers the logic.
+
+The ports, registers, packet format and bit-exact arithmetic are given in
+*Junagadh-SCB interface*. This document gives the structure behind them and
+derives the sizes and margins that the floorplan and constraints use.
+
+Data flow
+=========
+
+Top ingress
+-----------
+
+Four valid/ready ports (``ing0_`` to ``ing3_``) each carry one word per cycle,
+eight signed 8-bit LLRs and a 40-bit tag. Bits 9:7 of the tag select the slice
+and bits 6:0 the occasion row within it. Each port has a two-entry skid
+buffer, so ``ingN_ready`` is a register output.
+
+The ingress switch at the west end of the spine keeps one credit counter per
+slice. Every cycle a round-robin arbiter per slice picks at most one port
+whose head word targets that slice while the slice has a credit. At most one
+word per slice and one per port leave the switch each cycle. The four port
+buses run east along the spine as a broadcast, with a register midway and one
+at each column tap, and each tap hands a word to the north or south slice of
+its column. Credits return over their own pipelined path.
+
+Sustained throughput
+--------------------
+
+A slice takes one word per cycle, so two ports that feed one slice share that
+word. The block sustains four words per cycle when the four ports carry
+occasions of four different slices at a time. Software chooses the slice of
+every occasion (bits 9:7 of its number) and is expected to spread the
+occasions it receives at one time over the slices in this way.
+
+Only the head of each skid buffer competes, so traffic whose slice is random
+per word blocks behind the head. We expect about 2.6 words per cycle over four
+slices and about 3 over eight. The workload run measures both over at least
+2,000 cycles, with the four ports offering a word every cycle and lengths that
+include 12 and 20 words. Only the figure for occasions spread over four
+slices at a time is held to four words per cycle, and the random figure is
+reported.
+
+Slice word path
+---------------
+
+Edges count from the ingress handshake (E0). The top spends E1 to E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Edge
+     - Register
+     - Work in the cycle before
+   * - E0
+     - skid buffer entry
+     - ingress handshake
+   * - E1
+     - skid head
+     - head selection at the port
+   * - E2
+     - switch output
+     - per-slice round robin, credit check
+   * - E3
+     - spine register at the column tap
+     - spine wire, north or south select
+   * - E4
+     - slice input FIFO head
+     - pin to register, flow-through when the FIFO is empty
+   * - E5
+     - map
+     - occasion map lookup, drop checks, bank address, hazard compare, event reservation
+   * - E6
+     - bank samples the read
+     - bank arbitration, collar multiplexer
+   * - E7
+     - capture register beside each bank
+     - macro read (about 218 ps with 10% derate, an estimate from the typical-only SRAM model)
+   * - E8
+     - select
+     - bank select, forwarding from the history and deferred write
+   * - E9
+     - write-back
+     - saturating add of the weighted LLR to the old value
+   * - E10
+     - bank samples the write
+     - collar multiplexer to the bank
+
+Ingress to accumulator write is 10 cycles without contention (limit 12). The
+midway spine register, where a column's path holds it, adds one edge before
+E4, which the limit absorbs. Read to write-back is 4 cycles, or 5 for a
+deferred write (limit 5). The weight multiply (eight lanes of 8 by 7 bits,
+rounded and saturated back to 8 bits) runs from E5 to E8 beside the read, so
+the loop holds only select, add and saturate.
+
+A word whose bank address matches a word still in flight does not read the
+bank. The old value comes from forwarding, and the youngest match wins:
+
+* Distance 1 is forwarded from the write-back register straight into the
+  adder input, a one-cycle loop of multiplexer, add and saturate.
+* Distances 2 to 5 are taken at select from a history of recent writes and
+  from the deferred-write register.
+
+Every word therefore counts, in its order of arrival at the slice, whatever
+its distance from an earlier word to the same address.
+
+Words are dropped at the map and counted when their row is not open, when
+their offset is at or beyond the occasion length, or when their hop is
+outside the hop mask. A dropped word changes no bank, metric or event.
+
+Banks and arbitration
+---------------------
+
+Eight single-port ``fakeram_256x64`` banks per slice hold 2,048 words. The
+bank address is base plus offset modulo 2,048, bits 2:0 select the bank and
+bits 10:3 the row, so consecutive offsets rotate over the banks. A bank does
+one operation per edge, in this priority:
+
+#. A write-back that has already waited once (the deferred write).
+#. A combine read. The map stalls a read that would meet a deferred write.
+#. A write-back that has not waited. It loses to a combine read and moves
+   into the deferred-write register for one edge.
+#. Drain reads and drain clears.
+
+Within one pass a sequential stream never meets its own write-back, because
+four is not a multiple of eight. At the start of the next pass it does
+whenever the length is 4 modulo 8 (12 or 20 words, for example). The deferred
+write keeps such streams at one word per cycle.
+
+Arithmetic and metrics
+----------------------
+
+The arithmetic is exact, and the reference model, the testbench and the RTL
+agree bit for bit. For lane i with LLR ``l`` and hop weight ``h`` (unsigned
+Q1.6, 0 to 127):
+
+* weighted LLR ``w = sat8((l * h + 32) >>> 6)``, rounded half up, where
+  ``sat8`` clamps to -128 to 127
+* accumulator ``acc = sat8(acc + w)`` per lane and per add
+* word energy ``e = (sum of w * w over the eight lanes) >> 6``, 0 to 2,048
+* word noise ``n = (noise * h) >> 6``, 0 to 2,030, with ``noise`` from tag
+  bits 39:30
+* occasion energy ``min(energy + e, 2^24 - 1)`` and occasion noise
+  ``min(noise_sum + n, 2^24 - 1)``
+
+Both metrics are 24 bits and are kept per occasion in a 128 by 48 flip-flop
+register file in the combine unit, updated once per accepted word after the
+write-back stage. The largest occasion has 256 words, 8 repetitions and both
+hops, that is 4,096 words, so the sums reach at most 4,096 x 2,048 = 2^23 and
+4,096 x 2,030, and neither saturates in ordinary use. Because the metric
+increments are never negative, the saturated sums do not depend on word
+order. The accumulators do, as the interface notes.
+
+Timeline
+--------
+
+The ``fakeram7_128x64`` context table holds one row per occasion: base (11
+bits), length (9), repetitions expected (4), hop mask (2), deadline slot (10),
+state (2, idle, open, complete or draining), repetitions received (4), the 16
+received bits and the timeout flag. Only the timeline and the register bus use
+the table. The word path reads the occasion map, a flip-flop copy of base,
+length, hop mask, open bit and expire bit that is written with the row.
+
+The last word of each repetition and hop (tag bit 22) posts an event at
+write-back into a 12-entry event FIFO. It reserves its entry at the map stage,
+and the map stalls while no entry is free, so an event is never lost. The
+timeline applies an event as a read-modify-write of the row in two table
+cycles:
+
+* It sets received bit ``rep * 2 + hop``.
+* When the received bits of that repetition, masked by the hop mask, first
+  equal the hop mask, repetitions received goes up by one.
+* When the row is open and repetitions received equals repetitions expected,
+  the occasion completes without the timeout flag.
+
+One received bit per repetition and hop keeps the count right when
+repetitions overlap, for example when the first hop of repetition 1 ends
+before the second hop of repetition 0. An event for a row that is not open
+still updates its received bits and count, but never completes it again.
+
+Events take the table ahead of the strobe scan and the register bus, but the
+scan and the register bus each get at least one table cycle in four, so
+neither starves. Full rate needs repetition-hops of at least two words, and
+one-word hops run at half rate.
+
+Deadline
+--------
+
+The deadline slot is the last slot whose words are accepted. At the slot
+strobe that starts slot ``s``, an open occasion with deadline ``d`` times out
+when ``(s - d - 1) mod 1024 < 512``. A row write whose deadline is already
+reached by the same rule, taken with the current slot, is refused.
+
+Words of the slot after the deadline must not be accepted, and the scan takes
+up to 1,024 cycles to reach the last row. Each map entry therefore has an
+expire bit, meaning that the occasion closes at the next strobe. A row write
+whose deadline equals the current slot sets it, and so does the strobe scan
+for every open row whose deadline equals the new slot. At each strobe the
+slice first clears, in one cycle, the open bit of every map entry whose expire
+bit is set, and clears all expire bits. Words that reach the map after that
+cycle are dropped as closed. The scan then visits the 128 rows and completes,
+with the timeout flag, every open row that the rule above selects.
+
+Slot strobes are at least 1,024 core cycles apart. The scan needs at most two
+table cycles per row (a read, and a write for a row that times out), 256 in
+all, and gets at least one table cycle in four, so it ends within 1,024
+cycles and every expire bit is in place before the next strobe. A slot is at
+least 62.5 us long, so the rule holds with a wide margin.
+
+Drain
+-----
+
+Completion clears the map open bit, sets the row state to complete and sets
+the row's bit in a 128-bit pending vector. Pending rows are served round
+robin, starting with the row after the last one drained. The drain of row
+``r`` starts only when no word of ``r`` is between the map stage and the
+metric update and no event of ``r`` is queued or being applied, so the header
+always holds the last word's metrics and counts.
+
+The drain engine sends two header beats and then ``length`` data beats in
+offset order. Each data word is cleared to zero after it is read, so the
+next occasion on those addresses starts from zero. The row is draining while
+the packet goes out and returns to idle after the last clear.
+
+Top output
+----------
+
+Each slice's drain stream (72-bit beats, credits back) runs east along the
+spine into a 12-beat buffer per slice at the east end. Two packet arbiters
+there serve ``dec0_`` and ``dec1_``, round robin over slices and one whole
+packet at a time, each packet going to the first free output. The top writes
+the slice number into every beat and into the occasion field of header beat 0
+as the beat leaves its buffer.
+
+Register port
+-------------
+
+``rp_`` is a four-phase handshake on ``clk_reg`` (200 MHz, asynchronous to
+``clk_core``). The front end passes a level request through a two-flop
+synchronizer to ``clk_core`` and a level done back, with address and data held
+stable across the crossing. The core side serves the top registers and a
+pipelined register bus to the slices, with one access in flight. A small page
+of ``clk_reg`` registers answers at once, also while the core domain is in
+reset.
+
+Accesses to core registers wait with ``rp_ack`` low until the core domain is
+out of reset and every slice has cleared its memories. The port keeps these
+rules across a reset of either side:
+
+* When the core domain enters reset with an access outstanding, the front
+  end ends that access itself, with ``rp_ack`` high and ``rp_rdata`` zero,
+  and sets the sticky ABORTED bit of the ``clk_reg`` page. It never retries,
+  so an aborted write may or may not have taken effect.
+* After either reset the front end raises no request until it sees the core's
+  done level low, and the core takes a request only on a rising level seen
+  after its own reset.
+* When the request level falls before done, as it does after a reset of the
+  register side, the core finishes that access without raising done, and only
+  then serves a request level that has risen since.
+
+So no access is replayed, and no access is paired with the done or data of
+another.
+
+Slot strobe
+-----------
+
+``slot_strobe`` is a one-cycle pulse on ``clk_core``. The top keeps the 10-bit
+slot number (reset 0, plus one modulo 1,024 per strobe) and sends the strobe
+and the new number to all slices with equal latency.
+
+Protocol models
+===============
+
+The occasion lifecycle and the register handshake, and the combine pipeline,
+are model-checked before their RTL (``make model``, outside CI). The message
+model covers configuration, words, events, strobe and deadline, drain, BIST
+and one-sided resets. The pipeline model covers the map stage, read, forwarding at
+every distance, the deferred write, write-back, event reservation, drain read
+and clear and bank arbitration, cycle by cycle, at two banks, three addresses
+and two occasions. Both leave out the LLR values and the metric arithmetic
+(the reference model checks those), the spine and its credits, and slot
+numbers beyond the few needed to reach a deadline and a wrap.
+
+Modelling settled these rules, which stand above as the design's rules:
+
+* 16 received bits, one per repetition and hop, instead of a hop pair per
+  occasion
+* expire bits, so that words of the slot after the deadline are dropped from
+  the first cycle after the strobe
+* a drain that starts only after the metrics and events of every word of its
+  row
+* a core reset that aborts an outstanding register access, and an access
+  abandoned by a register-side reset that is finished without done
+* slot strobes at least 1,024 core cycles apart
+
+Memories and BIST
+=================
+
+Each slice has eight ``fakeram_256x64`` banks and one ``fakeram7_128x64``
+context table, each behind a wrapper with a BIST collar and the capture
+register. The collar switches address, write data, chip enable and write
+enable between function and BIST, and compares read data from the functional
+capture register one cycle later, so BIST adds no cycle to the combine loop.
+In ``scan_mode`` the capture register loads the collar's write data folded by
+XOR with address and controls, so scan tests the logic on both sides of every
+macro while BIST tests the macros.
+
+Each slice has a March C- engine that drives its nine macros in parallel, one
+operation per cycle, with solid backgrounds. The context table follows the
+same sequence and ignores operations above its 128 rows. The same engine
+writes zeros to every macro after reset. The top starts all eight engines
+with one register write and counts cycles to the last done. BIST starts only
+when the block is idle, holds ingress ready low while it runs, and leaves
+every memory zero, every row idle and every map entry closed. Pass or fail
+per macro, done and busy are readable on the register port.
+
+Clocks, resets, test and modes
+==============================
+
+Clocks
+------
+
+``clk_core`` enters at the southwest corner of the die. A trunk runs to the
+centre of the spine, and a balanced tree feeds the four column taps and the
+eight slice clock pins. Every slice port is registered on both sides, and the
+top balances its spine registers to the slices' registers so that skew across
+levels stays within 120 ps. ``clk_reg`` enters on the south edge and feeds the
+register front end only. Crossings between the two clocks are the request and
+done levels through ``scb_sync2`` wrappers, with held address and data.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asserted low and may assert
+asynchronously. Each is synchronized at the top by a ``scb_reset_sync``
+wrapper, and every flop has a synchronous reset, because the ASAP7 scan flops
+have none. The core reset is stretched at the top by at least 16 cycles, the
+depth of the spine in both directions, so that words and credits in flight
+are flushed, and is then pipelined to the slices as ``rst_n``.
+
+After ``rst_n`` each slice clears its banks, context table and register files
+(256 cycles) and then raises a registered ready level. Until the top sees
+ready from a slice, it holds that slice's credit counter at zero and ignores
+its drain input. No port accepts a transfer while the logic behind it is in
+reset or clearing: ``ingN_ready`` stays low until every slice is ready, and
+``rp_ack`` stays low during ``rst_reg_n``. A reset of ``clk_reg`` alone does
+not disturb traffic. A reset of ``clk_core`` alone loses every occasion and
+every word in flight.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Collars
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - function
+     - ``clk_core`` 1.4 GHz, ``clk_reg`` 200 MHz
+   * - ``mbist``
+     - 0
+     - 0
+     - BIST
+     - ``clk_core`` 1.4 GHz, ``clk_reg`` 200 MHz
+   * - ``shift``
+     - 1
+     - free
+     - function, capture register folded
+     - both 100 MHz
+
+The shift-mode constraints hold ``scan_mode`` at 1 and leave ``scan_en``
+free. Both the shift paths and the capture paths are then timed at 100 MHz,
+including the capture registers' fold around every macro, which no other mode
+times.
+
+Scan
+----
+
+Full scan uses mux-D flops, stitched by location after the first global
+placement. Each slice has 10 chains, stitched inside the slice. Each of the
+80 top chains is a short prefix of top ``clk_core`` flops, a lockup latch on
+the top side of the slice boundary and one slice chain. The ``clk_reg`` flops
+form chain 80, so every chain stays within one clock domain. Clock gates
+(``scb_clock_gate``) have their test enable on ``scan_en``, so they are
+forced on during shift.
+
+Floorplan
+=========
+
+Two rows of four slices flank a horizontal spine of top logic. The south row
+holds slices 0 to 3 from west to east in R0. The north row holds slices 4 to
+7, mirrored (MX) so that their pins also face the spine. Column ``c`` holds
+slices ``c`` and ``c + 4``. Ingress pins sit on the west edge at the spine,
+decoder pins on the east edge at the spine, and the register port, slot
+strobe, scan and ``clk_reg`` on the south edge, reaching the spine on M7 over
+the south slices. ``clk_core`` enters on the south edge at the west corner.
+
+Inside a slice the pins sit on the long edge that faces the spine (north in
+R0). The eight banks stand in one row along the far edge as four facing
+pairs. The left bank of each pair is mirrored (MY) so that both banks' pins
+open into one channel between them. The channel holds a placement blockage,
+because such short rows get no tap cells. Each bank's capture register and hold buffers sit
+at the channel mouth. The context table sits at one end of the pin edge with
+its pins towards the logic. The combine pipeline and register files fill the
+band between the banks and the pins.
+
+Slices route on M1 to M6. Their grid is M1 and M2 rails with M5 and M6 straps,
+M5 crossing the macros' M4 supply pins, and the slice supply pins are on M6.
+The top routes signals up to M7 and carries power on M7, M8 and M9.
+
+Power and IR drop
+-----------------
+
+An M8 and M9 mesh covers the die and is fed at an assumed bump array on M9.
+M7 straps join it to the slices' M6 supply pins and to the spine's grid. The
+drops of the two levels add, so the 3% static IR limit per rail is split into
+1% inside a slice and 2% at the top. At the SS corner (0.63 V) that is 6.3 mV
+and 12.6 mV. For IR analysis each 256x64 macro draws 3 mW and each 128x64
+macro 2 mW. These figures rest on the typical-only SRAM models and are
+estimates. The standard cells take the activity of the workload run once it
+exists.
+
+Sizes and margins
+=================
+
+The figures below are first estimates. We derive them again from the first
+synthesis and from the first routed slice, and the floorplan script sizes the
+outline from the synthesized netlist by the same steps.
+
+Slice outline
+-------------
+
+The outline is sized from the area after routing and repair, not from
+synthesis, because scan flops, the clock tree, repair and hold buffers add
+a large share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Basis
+     - Area (um2)
+   * - banks
+     - 8 x 16.72 x 42.0
+     - 5,617.9
+   * - context table
+     - 16.72 x 21.6
+     - 361.2
+   * - scan flops
+     - 12,300 x 0.3645 (SDFHx1)
+     - 4,483
+   * - hold buffers
+     - 3,300 x 0.0729 (BUFx2), about five per macro input pin (665 pins)
+     - 241
+   * - other logic, clock tree and repair
+     - about 16,400 cells
+     - 2,676
+   * - cells after routing
+     -
+     - 7,400
+   * - cells and macros
+     -
+     - 13,379
+
+We checked the flop count against a tally of the slice's registers: the
+metric register file (128 x 48 = 6,144), the occasion map (128 x 24 = 3,072),
+the input FIFO (12 x 101 = 1,212), the capture registers (8 x 64 = 512), the
+pipeline registers, history and deferred write (about 1,100), and the event
+FIFO, pending vector, counters and control (about 700). That gives about
+12,700, which is 400 flops (146 um2) above the figure in the table and would
+put the snapped outline below at about 63.6%. The floorplan script sizes the
+outline from the real flop count, so it absorbs such a difference.
+
+At 63% utilization of cells and macros the core needs 13,379 / 0.63 = 21,237
+um2. A 3:2 rectangle of that area is 178.5 x 119.0 um, long edge horizontal.
+Snapped to 3,306 sites of 0.054 um and 441 rows of 0.27 um it is 178.52 x
+119.07 um (21,257 um2, 62.9%).
+
+Bank row channels
+-----------------
+
+The bank row needs 8 x 16.72 + 4 x 10 = 173.8 um for eight banks and four
+channels of at least 10 um. The slice is 178.5 um wide, so the spare 4.8 um
+goes to the channels, which come out at about 11.1 um. Each channel carries
+the 278 signal nets of its two banks (per bank 8 address, 64 write data, 64
+read data, chip enable, write enable and clock). Across 10 um there are 277
+vertical M3 tracks and 208 M5 tracks, 485 in all, so the nets use about 57%
+of them before the M5 straps. At 9 um that would be 64%, with less room at
+the channel mouths, where the hold buffers sit.
+
+Spine height
+------------
+
+The spine height is set by the wires that run east and west along it. Near
+the east end the ingress buses still run to column 3 while the drain buses of
+the other columns run to the output arbiters. We count every group at full
+width, which bounds every section of the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Group
+     - Wires
+   * - ingress buses, 4 x (64 LLR + 37 tag + 3 slice + valid)
+     - 420
+   * - drain buses, 8 x (67 beat bits + valid)
+     - 544
+   * - credits, 8 ingress and 8 drain
+     - 16
+   * - register bus, request 47 and one return of 34
+     - 81
+   * - strobe and slot number, slice ready, BIST start, status and fail
+     - 120
+   * - total
+     - 1,181
+
+A drain bus carries 67 of the 72 beat bits, because the top inserts the slice
+number. The horizontal routing layers give 27.8 tracks per um on M2 (pitch
+36 nm), 20.8 on M4 (48 nm) and 15.6 on M6 (64 nm). M2 also carries the rails
+and the spine cells' own wiring, and M6 carries straps, so we count 25% of M2,
+60% of M4 and 60% of M6 for through wires, which gives 28.8 tracks per um.
+The wires then need 1,181 / 28.8 = 41 um, and we plan a spine of 45 um, which
+leaves about 9% of the through tracks free. The spine cells (about 25,000,
+roughly 6,300 um2) fill less than a fifth of the band, so the wires, not the
+cells, set the height.
+
+Die
+---
+
+Channels between slices are 10 um (limit 12 um), and a 5 um margin on every
+side keeps the slices clear of the die edge and the pins.
+
+* width 4 x 178.52 + 3 x 10 + 2 x 5 = 754.1 um
+* height 2 x 119.07 + 45 + 2 x 5 = 293.1 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left x (um)
+     - Lower left y (um)
+     - Orientation
+   * - slice ``c`` (south row, ``c`` 0 to 3)
+     - 5 + 188.52 c
+     - 5.00
+     - R0
+   * - slice ``c + 4`` (north row)
+     - 5 + 188.52 c
+     - 169.07
+     - MX
+   * - spine
+     - 0
+     - 124.07 (to 169.07)
+     -
+
+The floorplan script snaps these positions to the row and track grids.
+
+Clock insertion delay
+---------------------
+
+The farthest slice clock pin is about 800 um of trunk from the southwest
+corner: about 525 um to the spine centre and 283 um from there to the
+outermost column tap. Buffered on M6 and M7 under a non-default rule, that
+trunk takes about 380 ps with RVT buffers and about 330 ps with LVT. The
+first plan gave the slice tree 250 ps, and with the 5% late derate of
+sign-off the RVT case came to (380 + 250) x 1.05 = 662 ps against the limit
+of 650 ps. The LVT case, 609 ps, left only 41 ps for the whole error of the
+trunk estimate.
+
+We therefore hold the top to at most 400 ps and each slice to at most 200 ps,
+with LVT or SLVT buffers on the trunk. With both budgets spent in full,
+(400 + 200) x 1.05 = 630 ps, which leaves 20 ps. With the expected LVT trunk
+it is (330 + 200) x 1.05 = 557 ps. A trial trunk is timed on the first top
+floorplan before the slice budget is fixed.
+
+Slice port budgets
+------------------
+
+Every slice port is registered on both sides. Of the 714 ps period, 357 ps
+belong to the path outside the slice and 357 ps to the path inside, both
+counted from the mean clock arrival at the slice's registers. The slice
+constraints give every input an input delay and every output an output delay
+of 357 ps against that arrival, and the top is held to the mirror image.
+
+Scan chains
+-----------
+
+A slice has about 12,300 flops, which 10 chains split into chains of about
+1,230. The slice limit of 1,450 leaves room for 14,500 flops, 18% more than
+planned. Stitching by location balances the chains of a slice to within one
+flop, well inside the 10% allowed.
+
+A top chain is a prefix of top ``clk_core`` flops, a lockup latch and one
+slice chain, and may hold at most 1,600 flops, so each prefix may hold
+1,600 minus its slice chain. We expect about 11,800 top ``clk_core`` flops,
+mostly the east beat buffers (8 x 12 x 67 = 6,432), the skid buffers, the
+spine registers and the drain path, or about 148 per prefix. That gives top
+chains of about 1,380 flops at the planned slice size, and 1,598 if every
+slice chain reached its limit of 1,450. The ``clk_reg`` front end has about
+150 flops in chain 80. At 100 MHz the longest chain loads in 16 us.
+
+Credit depth
+------------
+
+For a slice in the farthest column a credit is out for eight edges: switch,
+midway register, column tap, FIFO, map and credit register, column tap,
+midway register and counter. With ``C`` credits a slice receives ``min(1, C /
+8)`` words per cycle. Eight credits would give exactly one word per cycle, and
+one further register on the path would cut that to 8/9. The input FIFO and the
+credit count are 12, which keeps one word per cycle with up to four more
+registers on the round trip. The count is checked again against the final
+stage count of the RTL.
+
+March C- cycle count
+--------------------
+
+March C- runs six elements, up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
+down(r1, w0) and up(r0), that is 10 operations per word. On 256 words that is
+2,560 operations at one per cycle, and with pipeline fill and the start and
+done handshakes about 2,600 cycles, against a limit of 4,000. The context
+table's 1,280 operations run in the same cycles.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Budget
+     - Plan
+     - Limit
+   * - clock insertion delay
+     - top 400 ps, slice 200 ps, 5% derate included
+     - 650 ps
+   * - skew
+     - within a slice, across levels
+     - 60 ps, 120 ps
+   * - slice ports
+     - 357 ps outside, 357 ps inside, from the mean clock arrival
+     - 714 ps
+   * - macro paths
+     - every functional macro input and output path with the collars in place, in all eight placements, reported per macro
+     - 714 ps
+   * - latency
+     - ingress to accumulator write 10 cycles, read to write-back 4 or 5
+     - 12, 5
+   * - static IR drop per rail
+     - slice 1%, top 2%
+     - 3%
+   * - channels between slices
+     - 10 um
+     - 12 um
+   * - bank row channels
+     - about 11.1 um
+     - at least 10 um
+   * - SLVT share of cells
+     - at each level
+     - 28%
+   * - cells
+     - slice 32,000, top 25,000
+     -
+   * - scan chains
+     - slice chains 1,450 at most, top chains 1,600 at most, within 10% in a slice
+     - 1,600
+   * - March C-
+     - about 2,600 cycles, all 72 macros in parallel
+     - 4,000
+
+Lanes per slice is the sizing parameter. We plan 8, and 4 to 8 are accepted.
+At 4 the banks become ``fakeram7_256x32`` and slice throughput halves.
