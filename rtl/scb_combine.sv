@@ -29,15 +29,15 @@ module scb_combine (
   input  logic [63:0]  square_pairs,
 
   // BANKS
-  output logic         rd_valid,
   output logic [10:0]  rd_addr,
-  output logic         wb_valid,
+  output logic [7:0]   rd_bank,        // one-hot, zero when not valid
   output logic [10:0]  wb_addr,
+  output logic [7:0]   wb_bank,
   output logic [63:0]  wb_data,
-  output logic         def_valid,
   output logic [10:0]  def_addr,
+  output logic [7:0]   def_bank,
   output logic [63:0]  def_data,
-  input  logic         stall,
+  output logic         stall,
   input  logic         wb_defer,
   input  logic [511:0] capture,        // E7
 
@@ -77,6 +77,7 @@ module scb_combine (
 
   // MAP STAGE E5
   logic        map_valid;
+  logic [7:0]  map_bank;
   logic [6:0]  map_row;
   logic        map_hop;
   logic [2:0]  map_rep;
@@ -85,15 +86,24 @@ module scb_combine (
   logic [9:0]  map_noise;
   logic [6:0]  map_weight;
 
+  logic [7:0] look_bank;
+  logic       map_move;
+
+  assign look_bank = 8'(1) << look_addr[2:0];
+  assign map_move = head_pop && accept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_valid <= 1'b0;
+      map_bank <= '0;
       drop_closed <= 1'b0;
       drop_offset <= 1'b0;
       drop_hop <= 1'b0;
     end else begin
-      if (!stall)
-        map_valid <= head_pop && accept;
+      if (!stall) begin
+        map_valid <= map_move;
+        map_bank <= map_move ? look_bank : '0;
+      end
       drop_closed <= head_pop && !look_open;
       drop_offset <= head_pop && look_open && !look_offset_ok;
       drop_hop <= head_pop && look_open && look_offset_ok && !look_hop_ok;
@@ -112,8 +122,31 @@ module scb_combine (
     end
   end
 
-  assign rd_valid = map_valid;
   assign rd_addr = map_addr;
+  assign rd_bank = map_bank;
+
+  // STALL
+  // The stall for a read that meets the deferred write is registered. Its next
+  // value is built from the next map and deferred-write banks, so the head pop and
+  // the FIFO no longer wait for the bank compare.
+  logic [7:0] next_def_bank;
+  logic       next_stall;
+
+  assign next_def_bank = wb_defer ? wb_bank : '0;
+
+  always_comb begin
+    if (stall)
+      next_stall = |(map_bank & next_def_bank);
+    else
+      next_stall = map_move && next_def_bank[look_addr[2:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stall <= 1'b0;
+    else
+      stall <= next_stall;
+  end
 
   // BANK READ E6
   // Matches are taken against the words one to four positions ahead, assuming the
@@ -153,8 +186,10 @@ module scb_combine (
   logic [63:0] select_old;
   logic [10:0] select_noise;
 
+  logic        wb_valid;
   logic [6:0]  wb_row;
   logic [63:0] history_data;           // E11, distance four at select
+  logic        def_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -237,21 +272,30 @@ module scb_combine (
   end
 
   // WRITE-BACK E9
-  // Distance one is forwarded from the write-back register into the adder, so the
-  // loop is mux, add and saturate in one cycle.
-  logic [63:0] add_old;
+  // Distance one is forwarded from the write-back register. Both sums are formed
+  // and the forwarded one is picked after the adders, so the loop is add,
+  // saturate and a 2:1 mux.
   logic [63:0] add_sum;
   logic [17:0] square_sum;
 
-  assign add_old = select_follow ? wb_data : select_old;
+  function automatic logic [7:0] add_sat(input logic [7:0] old_value, input logic [7:0] value);
+    logic signed [8:0] sum;
+    sum = $signed({old_value[7], old_value}) + $signed({value[7], value});
+    if (sum > 9'sd127)
+      return 8'h7f;
+    else if (sum < -9'sd128)
+      return 8'h80;
+    else
+      return sum[7:0];
+  endfunction
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    logic signed [8:0] lane_sum;
+    logic [7:0] old_sum;
+    logic [7:0] follow_sum;
 
-    assign lane_sum = $signed(add_old[8*lane +: 8]) + $signed(weighted[8*lane +: 8]);
-    assign add_sum[8*lane +: 8] = (lane_sum > 9'sd127) ? 8'h7f
-                                : (lane_sum < -9'sd128) ? 8'h80
-                                : lane_sum[7:0];
+    assign old_sum = add_sat(select_old[8*lane +: 8], weighted[8*lane +: 8]);
+    assign follow_sum = add_sat(wb_data[8*lane +: 8], weighted[8*lane +: 8]);
+    assign add_sum[8*lane +: 8] = select_follow ? follow_sum : old_sum;
   end
 
   always_comb begin
@@ -261,10 +305,13 @@ module scb_combine (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       wb_valid <= 1'b0;
-    else
+      wb_bank <= '0;
+    end else begin
       wb_valid <= select_valid;
+      wb_bank <= select_valid ? 8'(1) << select_addr[2:0] : '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -287,10 +334,13 @@ module scb_combine (
 
   // HISTORY
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       def_valid <= 1'b0;
-    else
+      def_bank <= '0;
+    end else begin
       def_valid <= wb_valid && wb_defer;
+      def_bank <= next_def_bank;
+    end
   end
 
   always_ff @(posedge clk) begin

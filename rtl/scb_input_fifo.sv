@@ -29,12 +29,15 @@ module scb_input_fifo #(
 
   logic from_store;
   logic from_port;
-  logic store_write;
+  logic take;
 
+  // Every pushed word is written to the store, also one that goes straight to the
+  // head, so the write side does not wait for the pop. That word is then skipped
+  // by advancing the read pointer with it.
   assign head_load = !head_valid || pop;
   assign from_store = head_load && (count != '0);
   assign from_port = head_load && (count == '0) && push;
-  assign store_write = push && !from_port;
+  assign take = from_store || from_port;
   assign empty = !head_valid && (count == '0);
   assign head_next = (count != '0) ? store[read_ptr] : push_data;
 
@@ -52,17 +55,17 @@ module scb_input_fifo #(
       credit <= 1'b0;
     end else begin
       if (head_load)
-        head_valid <= from_store || from_port;
+        head_valid <= take;
 
-      if (store_write)
+      if (push)
         write_ptr <= next_ptr(write_ptr);
 
-      if (from_store)
+      if (take)
         read_ptr <= next_ptr(read_ptr);
 
-      if (store_write && !from_store)
+      if (push && !take)
         count <= count + 1'b1;
-      else if (from_store && !store_write)
+      else if (take && !push)
         count <= count - 1'b1;
 
       credit <= head_valid && pop;
@@ -74,7 +77,7 @@ module scb_input_fifo #(
     if (head_load)
       head_data <= head_next;
 
-    if (store_write)
+    if (push)
       store[write_ptr] <= push_data;
   end
 

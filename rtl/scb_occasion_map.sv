@@ -76,13 +76,21 @@ module scb_occasion_map (
   // ROW SELECT
   // The row of the head word is decoded as the head loads, so the lookup is an
   // and-or of one-hot selects and not a 128-way decode after the head register.
+  // A second copy selects the base alone, which halves the load on each select
+  // bit in front of the address add.
   logic [ROWS-1:0] select;
+  logic [ROWS-1:0] select_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       select <= '0;
     else if (select_load)
       select <= ROWS'(1) << select_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_load)
+      select_base <= ROWS'(1) << select_row;
   end
 
   // LOOKUP
@@ -96,7 +104,7 @@ module scb_occasion_map (
     look_hop_mask = '0;
     look_open = 1'b0;
     for (int row = 0; row < ROWS; row++) begin
-      look_base |= base[row] & {11{select[row]}};
+      look_base |= base[row] & {11{select_base[row]}};
       look_length |= length[row] & {9{select[row]}};
       look_hop_mask |= hop_mask[row] & {2{select[row]}};
       look_open |= open[row] & select[row];

@@ -134,13 +134,13 @@ module scb_wordpath
   logic         evt_push_hop;
   logic [63:0]  weighted;
   logic [63:0]  square_pairs;
-  logic         rd_valid;
   logic [10:0]  rd_addr;
-  logic         wb_valid;
+  logic [7:0]   rd_bank;
   logic [10:0]  wb_addr;
+  logic [7:0]   wb_bank;
   logic [63:0]  wb_data;
-  logic         def_valid;
   logic [10:0]  def_addr;
+  logic [7:0]   def_bank;
   logic [63:0]  def_data;
   logic         stall;
   logic         wb_defer;
@@ -176,13 +176,13 @@ module scb_wordpath
     .evt_push_hop   (evt_push_hop),
     .weighted       (weighted),
     .square_pairs   (square_pairs),
-    .rd_valid       (rd_valid),
     .rd_addr        (rd_addr),
-    .wb_valid       (wb_valid),
+    .rd_bank        (rd_bank),
     .wb_addr        (wb_addr),
+    .wb_bank        (wb_bank),
     .wb_data        (wb_data),
-    .def_valid      (def_valid),
     .def_addr       (def_addr),
+    .def_bank       (def_bank),
     .def_data       (def_data),
     .stall          (stall),
     .wb_defer       (wb_defer),
@@ -214,15 +214,14 @@ module scb_wordpath
   logic [511:0] bank_wd;
 
   scb_bank_arbiter u_bank_arbiter (
-    .rd_valid  (rd_valid),
     .rd_addr   (rd_addr),
-    .wb_valid  (wb_valid),
+    .rd_bank   (rd_bank),
     .wb_addr   (wb_addr),
+    .wb_bank   (wb_bank),
     .wb_data   (wb_data),
-    .def_valid (def_valid),
     .def_addr  (def_addr),
+    .def_bank  (def_bank),
     .def_data  (def_data),
-    .stall     (stall),
     .wb_defer  (wb_defer),
     .drn_req   (drn_req),
     .drn_write (drn_write),
