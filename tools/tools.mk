@@ -1,0 +1,16 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 4
+
+# SYNTHESIS
+SYNTH = SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+# The thread count is pinned because results repeat exactly only at a fixed count.
+PNR = laypnr -threads $(FLOW_THREADS) -no_splash -exit
+
+# SIMULATION
+SIM = poppy sim
+SIM_VERILATE = poppy verilate
+
+# EQUIVALENCE
+EQUIV = eqcheck --config
