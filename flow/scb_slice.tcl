@@ -1,0 +1,66 @@
+# MACROS
+set bank_master fakeram_256x64
+set table_master fakeram7_128x64
+set block_masters [list $bank_master $table_master]
+set block_views [dict create]
+foreach master $block_masters {
+  dict set block_views $master lef $::env(PLATFORM_DIR)/lef/$master.lef
+  dict set block_views $master lib $::env(PLATFORM_DIR)/lib/NLDM/$master.lib
+}
+
+# FLOORPLAN
+set target_utilization 0.63
+set aspect_ratio 1.5                ;# width over height
+set core_space 1.08                 ;# four rows
+set min_channel 10.0
+set row_halo 1.0
+
+# Area still to come after synthesis, per flop and in total.
+set scan_flop_growth 0.0729         ;# SDFHx1 over DFFHQNx1
+set repair_growth 0.15              ;# clock tree, resizing and repair buffers
+set hold_buffers 3300               ;# mostly on macro inputs
+set hold_buffer_master BUFx2_ASAP7_75t_L
+
+# PINS
+# West to east along the north edge, which faces the spine.
+set pin_groups {
+  in_    {in_valid in_llr* in_tag* in_credit}
+  cfg_   {cfg_*}
+  slot_  {slot_strobe slot_number*}
+  bist_  {bist_*}
+  scan_  {scan_*}
+  out_   {out_valid out_data* out_credit}
+}
+set centre_pins {rst_n clk_core slice_ready}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# POWER
+# Supply pins stay on M6, where the top's M7 straps land on them.
+set supply_pin_layers M6
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+# M5 straps cross the banks' M4 supply pins.
+set macro_grids {fakeram.* {{M4 M5} {M5 M6}}}
+set macro_straps {fakeram.* {M5 0.12 2.16}}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set min_tapped_row 14.0
+
+# SCAN
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 10
+set scan_chain_limit 1450
+set scan_balance 0.10
+set scan_not_last {*first_stage*}   ;# first stage of a synchronizer
+
+# PLACEMENT
+set place_density 0.70
