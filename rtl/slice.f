@@ -1,0 +1,17 @@
+rtl/scb_pkg.sv
+rtl/scb_clock_gate.sv
+rtl/scb_input_fifo.sv
+rtl/scb_occasion_map.sv
+rtl/scb_weight.sv
+rtl/scb_combine.sv
+rtl/scb_bank_arbiter.sv
+rtl/scb_bank_mem.sv
+rtl/scb_metric_rf.sv
+rtl/scb_event_fifo.sv
+rtl/scb_wordpath.sv
+rtl/scb_ctx_mem.sv
+rtl/scb_timeline.sv
+rtl/scb_drain.sv
+rtl/scb_slice_regs.sv
+rtl/scb_march.sv
+rtl/scb_slice.sv

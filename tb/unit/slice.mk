@@ -1,0 +1,14 @@
+SLICE_UNIT_DIR ?= build/slice_unit
+SLICE_UNIT_SOURCES = $(shell cat rtl/slice.f) \
+	macros/fakeram_256x64.v macros/fakeram7_128x64.v \
+	tb/cells/ICGx1_ASAP7_75t_R.v tb/unit/slice_tb.sv
+
+.PHONY: slice-unit
+
+slice-unit:
+	mkdir -p $(SLICE_UNIT_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module slice_tb \
+		-Mdir $(SLICE_UNIT_DIR)/obj $(SLICE_UNIT_SOURCES) > $(SLICE_UNIT_DIR)/build.log 2>&1
+	$(SLICE_UNIT_DIR)/obj/Vslice_tb +period_ns=0.714 | tee $(SLICE_UNIT_DIR)/verilator.log
+	grep -qx 'BENCH PASS' $(SLICE_UNIT_DIR)/verilator.log
+	! grep -q 'BENCH FAIL' $(SLICE_UNIT_DIR)/verilator.log
