@@ -1,0 +1,74 @@
+# CLOCKS
+if {$scb_mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 714
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The bank and context macros have a typical view only, so they get twice the
+# derate of the cells at every corner.
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# MODE
+# func and mbist run every flop in its functional path. shift keeps the macro
+# capture registers on their scan fold and leaves scan_en free, so that shift
+# and capture are both timed. The flow leaves both pins free.
+if {$scb_mode ni {func mbist shift flow}} {
+  error "unknown mode $scb_mode"
+}
+if {$scb_mode in {func mbist}} {
+  # no shift outside test
+  set_case_analysis 0 [get_ports scan_en]
+  # functional data into every flop and macro capture register
+  set_case_analysis 0 [get_ports scan_mode]
+}
+if {$scb_mode eq "shift"} {
+  # the tester holds scan_mode high for shift and capture
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# PORT LOADS
+# Every port faces a top register or a BUFx4 in the channel: about 0.5 fF of
+# pin and 15 um of wire at 0.17 fF/um.
+set data_inputs [all_inputs -no_clocks]
+set data_outputs [all_outputs]
+if {![info exists scb_drivers] || $scb_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+}
+unset -nocomplain scb_drivers
+set_load 3 $data_outputs
+
+# PORT BUDGETS
+# Every slice port is registered on both sides, and the top and the slice
+# share the period equally, counted from the mean clock arrival at the
+# slice registers. rst_n is synchronous and takes the same budget.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set budget [expr {$core_period / 2.0}]
+set_input_delay {*}$outside -max $budget $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max $budget $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
+
+# TEST PINS IN THE FLOW
+# scan_en and scan_mode change only at the 100 MHz test rate, 14 core periods.
+# The flow leaves them free so that shift and capture paths get hold repair,
+# and the multicycle keeps it from building an at-speed scan_en tree. The
+# shift mode times these pins at 10 ns.
+if {$scb_mode eq "flow"} {
+  set test_pins [get_ports {scan_en scan_mode}]
+  # test pins settle within one shift period
+  set_multicycle_path -setup 14 -from $test_pins
+  # hold stays on the launching edge
+  set_multicycle_path -hold 13 -from $test_pins
+}

@@ -1,0 +1,194 @@
+# CLOCKS
+# No clock groups: a path between the two clocks that is not bounded under
+# CROSSINGS is timed as if they were related, and fails, which shows an
+# unlisted crossing.
+if {$scb_mode eq "shift"} {
+  set core_period 10000
+  set reg_period 10000
+} else {
+  set core_period 714
+  set reg_period 5000
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
+set_clock_uncertainty -setup 20 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_reg}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The bank and context macros inside the slices have a typical view only. The
+# top's own steps may read the slices without the memory libraries, so the
+# derate is set where those are loaded (flat timing and sign-off).
+set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_128x64}]
+if {[llength $typical_only]} {
+  set_timing_derate -early -cell_delay 0.90 $typical_only
+  set_timing_derate -late -cell_delay 1.10 $typical_only
+}
+
+# MODE
+# func and mbist run every flop in its functional path. shift keeps the macro
+# capture registers on their scan fold and leaves scan_en free, so that shift
+# and capture are both timed. The flow leaves both pins free.
+if {$scb_mode ni {func mbist shift flow}} {
+  error "unknown mode $scb_mode"
+}
+if {$scb_mode in {func mbist}} {
+  # no shift outside test
+  set_case_analysis 0 [get_ports scan_en]
+  # functional data into every flop and macro capture register
+  set_case_analysis 0 [get_ports scan_mode]
+}
+if {$scb_mode eq "shift"} {
+  # the tester holds scan_mode high for shift and capture
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# PORT LOADS
+# Every port faces a BUFx4 or a register of the SoC: about 0.5 fF of pin and
+# 25 um of wire at 0.17 fF/um.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_reg}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set reg_clock [at_mean_arrival clk_reg]
+
+set ingress_inputs [get_ports {ing*_valid ing*_llr* ing*_tag*}]
+set_input_delay {*}$core_clock -max 290 $ingress_inputs
+set_input_delay {*}$core_clock -min 0 $ingress_inputs
+set_output_delay {*}$core_clock -max 290 [get_ports ing*_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports ing*_ready]
+
+set_input_delay {*}$core_clock -max 360 [get_ports dec*_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports dec*_ready]
+set decoder_outputs [get_ports {dec*_valid dec*_data*}]
+set_output_delay {*}$core_clock -max 360 $decoder_outputs
+set_output_delay {*}$core_clock -min 0 $decoder_outputs
+
+set_input_delay {*}$core_clock -max 390 [get_ports slot_strobe]
+set_input_delay {*}$core_clock -min 0 [get_ports slot_strobe]
+
+set register_inputs [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+set_input_delay {*}$reg_clock -max 2250 $register_inputs
+set_input_delay {*}$reg_clock -min 0 $register_inputs
+set register_outputs [get_ports {rp_ack rp_rdata*}]
+set_output_delay {*}$reg_clock -max 2250 $register_outputs
+set_output_delay {*}$reg_clock -min 0 $register_outputs
+
+# SCAN PORTS
+# Chains 0 to 79 run on clk_core and chain 80 on clk_reg. scan_en and
+# scan_mode reach both domains, so they are timed against both clocks.
+set core_chains {}
+set core_chain_ends {}
+for {set chain 0} {$chain < 80} {incr chain} {
+  lappend core_chains scan_in\[$chain\]
+  lappend core_chain_ends scan_out\[$chain\]
+}
+set core_scan_inputs [get_ports $core_chains]
+set core_scan_outputs [get_ports $core_chain_ends]
+set test_pins [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_clock -max 4000 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 4000 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$reg_clock -max 4000 [get_ports {scan_in[80]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[80]}]
+set_output_delay {*}$reg_clock -max 4000 [get_ports {scan_out[80]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[80]}]
+set_input_delay {*}$core_clock -max 4000 $test_pins
+set_input_delay {*}$core_clock -min 0 $test_pins
+set_input_delay {*}$reg_clock -max 4000 -add_delay $test_pins
+set_input_delay {*}$reg_clock -min 0 -add_delay $test_pins
+
+# The tester moves the scan pins only at the 100 MHz shift rate, 14 core
+# periods, so the 4 ns tester budget holds in every mode. At the core clock
+# the clk_core chains get that many periods. Outside shift their inputs
+# reach only SI pins that scan_en ignores, and scan_out is not sampled.
+if {$scb_mode ne "shift"} {
+  # scan inputs settle within one shift period
+  set_multicycle_path -setup 14 -from $core_scan_inputs
+  # hold stays on the launching edge
+  set_multicycle_path -hold 13 -from $core_scan_inputs
+  # scan outputs are sampled once a shift period
+  set_multicycle_path -setup 14 -to $core_scan_outputs
+  # hold stays on the launching edge
+  set_multicycle_path -hold 13 -to $core_scan_outputs
+}
+
+# The flow leaves scan_en and scan_mode free so that shift and capture paths
+# get hold repair. Each clock's launch of these pins is timed into its own
+# domain only, and into clk_core over a shift period as above.
+if {$scb_mode eq "flow"} {
+  # clk_reg flops take the test pins as launched by clk_reg
+  set_false_path -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_reg]
+  # clk_core flops take the test pins as launched by clk_core
+  set_false_path -from [get_clocks clk_reg] -through $test_pins -to [get_clocks clk_core]
+  # test pins settle within one shift period
+  set_multicycle_path -setup 14 -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_core]
+  # hold stays on the launching edge
+  set_multicycle_path -hold 13 -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_core]
+}
+
+# RESETS
+# Both resets may assert at any time and enter only their two-flop reset
+# synchronizers. Their input delays start the path at the pin's own edge,
+# without a reference pin, so that the bound below covers the wire alone.
+# It keeps each raw reset within one core period of its first stage.
+set reset_bound 714
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
+
+set core_reset_first [get_pins u_core_reset_sync.first_stage*/D]
+# asynchronous rst_core_n into its synchronizer
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_first
+# the synchronizer resolves the timing of either edge
+set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_first
+
+set reg_reset_first [get_pins u_reg_reset_sync.first_stage*/D]
+# asynchronous rst_reg_n into its synchronizer
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_reg_n] -to $reg_reset_first
+# the synchronizer resolves the timing of either edge
+set_false_path -hold -from [get_ports rst_reg_n] -to $reg_reset_first
+
+# CROSSINGS
+# The register port hands a request level to clk_core and a done level back,
+# each through a two-flop synchronizer. Address, write data and read data are
+# held while their level is high and are taken only a synchronizer delay
+# later, so they need no hold check. Every crossing path is bounded by one
+# core period, which keeps the held words settled before their qualifying
+# level can be seen, with at least a core period to spare.
+set crossing_bound 714
+
+set request_first [get_pins u_core_regs.u_sync_req.first_stage*/D]
+# request level from the register port
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to $request_first
+# synchronized, no hold relation
+set_false_path -hold -from [get_clocks clk_reg] -to $request_first
+
+set held_request [get_pins {u_core_regs.access_write*/D u_core_regs.access_addr*/D u_core_regs.access_wdata*/D}]
+# write, address and data held by the front end, taken after the request level
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to $held_request
+# held stable across the capture, no hold relation
+set_false_path -hold -from [get_clocks clk_reg] -to $held_request
+
+set done_first [get_pins u_reg_frontend.u_sync_done.first_stage*/D]
+# done level from the core registers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $done_first
+# synchronized, no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to $done_first
+
+set held_read [get_pins u_reg_frontend.rp_rdata*/D]
+# read data held by the core registers, taken after the done level
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $held_read
+# held stable across the capture, no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to $held_read
+
+set status_first [get_pins {u_reg_frontend.u_sync_in_reset.first_stage*/D u_reg_frontend.u_sync_clearing.first_stage*/D}]
+# core reset and clearing levels for the register status page
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $status_first
+# synchronized, no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to $status_first
