@@ -1,0 +1,48 @@
+include = "signoff/scb_slice.limits.toml"
+design = "designs/scb_slice.json"
+
+[files]
+synth = "build/slice/1_synth.v"
+def = "build/slice/final.def"
+gds = "build/slice/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/scb_slice_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/scb_slice_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/scb_slice_shift.sdc"]
+
+# PORT BUDGETS
+# Every slice port is registered on both sides, so half the period is
+# spent outside the slice and half inside, from the mean clock arrival.
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"

@@ -1,0 +1,81 @@
+include = "signoff/scb_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/top/1_synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+# MACROS
+[[macro]]
+name = "scb_slice"
+lef = "build/slice/scb_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/scb_slice_SS.lib", typical = "build/slice/scb_slice_TT.lib", fast = "build/slice/scb_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/scb_top_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/scb_top_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/scb_top_shift.sdc"]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously by the SoC; each enters only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer flops are on scan chains, so the raw reset also meets a scan mux; the tester holds both resets inactive while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_frontend.core_req*"]
+reason = "request level of the register port, two flops in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.done*", "u_core_regs.clearing*", "u_core_reset.core_in_reset*"]
+reason = "done, clearing and core-in-reset levels of the core, two flops each in clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_frontend.core_write*", "u_reg_frontend.core_addr*", "u_reg_frontend.core_wdata*"]
+reason = "held by the front end while the request level is high; the core loads them only on a rise of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.rdata*"]
+reason = "held by the core while done is high; the front end loads rp_rdata only once the synchronized done is seen"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, lockup latches join the top prefixes to the slice chains; the RTL ties scan_out low"
