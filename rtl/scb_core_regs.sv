@@ -171,7 +171,6 @@ module scb_core_regs
       rise_pending <= 1'b0;
       abandoned <= 1'b0;
       done <= 1'b0;
-      rdata <= '0;
       cfg_req <= '0;
       error <= '0;
       refuse <= 1'b0;
