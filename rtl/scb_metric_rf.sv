@@ -2,7 +2,6 @@
 module scb_metric_rf (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // UPDATE
   input  logic        upd_load,        // E8 row of the next update
@@ -116,22 +115,16 @@ module scb_metric_rf (
   end
 
   // ARRAY
+  // Each row's enable becomes a clock gate in synthesis.
   for (genvar row = 0; row < ROWS; row++) begin : g_row
-    logic row_clk;
-
-    scb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (old_valid && (old_row == 7'(row))),
-      .scan_en   (scan_en),
-      .gated_clk (row_clk)
-    );
-
     logic [23:0] row_energy;
     logic [23:0] row_noise;
 
-    always_ff @(posedge row_clk) begin
-      row_energy <= new_energy;
-      row_noise <= new_noise;
+    always_ff @(posedge clk) begin
+      if (old_valid && (old_row == 7'(row))) begin
+        row_energy <= new_energy;
+        row_noise <= new_noise;
+      end
     end
 
     assign energy[row] = row_energy;

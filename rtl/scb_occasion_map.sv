@@ -2,7 +2,6 @@
 module scb_occasion_map (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // WRITE
   input  logic        wr_en,
@@ -34,24 +33,18 @@ module scb_occasion_map (
   logic [ROWS-1:0] expire;
 
   // ENTRY FIELDS
+  // Each row's enable becomes a clock gate in synthesis.
   for (genvar row = 0; row < ROWS; row++) begin : g_entry
-    logic entry_clk;
-
-    scb_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (wr_en && (wr_row == 7'(row))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
     logic [10:0] entry_base;
     logic [8:0]  entry_length;
     logic [1:0]  entry_hop_mask;
 
-    always_ff @(posedge entry_clk) begin
-      entry_base <= wr_base;
-      entry_length <= wr_length;
-      entry_hop_mask <= wr_hop_mask;
+    always_ff @(posedge clk) begin
+      if (wr_en && (wr_row == 7'(row))) begin
+        entry_base <= wr_base;
+        entry_length <= wr_length;
+        entry_hop_mask <= wr_hop_mask;
+      end
     end
 
     assign base[row] = entry_base;

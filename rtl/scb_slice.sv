@@ -141,7 +141,6 @@ module scb_slice
     .bist_clear        (col_clear),
     .bist_fail         (bank_fail),
     .scan_mode         (scan_mode),
-    .scan_en           (scan_en),
     .path_idle         (path_idle),
     .drop_closed       (drop_closed),
     .drop_offset       (drop_offset),

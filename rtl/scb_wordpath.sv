@@ -61,7 +61,6 @@ module scb_wordpath
 
   // TEST
   input  logic        scan_mode,
-  input  logic        scan_en,
 
   // STATUS
   output logic        path_idle,
@@ -106,7 +105,6 @@ module scb_wordpath
   scb_occasion_map u_occasion_map (
     .clk            (clk_core),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .wr_en          (map_wr_en),
     .wr_row         (map_wr_row),
     .wr_base        (map_wr_base),
@@ -288,7 +286,6 @@ module scb_wordpath
   scb_metric_rf u_metric_rf (
     .clk         (clk_core),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .upd_load    (upd_load),
     .upd_next_row (upd_next_row),
     .upd_valid   (upd_valid),

@@ -1,5 +1,4 @@
 rtl/scb_pkg.sv
-rtl/scb_clock_gate.sv
 rtl/scb_input_fifo.sv
 rtl/scb_occasion_map.sv
 rtl/scb_weight.sv

@@ -1,7 +1,7 @@
 SLICE_UNIT_DIR ?= build/slice_unit
 SLICE_UNIT_SOURCES = $(shell cat rtl/slice.f) \
 	macros/fakeram_256x64.v macros/fakeram7_128x64.v \
-	tb/cells/ICGx1_ASAP7_75t_R.v tb/unit/slice_tb.sv
+	tb/unit/slice_tb.sv
 
 .PHONY: slice-unit
 

@@ -1,5 +1,4 @@
 rtl/scb_pkg.sv
-rtl/scb_clock_gate.sv
 rtl/scb_input_fifo.sv
 rtl/scb_occasion_map.sv
 rtl/scb_weight.sv
@@ -10,5 +9,4 @@ rtl/scb_metric_rf.sv
 rtl/scb_event_fifo.sv
 rtl/scb_wordpath.sv
 macros/fakeram_256x64.v
-tb/cells/ICGx1_ASAP7_75t_R.v
 tb/unit/wordpath_tb.sv
