@@ -58,6 +58,13 @@ if {$::env(SYNTH_KEEP_MODULES) ne ""} {
   set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_MODULES)
 }
 
+# CLOCK GATES
+# Enables of 20 bits and more (map rows, metric rows, FIFO entries, wide
+# pipeline words) become clock gates; narrower ones keep their multiplexer so
+# that the clock tree has fewer gated branches to balance. The test enable is
+# tied low here and joined to scan_en when the scan flops come in.
+set_clock_gating -cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L} -min_bits 20
+
 # The metric register file is 6,144 bits of flops by design.
 set_memory_limit 8192
 
