@@ -51,5 +51,20 @@ if {$kept > 0} {
   error "$kept flops have no scan twin"
 }
 
+# CLOCK GATES
+# Synthesis ties each gate's test enable low; scan_en holds every gate open
+# while the chains shift.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates
+}
+puts "clock gates: $gates joined to $scan_enable_port"
+
 global_connect
 save_stage 2_3_scan_swap
