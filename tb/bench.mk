@@ -1,0 +1,58 @@
+BENCH_DIR ?= build/sim
+BENCH_TOP := scb_tb
+BENCH_PERIOD_NS := 0.714
+BENCH_JOBS ?= 4
+BENCH_TIMEOUT ?= 300
+
+BENCH_FILES := tb/scb_tb_pkg.sv tb/scb_tb_ingress.sv tb/scb_tb_decoder.sv tb/scb_tb_regport.sv \
+               tb/scb_tb_protocol.sv tb/scb_tb.sv
+BENCH_RTL = $(shell cat rtl/slice.f rtl/top.f | awk 'NF && !seen[$$0]++') $(wildcard macros/*.v)
+
+# Runs are named as the sign-off names them, with commas between plusargs.
+BENCH_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=timeout test=events \
+              test=backpressure test=regport test=reset_core test=reset_reg test=bist test=vectors
+
+# The slot counter wrap takes 1,019 strobes, too long for the sign-off budget.
+BENCH_LONG_RUNS := test=slot_wrap
+
+# Runs each plusargs entry of $(1) with the command $(2), logs into $(3), and prints a summary line.
+define bench_loop
+	@passed=0; failed=0; \
+	for run in $(1); do \
+	  log=$(3)/$$run.log; \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  start=$$(date +%s.%N); \
+	  timeout $(BENCH_TIMEOUT) $(2) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | sed '/^[[:space:]]*$$/d' | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" $$log; then \
+	    passed=$$((passed + 1)); result=PASS; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  printf '%-4s %-24s %6.1f s  %s\n' $$result $$run $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: bench bench-long bench-build bench-files
+
+$(BENCH_DIR)/files.f: rtl/slice.f rtl/top.f tb/bench.mk
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_RTL) $(BENCH_FILES) > $@
+
+bench-files: $(BENCH_DIR)/files.f
+
+$(BENCH_DIR)/$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_FILES) $(BENCH_RTL)
+	verilator --binary --timing --timescale 1ns/1ps --top-module $(BENCH_TOP) -Wno-fatal -Wno-lint -Wno-style \
+	  -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/obj -o ../$(BENCH_TOP) -f $(BENCH_DIR)/files.f
+
+bench-build: $(BENCH_DIR)/$(BENCH_TOP)
+
+bench: $(BENCH_DIR)/$(BENCH_TOP)
+	$(call bench_loop,$(BENCH_RUNS),$(BENCH_DIR)/$(BENCH_TOP),$(BENCH_DIR))
+
+bench-long: $(BENCH_DIR)/$(BENCH_TOP)
+	$(call bench_loop,$(BENCH_LONG_RUNS),$(BENCH_DIR)/$(BENCH_TOP),$(BENCH_DIR))
