@@ -2,7 +2,6 @@
   "top": "scb_top",
   "files": [
     "rtl/scb_pkg.sv",
-    "rtl/scb_clock_gate.sv",
     "rtl/scb_input_fifo.sv",
     "rtl/scb_occasion_map.sv",
     "rtl/scb_weight.sv",
@@ -34,7 +33,6 @@
     "rtl/scb_bist_ctrl.sv",
     "rtl/scb_top.sv"
   ],
-  "inc": [],
   "clocks": [
     {
       "port": "clk_core",
@@ -61,14 +59,6 @@
   ],
   "bench": {
     "top": "scb_tb",
-    "files": [
-      "tb/scb_tb_pkg.sv",
-      "tb/scb_tb_ingress.sv",
-      "tb/scb_tb_decoder.sv",
-      "tb/scb_tb_regport.sv",
-      "tb/scb_tb_protocol.sv",
-      "tb/scb_tb.sv"
-    ],
     "inc": [],
     "data": [
       "tests/cases"
@@ -86,16 +76,21 @@
       "+test=reset_reg",
       "+test=bist",
       "+test=vectors"
+    ],
+    "files": [
+      "tb/scb_tb_pkg.sv",
+      "tb/scb_tb_ingress.sv",
+      "tb/scb_tb_decoder.sv",
+      "tb/scb_tb_regport.sv",
+      "tb/scb_tb_protocol.sv",
+      "tb/scb_tb.sv"
     ]
   },
-  "spec": "doc/plan.rst",
-  "model": "model/scb_ref.py",
   "macros": [
     "scb_slice",
     "fakeram_256x64",
     "fakeram7_128x64"
   ],
-  "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
@@ -108,6 +103,10 @@
     "figure": "bench_ingress_words_per_cycle",
     "claimed": null
   },
+  "inc": [],
+  "spec": "doc/plan.rst",
+  "model": "model/scb_ref.py",
+  "platform": "asap7",
   "lineage": {
     "kind": "own",
     "documents": []

@@ -2,7 +2,6 @@
   "top": "scb_slice",
   "files": [
     "rtl/scb_pkg.sv",
-    "rtl/scb_clock_gate.sv",
     "rtl/scb_input_fifo.sv",
     "rtl/scb_occasion_map.sv",
     "rtl/scb_weight.sv",
@@ -19,7 +18,6 @@
     "rtl/scb_march.sv",
     "rtl/scb_slice.sv"
   ],
-  "inc": [],
   "clocks": [
     {
       "port": "clk_core",
@@ -34,6 +32,24 @@
   },
   "bench": {
     "top": "scb_tb",
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=timeout",
+      "+test=events",
+      "+test=backpressure",
+      "+test=regport",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=bist",
+      "+test=vectors"
+    ],
     "files": [
       "rtl/scb_sync2.sv",
       "rtl/scb_reset_sync.sv",
@@ -57,33 +73,12 @@
       "tb/scb_tb_protocol.sv",
       "tb/scb_tb.sv"
     ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_slice0",
-    "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=timeout",
-      "+test=events",
-      "+test=backpressure",
-      "+test=regport",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=bist",
-      "+test=vectors"
-    ]
+    "instance": "dut.u_slice0"
   },
-  "spec": "doc/plan.rst",
-  "model": "model/scb_ref.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_128x64"
   ],
-  "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
@@ -96,6 +91,10 @@
     "figure": null,
     "claimed": null
   },
+  "inc": [],
+  "spec": "doc/plan.rst",
+  "model": "model/scb_ref.py",
+  "platform": "asap7",
   "lineage": {
     "kind": "own",
     "documents": []
