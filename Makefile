@@ -1,0 +1,74 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+ROOT := $(CURDIR)
+BUILD := build
+THREADS ?= 4
+
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include tb/unit/wordpath.mk
+include tb/unit/slice.mk
+include model/model.mk
+
+.PHONY: help ci design-check docs vectors-check unit signoff-function signoff-early signoff clean
+
+help:
+	@echo "make ci               everything that CI runs (the README's test command)"
+	@echo "make bench            the top-level testbench, every run"
+	@echo "make unit             the unit testbenches"
+	@echo "make model            the protocol models (outside CI)"
+	@echo "make place-slice      the slice flow through detailed placement"
+	@echo "make place-top        the top flow through detailed placement"
+	@echo "make signoff          both levels through sign-off"
+
+# CONTINUOUS INTEGRATION
+# Every step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := design-check docs model-test vectors-check unit signoff-function place-slice place-top check-floorplan signoff-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+docs:
+	mkdir -p $(BUILD)/doc
+	for page in doc/*.rst model/README.rst tools/README.rst; do \
+	  python3 -m docutils --halt=2 --report=2 $$page $(BUILD)/doc/$$(basename $$page .rst).html || exit 1; \
+	done
+
+# design.json and designs/scb_slice.json follow the RTL file lists.
+design-check:
+	python3 designs/make_design_json.py --check
+
+# The committed vectors must be what their generator writes today.
+vectors-check:
+	mkdir -p $(BUILD)/vectors
+	python3 model/gen_vectors.py --out $(BUILD)/vectors
+	diff -r -q $(BUILD)/vectors tests/cases
+
+unit: wordpath-unit slice-unit
+
+# SIGN-OFF GROUPS USED WHILE WORKING
+signoff-function:
+	signoff run signoff/scb_slice.toml --only lock,design,bench --out $(BUILD)/signoff/function_slice
+	signoff run signoff/scb_top.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
+
+signoff-early: place-slice place-top
+	signoff run signoff/scb_slice.toml --early $(BUILD)/slice/3_3_place_dp.def --out $(BUILD)/signoff/early_slice
+	signoff run signoff/scb_top.toml --early $(BUILD)/top/3_3_place_dp.def --out $(BUILD)/signoff/early_top
+
+clean:
+	rm -rf $(BUILD)/*
