@@ -351,8 +351,29 @@ proc next_scan_flop {net} {
   return ""
 }
 
+# A chain reaches its scan output only through an AND whose other input is
+# scan_mode, so that the port is held low outside test.
+set scan_mode_nets [tree_nets [[$block findBTerm scan_mode] getNet]]
+
 proc reaches_port {net port} {
-  return [expr {[lsearch -exact [tree_nets $net] [$port getNet]] >= 0}]
+  global scan_mode_nets
+  foreach current [tree_nets $net] {
+    foreach pin [$current getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![string match AND2* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set other [$inst findITerm [expr {[[$pin getMTerm] getName] eq "A" ? "B" : "A"}]]
+      if {[lsearch -exact $scan_mode_nets [$other getNet]] < 0} {
+        continue
+      }
+      set gated [[$inst findITerm Y] getNet]
+      if {$gated ne "NULL" && [lsearch -exact [tree_nets $gated] [$port getNet]] >= 0} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Slice chain lengths, as the slice stitching recorded them, stand in for the
@@ -433,7 +454,7 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   }
   set out_port [$block findBTerm [format "%s\[%d\]" $scan_out_port $c]]
   if {$out_port eq "NULL" || $net eq "NULL" || ![reaches_port $net $out_port]} {
-    lappend chain_problems "chain $c does not reach $scan_out_port"
+    lappend chain_problems "chain $c does not reach $scan_out_port through its gate"
   }
   if {$last ne "" && [string match $scan_not_last $last]} {
     lappend chain_problems "chain $c ends on $last"

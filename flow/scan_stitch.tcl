@@ -86,6 +86,9 @@ proc snake {cells band descending} {
   return $ordered
 }
 
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_mode_net [port_net $block scan_mode]
+
 set record [open $build/scan_chains.txt w]
 puts $record "# written by flow/scan_stitch.tcl"
 puts $record "# chain flops first last"
@@ -118,10 +121,21 @@ foreach column $columns port $ports_by_x {
     set previous [output_net $block $inst]
   }
 
-  # The RTL ties the scan output low; that driver is removed below.
+  # CHAIN END
+  # The chain leaves through an AND with scan_mode, so that outside test the
+  # scan output is constant low and no functional path reaches the port. The
+  # RTL tie-off that drove the port is removed below.
   set out_port [$block findBTerm [bit_name $scan_out_port $chain]]
   $out_port disconnect
-  $out_port connect $previous
+  set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain]
+  set location [[lindex $order end 0] getLocation]
+  $gate setLocation [lindex $location 0] [lindex $location 1]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode_net
+  set gated [odb::dbNet_create $block scan_out_gate_${chain}_y]
+  [$gate findITerm Y] connect $gated
+  $out_port connect $gated
 
   puts $record "$chain [llength $order] [[lindex $order 0 0] getName] [[lindex $order end 0] getName]"
   puts "chain $chain: [llength $order] flops"

@@ -148,11 +148,47 @@ foreach item $order {
   $scan_pin connect $previous
   set previous [output_net $block $inst]
 }
-set out_port [$block findBTerm [bit_name $scan_out_port $chain]]
-$out_port disconnect
-$out_port connect $previous
 puts $record "$chain [llength $register_flops] - -"
 close $record
+
+# CHAIN ENDS
+# Every scan output leaves through an AND with scan_mode, so that outside test
+# it is constant low and no functional path reaches the port. The slice chains
+# are gated between the slice's scan_out pin and the top port, next to the
+# pin, and the clk_reg chain next to its last flop.
+set scan_out_gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+
+proc gate_scan_out {block chain chain_end x y} {
+  global scan_out_port scan_out_gate_master scan_mode_net
+  set out_port [$block findBTerm [bit_name $scan_out_port $chain]]
+  $out_port disconnect
+  set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $scan_mode_net
+  set gated [odb::dbNet_create $block scan_out_gate_${chain}_y]
+  [$gate findITerm Y] connect $gated
+  $out_port connect $gated
+}
+
+set gate_height [$scan_out_gate_master getHeight]
+dict for {chain entry} $prefixes {
+  lassign $entry s c
+  set slice [$block findInst u_slice$s]
+  set slice_pin [$slice findITerm [bit_name $scan_out_port $c]]
+  set outline [$slice getBBox]
+  set pin_box [$slice_pin getBBox]
+  if {[$pin_box yMin] > ([$outline yMin] + [$outline yMax]) / 2} {
+    set y [$outline yMax]
+  } else {
+    set y [expr {[$outline yMin] - $gate_height}]
+  }
+  gate_scan_out $block $chain [$slice_pin getNet] [$pin_box xMin] $y
+}
+set location [[lindex $order end 0] getLocation]
+gate_scan_out $block [expr {$scan_chains - 1}] $previous [lindex $location 0] [lindex $location 1]
 
 # TIE-OFF CLEANUP
 puts "removed [remove_dead_ties] tie-off cells"

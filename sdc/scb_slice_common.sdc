@@ -51,7 +51,9 @@ set_load 3 $data_outputs
 # PORT BUDGETS
 # Every slice port is registered on both sides, and the top and the slice
 # share the period equally, counted from the mean clock arrival at the
-# slice registers. rst_n is synchronous and takes the same budget.
+# slice registers. rst_n is synchronous and takes the same budget. The scan
+# pins take it too, so in the flow the scan_en tree is built for the core
+# clock, and outside test the scan outputs are held low by their gates.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set budget [expr {$core_period / 2.0}]
@@ -60,15 +62,14 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
-# TEST PINS IN THE FLOW
-# scan_en and scan_mode change only at the 100 MHz test rate, 14 core periods.
-# The flow leaves them free so that shift and capture paths get hold repair,
-# and the multicycle keeps it from building an at-speed scan_en tree. The
-# shift mode times these pins at 10 ns.
+# SCAN OUTPUT GATES
+# Each chain leaves through an AND with scan_mode. In the flow these gates
+# are held open, so that every chain end is timed to its port as in shift,
+# and the port-to-port path from scan_mode, which moves only between modes,
+# is not timed at speed. They exist from scan stitching on.
 if {$scb_mode eq "flow"} {
-  set test_pins [get_ports {scan_en scan_mode}]
-  # test pins settle within one shift period
-  set_multicycle_path -setup 14 -from $test_pins
-  # hold stays on the launching edge
-  set_multicycle_path -hold 13 -from $test_pins
+  set scan_out_gates [get_pins -quiet scan_out_gate_*/B]
+  if {[llength $scan_out_gates]} {
+    set_case_analysis 1 $scan_out_gates
+  }
 }

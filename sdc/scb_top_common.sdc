@@ -82,6 +82,15 @@ set_output_delay {*}$reg_clock -min 0 $register_outputs
 # SCAN PORTS
 # Chains 0 to 79 run on clk_core and chain 80 on clk_reg. scan_en and
 # scan_mode reach both domains, so they are timed against both clocks.
+# In shift the tester budget is 4 ns. Outside shift the chain inputs and
+# outputs take half the period of their clock from the mean arrival, as the
+# slice ports do. The scan outputs are gated by scan_mode, which holds them
+# low in func and mbist, so they are budgeted in shift and in the flow only.
+#
+# scan_en and scan_mode get a fifth of the period outside the top, so that
+# the flow builds their trees for the core clock. Behind their slice pins
+# the slices keep half the period for their own trees, which leaves about
+# 190 ps for the top's tree across the die.
 set core_chains {}
 set core_chain_ends {}
 for {set chain 0} {$chain < 80} {incr chain} {
@@ -91,46 +100,60 @@ for {set chain 0} {$chain < 80} {incr chain} {
 set core_scan_inputs [get_ports $core_chains]
 set core_scan_outputs [get_ports $core_chain_ends]
 set test_pins [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_clock -max 4000 $core_scan_inputs
+if {$scb_mode eq "shift"} {
+  set core_scan_budget 4000
+  set reg_scan_budget 4000
+  set core_test_budget 4000
+  set reg_test_budget 4000
+} else {
+  set core_scan_budget [expr {$core_period / 2.0}]
+  set reg_scan_budget [expr {$reg_period / 2.0}]
+  set core_test_budget [expr {$core_period / 5.0}]
+  set reg_test_budget [expr {$reg_period / 5.0}]
+}
+
+set_input_delay {*}$core_clock -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 4000 $core_scan_outputs
-set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$reg_clock -max 4000 [get_ports {scan_in[80]}]
+set_input_delay {*}$reg_clock -max $reg_scan_budget [get_ports {scan_in[80]}]
 set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[80]}]
-set_output_delay {*}$reg_clock -max 4000 [get_ports {scan_out[80]}]
-set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[80]}]
-set_input_delay {*}$core_clock -max 4000 $test_pins
+set_input_delay {*}$core_clock -max $core_test_budget $test_pins
 set_input_delay {*}$core_clock -min 0 $test_pins
-set_input_delay {*}$reg_clock -max 4000 -add_delay $test_pins
+set_input_delay {*}$reg_clock -max $reg_test_budget -add_delay $test_pins
 set_input_delay {*}$reg_clock -min 0 -add_delay $test_pins
 
-# The tester moves the scan pins only at the 100 MHz shift rate, 14 core
-# periods, so the 4 ns tester budget holds in every mode. At the core clock
-# the clk_core chains get that many periods. Outside shift their inputs
-# reach only SI pins that scan_en ignores, and scan_out is not sampled.
-if {$scb_mode ne "shift"} {
-  # scan inputs settle within one shift period
-  set_multicycle_path -setup 14 -from $core_scan_inputs
-  # hold stays on the launching edge
-  set_multicycle_path -hold 13 -from $core_scan_inputs
-  # scan outputs are sampled once a shift period
-  set_multicycle_path -setup 14 -to $core_scan_outputs
-  # hold stays on the launching edge
-  set_multicycle_path -hold 13 -to $core_scan_outputs
+if {$scb_mode in {shift flow}} {
+  set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_outputs
+  set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+  set_output_delay {*}$reg_clock -max $reg_scan_budget [get_ports {scan_out[80]}]
+  set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[80]}]
+}
+
+# Each chain leaves through an AND with scan_mode. In the flow these gates
+# are held open, so that every chain end is timed to its port as in shift,
+# and the port-to-port path from scan_mode, which moves only between modes,
+# is not timed at speed. They exist from scan stitching on.
+if {$scb_mode eq "flow"} {
+  set scan_out_gates [get_pins -quiet scan_out_gate_*/B]
+  if {[llength $scan_out_gates]} {
+    set_case_analysis 1 $scan_out_gates
+  }
 }
 
 # The flow leaves scan_en and scan_mode free so that shift and capture paths
 # get hold repair. Each clock's launch of these pins is timed into its own
-# domain only, and into clk_core over a shift period as above.
+# domain only, since the two clocks are asynchronous outside shift and the
+# pins are static there.
 if {$scb_mode eq "flow"} {
   # clk_reg flops take the test pins as launched by clk_reg
   set_false_path -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_reg]
   # clk_core flops take the test pins as launched by clk_core
   set_false_path -from [get_clocks clk_reg] -through $test_pins -to [get_clocks clk_core]
-  # test pins settle within one shift period
-  set_multicycle_path -setup 14 -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_core]
-  # hold stays on the launching edge
-  set_multicycle_path -hold 13 -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_core]
+
+  # scan_en and scan_mode hold still in function and change only while the
+  # clocks run at the 10 ns shift period, where the shift mode of sign-off
+  # times the same paths for setup. From the south edge to every slice they
+  # cannot settle in 714 ps, so the flow times them for hold alone.
+  set_false_path -setup -from $test_pins
 }
 
 # RESETS

@@ -33,7 +33,6 @@ sdc = ["sdc/scb_slice_shift.sdc"]
 # spent outside the slice and half inside, from the mean clock arrival.
 [[timing.port]]
 name = "*"
-modes = ["func", "mbist"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 against = "mean"

@@ -34,6 +34,27 @@ sdc = ["sdc/scb_top_mbist.sdc"]
 name = "shift"
 sdc = ["sdc/scb_top_shift.sdc"]
 
+# PORT BUDGETS OUTSIDE THE SPECIFICATION'S
+# Chain ports outside shift take half the period from the mean clock arrival,
+# like any registered port; in shift every port takes the scan budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_pct = [0, 50]
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_pct = [0, 50]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # DRIVERS AND LOADS
 [[timing.port]]
 name = "*"
