@@ -8,9 +8,16 @@ SYNTH = SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl
 # The thread count is pinned because results repeat exactly only at a fixed count.
 PNR = laypnr -threads $(FLOW_THREADS) -no_splash -exit
 
+# The slice's clock tree, routing and finish run on eight threads, pinned
+# for the same reason.
+BACKEND_THREADS ?= 8
+PNR_BACKEND = laypnr -threads $(BACKEND_THREADS) -no_splash -exit
+
 # SIMULATION
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
 
 # EQUIVALENCE
 EQUIV = eqcheck --config
+
+include tools/equiv.mk
