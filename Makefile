@@ -28,7 +28,7 @@ help:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := design-check docs model-test vectors-check unit signoff-function place-slice place-top check-floorplan signoff-early
+CI_STEPS := design-check docs model-test vectors-check unit signoff-function place-slice place-top check-floorplan equiv-slice equiv-top signoff-early
 
 ci:
 	@passed=0; failed=0; \
