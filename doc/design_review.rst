@@ -7,13 +7,18 @@ reviewers who had no part in writing it and who worked concrete cases through
 it step by step. Findings DR-1 to DR-12 come from that review. Findings R2-1
 to R2-6 come from a second review, in which the occasion protocol, the
 register handshake and the combine pipeline were modelled before their RTL.
-Every fix below is in *Junagadh-SCB plan* and *Junagadh-SCB interface*. Bench
-runs are named by their plusargs, and a status of planned means the run or
-check has not yet been made.
+Every fix below is in *Junagadh-SCB plan* and *Junagadh-SCB interface*.
+
+Bench runs are named by their plusargs. The eleven standard runs of the
+top-level testbench pass, also under the sign-off command, and so do the unit
+testbenches of the word path and the slice and both protocol models. A status
+of passes means that the named runs pass and drive the failing case. Open
+means that a run shows the fault is not yet fixed or that the check cannot run
+yet, and planned means that the check exists but has not been run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 7 27 22 8
+   :widths: 6 28 7 25 26 8
 
    * - ID
      - Failing case
@@ -27,11 +32,12 @@ check has not yet been made.
        contribution.
      - high
      - Forward distance 1 from the write-back register into the adder input,
-       distances 2 to 5 from the history and deferred write at select,
-       youngest first.
-     - ``make model``, unit bench of the combine pipeline (tb/unit),
-       ``+test=random``
-     - planned
+       distances 2 to 4 at select from the write-back register, the
+       deferred-write register and a one-entry history, youngest first.
+     - ``+test=random`` (one port at distances 1 to 6, two ports on the same
+       offsets), tb/unit/wordpath_tb.sv (distances 1 to 6 and behind a
+       deferred write), pipeline model (in its own form of forwarding)
+     - passes
    * - DR-2
      - With the slice random per word, head-of-line blocking limits the switch
        to about 2.6 words per cycle over four slices, while a bench tying port
@@ -40,18 +46,21 @@ check has not yet been made.
      - The plan states the sustained throughput for occasions spread over
        the slices, and the random case is measured and reported, not
        claimed.
-     - ``+test=workload`` (both figures)
-     - planned
+     - ``+test=workload``: 4.000 words per cycle in the stated case, 3.246
+       with a random slice per word
+     - passes
    * - DR-3
      - The event FIFO fills while up to four last words are between the map
        and write-back, their events are lost, and the occasion drains as a
        false timeout.
      - high
      - A last word reserves its event entry at the map, the FIFO has 12
-       entries, and events take the table ahead of the scan and register bus.
-     - ``+test=events`` (one-word and four-word hops across strobes), the
-       assertion against a push into a full FIFO
-     - planned
+       entries, and the map stalls while no entry is free.
+     - tb/unit/wordpath_tb.sv (twelve last words fill the FIFO, the next
+       waits at the map, every event arrives), ``+test=events`` (one-word and
+       four-word hops across strobes, counts and timeout flag against the
+       reference). No assertion on a push into a full FIFO.
+     - passes
    * - DR-4
      - A 15-cycle core reset during a row write. The write is acknowledged but
        lost, the still-high request runs it again after the reset, and the
@@ -60,17 +69,22 @@ check has not yet been made.
      - Core accesses wait until the core is out of reset and cleared, a
        ``clk_reg`` page answers at once, and requests are paired by level
        after either reset (refined by R2-2 and R2-5).
-     - ``+test=reset_core``, ``+test=reset_reg``, ``make model``
-     - planned
+     - ``+test=reset_core``, ``+test=reset_reg`` (reads outstanding at the
+       reset, an access in the first cycle after it), lifecycle model (also
+       writes)
+     - passes
    * - DR-5
      - The deadline was stated twice, once as passing and once as equal to the
        new slot, and equality held a row written just after its deadline slot
        began for 1,023 slots.
      - medium
      - One rule, modulo 1,024, with late row writes refused.
-     - ``+test=timeout`` (last repetition in the deadline slot, word right
-       after the strobe, late row write, wrap from 1,023 to 0)
-     - planned
+     - ``+test=timeout`` (last repetition in the deadline slot, a word in the
+       first cycle after the strobe, rows written one and 300 slots late),
+       ``+test=regport`` (deadlines 511 and 512 slots ahead),
+       ``+test=slot_wrap`` (the wrap from 1,023 to 0, a long run outside the
+       standard set)
+     - passes
    * - DR-6
      - A two-cycle core reset under traffic restarts the switch counters while
        credits are in flight, a counter reaches 11 for an 8-entry FIFO, and
@@ -78,42 +92,51 @@ check has not yet been made.
      - medium
      - Stretched core reset, a ready level per slice, credits held at zero
        and drain input ignored until ready.
-     - ``+test=reset_core`` (1 to 8 cycles, during drains), assertions on
-       credit count and header-first packets
-     - planned
+     - ``+test=reset_core`` (resets of 1 to 8 cycles in mid-traffic, 3 and 60
+       cycles during drains, header-first check on both outputs, later
+       packets against the reference). The top's credit counters have no
+       assertion.
+     - passes
    * - DR-7
      - A row write during March C- is accepted and corrupts the test or is
        lost.
      - medium
      - Every slice access is refused and flagged while BIST runs.
-     - ``+test=bist``, ``+test=regport``
-     - planned
+     - ``+test=bist`` (row write, commit and read during BIST refused, BIST
+       passes, the row is idle afterwards)
+     - passes
    * - DR-8
      - Clock insertion delay, 380 ps RVT trunk plus a 250 ps slice tree with
        5% derate, reaches 662 ps against 650 ps.
      - medium
      - Top 400 ps, slice 200 ps, LVT or SLVT trunk on M6 and M7 with a
        non-default rule, trial trunk on the first top floorplan.
-     - insertion-delay check on flat timing at SS (flow run)
-     - planned
+     - trial trunk ``top-trunk-1``: 531 ps to the far slice pin against the
+       top's 400 ps. The insertion-delay check on flat timing needs the clock
+       trees and has not run.
+     - open
    * - DR-9
      - A credit for the farthest column is out for 8 edges, so an 8-entry FIFO
        gives one word per cycle only with no further register, and 8/9 with
        one more.
      - medium
-     - FIFO and credit count of 12, checked against the final stage count.
-     - ``+test=workload``, assertion that no credit count is zero while its
-       slice FIFO is empty
-     - planned
+     - FIFO and credit count of 12, checked against the stage count of the
+       RTL.
+     - ``+test=workload`` (port 3 keeps the slices of column 3 at one word per
+       cycle). The assertion that no credit count is zero while its slice
+       FIFO is empty is not in the bench.
+     - passes
    * - DR-10
      - The slice was sized from synthesis, so after scan, tree, repair and
        hold buffers it would sit near 67% with 9 um bank channels.
      - medium
-     - Outline from the area after repair, 178.5 x 119.1 um, bank channels of
-       at least 10 um, die derived again.
-     - floorplan check in CI (utilization, channels), global-route overflow at
-       the channel mouths (flow run)
-     - planned
+     - The floorplan script sizes the outline from the area after repair of
+       each synthesis (203.3 x 135.5 um core, 17.28 um bank channels at the
+       first), and the die follows the slice.
+     - floorplan check in CI (58.5% at placement of ``slice-place-2``). The
+       repaired utilization is measured after the clock tree, and global-route
+       overflow at the channel mouths after routing. Neither has run.
+     - open
    * - DR-11
      - Length 12 at one word per cycle: offset 0 of the next repetition reads
        the bank that offset 8 writes back, and the map stalls once per
@@ -121,17 +144,20 @@ check has not yet been made.
      - medium
      - A write-back that loses to a read waits one edge in a forwarded
        deferred-write register and then has priority.
-     - ``+test=workload`` with lengths 12 and 20, ``make model``
-     - planned
+     - ``+test=workload`` (lengths 12 and 20, eight repetitions),
+       tb/unit/wordpath_tb.sv (repetitions of lengths 12 and 20 at one word
+       per cycle), pipeline model
+     - passes
    * - DR-12
      - A full-scale word adds 131,072 to the energy, so a 20-bit sum
        saturated after 8 words and a 16-bit noise sum after 32.
      - medium
      - Energy scaled by 2^-6 per word, 24-bit energy and noise in two header
        beats.
-     - ``+test=vectors`` (256 words, 8 repetitions, full and half scale),
-       reference model
-     - planned
+     - ``+test=vectors`` (two occasions of 256 words, 8 repetitions and both
+       hops at LLR -128 and -64, against the reference model),
+       tb/unit/wordpath_tb.sv (both sums saturated)
+     - passes
    * - R2-1
      - Repetitions overlap: the first hop of repetition 1 ends before the
        second hop of repetition 0. A hop pair per occasion loses one of the
@@ -139,40 +165,46 @@ check has not yet been made.
      - high
      - 16 received bits, one per repetition and hop, and a repetition counts
        when its masked bits first equal the hop mask.
-     - ``+test=events``, ``make model``
-     - planned
+     - ``+test=events`` (hops in the order r0h0, r1h0, r0h1, r1h1), lifecycle
+       model
+     - passes
    * - R2-2
      - A core reset while a register access is inside the core. Done never
        comes, and ``rp_ack`` stays low for good.
      - high
      - The front end aborts the access, acknowledges with data 0 and sets
        ABORTED, and never retries.
-     - ``+test=reset_core``, ``make model``
-     - planned
+     - ``+test=reset_core`` (three resets with a read outstanding, at least
+       one aborted), lifecycle model
+     - passes
    * - R2-3
      - Words of the slot after the deadline are accepted until the strobe scan
        reaches their row, up to 1,024 cycles later.
      - medium
      - Expire bits in the map, cleared with the open bits in one cycle at the
        strobe, and strobes at least 1,024 cycles apart.
-     - ``+test=timeout``, ``make model``
-     - planned
+     - ``+test=timeout`` (a word for each expiring row in the first cycle
+       after the strobe, rows 0 and 127), lifecycle model
+     - passes
    * - R2-4
      - A timeout drain starts while the last word's metrics and event are
        still in the pipeline, so the header misses them.
      - high
      - A drain starts only when no word of its row is between the map and the
        metric update and no event of it is queued or being applied.
-     - ``+test=timeout``, ``make model``
-     - planned
+     - ``+test=events`` (last words 1, 2, 3 and 6 cycles before the timeout
+       strobe), tb/unit/wordpath_tb.sv (busy query with events queued,
+       metrics final when it falls), both models
+     - passes
    * - R2-5
      - After a register-domain reset, a new access takes the done and data of
        the access that was in progress.
      - high
      - The core finishes an abandoned access without done and serves only a
        request level risen since, and the front end waits for done low.
-     - ``+test=reset_reg``, ``make model``
-     - planned
+     - ``+test=reset_reg`` (resets of 1 to 40 cycles at different phases of a
+       read, the next two reads return their own rows), lifecycle model
+     - passes
    * - R2-6
      - Shift mode fixes ``scan_en`` at 1 and function fixes ``scan_mode`` at
        0, so the capture paths through the fold around each macro are timed
@@ -180,5 +212,6 @@ check has not yet been made.
      - medium
      - Shift-mode constraints hold ``scan_mode`` at 1 and leave ``scan_en``
        free, so shift and capture are both timed at 100 MHz.
-     - shift-mode timing in the flow run and sign-off
+     - shift-mode constraints, checked by the early sign-off run, which is
+       planned in CI
      - planned

@@ -2,11 +2,13 @@
 Junagadh-SCB integration notes
 ==============================
 
-``scb_top`` is a hardened block of about 754.1 x 293.1 um in ASAP7 with one
-supply pair (VDD, VSS), two clocks and 72 SRAM macros inside. The SoC places
-two of them. The block's behaviour at its pins is given in *Junagadh-SCB
-interface*, and the derivation of the figures below in *Junagadh-SCB plan*,
-section "Sizes and margins".
+``scb_top`` is a hardened block in ASAP7 with one supply pair (VDD, VSS), two
+clocks and 72 SRAM macros inside. The SoC places two of them. The die follows
+the slice outline. The current top floorplan is 820.7 x 316.2 um, and the
+slice outline of the latest synthesis makes it about 860.5 x 329.1 um. The
+block's behaviour at its pins is given in *Junagadh-SCB interface*, and the
+derivation of the figures below in *Junagadh-SCB plan*, section "Sizes and
+margins".
 
 Hand-off views
 ==============
@@ -49,7 +51,8 @@ Pins
 
 Functional pins sit where the data flow meets the die edge. Ingress enters on
 the west edge and the decoder ports leave on the east edge, both within the
-45 um of the spine (y 124.1 to 169.1 um), on the horizontal layers M4 and M6.
+45.09 um of the spine (y 135.5 to 180.6 um on the current floorplan), on the
+horizontal layers M4 and M6.
 The remaining pins sit on the south edge on M7, which runs over the south row
 of slices to the spine.
 
@@ -131,9 +134,11 @@ Clocks
 ``clk_core`` enters at the southwest corner and reaches every flop and macro
 within 650 ps. Of that the top spends at most 400 ps on a trunk to the spine
 centre and a balanced tree to the column taps, and a slice at most 200 ps.
-Skew stays within 60 ps inside a slice and within 120 ps across levels. The
-Liberty view carries the block's insertion delay to its port registers, so
-the SoC balances its own tree against it. ``clk_reg`` enters on the south
+Skew stays within 60 ps inside a slice and within 120 ps across levels. A
+trial trunk on the first top floorplan reached the far slice pin at 531 ps, so
+the top's share is not met yet (*Junagadh-SCB plan*, section "Clock insertion
+delay"). The Liberty view carries the block's insertion delay to its port
+registers, so the SoC balances its own tree against it. ``clk_reg`` enters on the south
 edge and feeds only the register front end. The two clocks are asynchronous,
 and every crossing between them is inside the block. In ``shift`` mode the SoC
 drives both clock pins at 100 MHz.
@@ -160,8 +165,9 @@ over two rising edges of its own running clock.
 BIST
 ====
 
-March C- runs on all 72 macros at once and at speed, in about 2,600
-``clk_core`` cycles (limit 4,000). The procedure on the register port:
+March C- runs on all 72 macros at once and at speed, well inside the limit of
+4,000 ``clk_core`` cycles (*Junagadh-SCB plan*, section "March C- cycle
+count"). The procedure on the register port:
 
 #. Stop ingress traffic, let every occasion drain or time out, and wait for
    STATUS[4] (idle) to read 1.
@@ -225,12 +231,12 @@ clock domain.
      - Length
    * - 10s + c (s 0 to 7, c 0 to 9)
      - ``clk_core``
-     - top flops, a lockup latch, then chain c of slice s
-     - at most 1,600, about 1,380 planned
+     - 146 or 147 top flops, a lockup latch, then chain c of slice s
+     - 1,578 to 1,580
    * - 80
      - ``clk_reg``
      - register front end
-     - about 150
+     - 94
 
 The lockup latch sits on the top side of each slice boundary and is
 transparent while ``clk_core`` is low. It holds the last top flop's value for
@@ -239,9 +245,9 @@ hold race during shift. Within a slice the chains differ
 by at most 10%.
 
 * Function: the SoC ties ``scan_en`` and ``scan_mode`` to 0.
-* Shift: ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 100 MHz. Clock
-  gates are forced on, and the longest chain loads in at most 1,600 cycles
-  (16 us).
+* Shift: ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 100 MHz. The
+  test enable of every clock gate follows ``scan_en``, so the gates are open,
+  and the longest chain loads in 1,580 cycles (15.8 us).
 * Capture: ``scan_mode`` = 1, ``scan_en`` = 0, one clock pulse at 100 MHz.
   The capture register beside every macro then loads a fold of the macro's
   address, write data and controls, so the logic on both sides of every macro
@@ -265,5 +271,5 @@ grid with fewer feed points than assumed takes margin from the top's share.
 The power estimate takes 3 mW per ``fakeram_256x64`` and 2 mW per
 ``fakeram7_128x64``, that is 26 mW per slice and 208 mW per block for the
 macros. These figures rest on the typical-only SRAM models and are estimates.
-The power of the standard cells is to come from the activity of the workload
-run, which is planned.
+The power of the standard cells will be taken from the activity of the
+workload run. That analysis has not been run yet.

@@ -164,7 +164,21 @@ The register port is a four-phase handshake on ``clk_reg``:
 No access has a fixed latency. ``rp_rdata`` has no meaning after a write.
 Accesses to the ``clk_reg`` page are answered without waiting for the core
 domain. An access to a core register waits, with ``rp_ack`` low, until the core
-domain is out of reset and every slice has cleared.
+domain is out of reset and every slice has cleared. Outside reset and BIST the
+time from ``rp_req`` high to ``rp_ack`` high is about:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - ``clk_reg`` cycles
+   * - ``clk_reg`` page
+     - 1
+   * - top register
+     - 4
+   * - slice register
+     - 5
 
 Slot strobe
 -----------
@@ -371,7 +385,7 @@ Top registers
      - REFUSED_COUNT
      - RO
      - 0
-     - [15:0] saturating count of refused row writes, slice accesses and BIST starts
+     - [15:0] saturating count of row writes refused by a slice, slice accesses refused during BIST, and refused BIST starts
    * - 0x0010
      - BIST_CONTROL
      - W
@@ -556,7 +570,7 @@ ERROR[2] and counts. While BIST runs:
 
 When it ends, BIST_CONTROL reads busy 0 and done 1, pass is 1 when no macro
 failed, BIST_FAIL0 to BIST_FAIL2 hold the failing macros, and bits 31:16 hold
-the cycle count (about 2,600 expected, limit 4,000). Every memory is zero,
+the cycle count, which must stay below 4,000. Every memory is zero,
 every row idle and every map entry closed, so words that waited in a FIFO are
 dropped as closed. Done, pass and the fail bits stay until the next start or
 core reset. Counters and the slot number are not changed by BIST.
@@ -574,8 +588,9 @@ While ``rst_core_n`` is asserted, and for the stretch and the clearing that
 follow (about 280 ``clk_core`` cycles after its release), the core domain
 takes nothing:
 
-* ``ingN_ready`` falls within three ``clk_core`` edges of the reset, and a
-  word taken in those edges is lost with the rest. It rises again when every
+* ``ingN_ready`` falls two to three ``clk_core`` cycles after
+  ``rst_core_n`` asserts, when the synchronized reset arrives, and a word
+  taken in those cycles is lost with the rest. It rises again when every
   slice is ready.
 * ``decN_valid`` falls, and a packet that was going out is cut without its
   last beat and never sent again.
@@ -586,7 +601,9 @@ takes nothing:
   nothing else.
 * A register access already passed to the core is aborted. ``rp_ack`` rises
   with ``rp_rdata`` 0 and REG_STATUS[2] (ABORTED) is set, and an aborted write
-  may or may not have taken effect.
+  may or may not have taken effect. An access whose done the front end has
+  already seen is not aborted. The core's read-data register has no reset,
+  so such a read still returns its data.
 * A new core-register access waits with ``rp_ack`` low until the core is out
   of reset and every slice has cleared, and is then served once.
 * The ``clk_reg`` page answers throughout, with REG_STATUS[0] high during the
@@ -598,9 +615,11 @@ cycles.
 Register domain
 ---------------
 
-While ``rst_reg_n`` is asserted, ``rp_ack`` stays low and ``rp_req`` is not
-seen. Traffic on the ingress, decoder and strobe ports goes on undisturbed,
-and the core registers keep their values. An access in progress when the reset
+``rp_ack`` falls two to three ``clk_reg`` cycles after ``rst_reg_n``
+asserts, when the synchronized reset arrives, and stays low until it ends.
+During the reset ``rp_req`` is not seen and no new access is accepted.
+Traffic on the ingress, decoder and strobe ports goes on undisturbed, and the
+core registers keep their values. An access in progress when the reset
 asserts is finished by the core without an answer, and a write in progress may
 or may not have taken effect. The host is expected to drop ``rp_req`` during
 the reset. A request that is high when the reset ends is served as a new

@@ -34,9 +34,10 @@ The ingress switch at the west end of the spine keeps one credit counter per
 slice. Every cycle a round-robin arbiter per slice picks at most one port
 whose head word targets that slice while the slice has a credit. At most one
 word per slice and one per port leave the switch each cycle. The four port
-buses run east along the spine as a broadcast, with a register midway and one
-at each column tap, and each tap hands a word to the north or south slice of
-its column. Credits return over their own pipelined path.
+buses run east along the spine as a broadcast. Columns 0 and 1 take them
+straight from the switch and columns 2 and 3 from a register stage midway
+along the spine, and every slice has a port register on the spine side.
+Credits return over their own pipelined path.
 
 Sustained throughput
 --------------------
@@ -47,13 +48,30 @@ occasions of four different slices at a time. Software chooses the slice of
 every occasion (bits 9:7 of its number) and is expected to spread the
 occasions it receives at one time over the slices in this way.
 
+The rate also assumes repetition-hops of at least four words, because a
+slice applies at most one repetition event per four cycles (see "Timeline").
+Shorter hops slow their own slice and lose nothing.
+
 Only the head of each skid buffer competes, so traffic whose slice is random
-per word blocks behind the head. We expect about 2.6 words per cycle over four
-slices and about 3 over eight. The workload run measures both over at least
-2,000 cycles, with the four ports offering a word every cycle and lengths that
-include 12 and 20 words. Only the figure for occasions spread over four
+per word blocks behind the head. The workload run measures both cases over at
+least 2,000 cycles, with the four ports offering a word every cycle and lengths
+that include 12 and 20 words. Only the figure for occasions spread over four
 slices at a time is held to four words per cycle, and the random figure is
 reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Traffic
+     - Words per cycle
+     - Held to
+   * - four ports, occasions of four different slices at a time
+     - 4.000
+     - 4
+   * - random slice per word over eight slices
+     - 3.246
+     - reported
 
 Slice word path
 ---------------
@@ -77,8 +95,8 @@ Edges count from the ingress handshake (E0). The top spends E1 to E3.
      - switch output
      - per-slice round robin, credit check
    * - E3
-     - spine register at the column tap
-     - spine wire, north or south select
+     - slice port register on the spine
+     - spine wire
    * - E4
      - slice input FIFO head
      - pin to register, flow-through when the FIFO is empty
@@ -101,20 +119,26 @@ Edges count from the ingress handshake (E0). The top spends E1 to E3.
      - bank samples the write
      - collar multiplexer to the bank
 
-Ingress to accumulator write is 10 cycles without contention (limit 12). The
-midway spine register, where a column's path holds it, adds one edge before
-E4, which the limit absorbs. Read to write-back is 4 cycles, or 5 for a
-deferred write (limit 5). The weight multiply (eight lanes of 8 by 7 bits,
+Without contention, ingress to accumulator write is 10 cycles for columns 2
+and 3, whose words pass the midway register, and 9 for columns 0 and 1, which
+the top feeds one edge earlier (limit 12). Read to write-back is 4 cycles, or 5 for a deferred write (limit
+5). The weight multiply (eight lanes of 8 by 7 bits,
 rounded and saturated back to 8 bits) runs from E5 to E8 beside the read, so
 the loop holds only select, add and saturate.
 
-A word whose bank address matches a word still in flight does not read the
-bank. The old value comes from forwarding, and the youngest match wins:
+At the bank read each word compares its address with the words one to four
+positions ahead of it. On a match the bank data is not used, the old value
+comes from forwarding, and the youngest match wins:
 
 * Distance 1 is forwarded from the write-back register straight into the
-  adder input, a one-cycle loop of multiplexer, add and saturate.
-* Distances 2 to 5 are taken at select from a history of recent writes and
-  from the deferred-write register.
+  adder input. Both sums are formed and the forwarded one is picked after the
+  adders, so the loop is add, saturate and a 2:1 multiplexer.
+* Distance 2 is taken at select from the write-back register, distance 3 from
+  the deferred-write register, which takes every write-back value one edge
+  later, and distance 4 from a one-entry history behind it.
+* Distance 5 needs no compare. Its write lands before the read, and when that
+  write is deferred into the reader's bank the map stalls the reader for one
+  edge, which makes the distance 6.
 
 Every word therefore counts, in its order of arrival at the slice, whatever
 its distance from an earlier word to the same address.
@@ -132,9 +156,11 @@ bits 10:3 the row, so consecutive offsets rotate over the banks. A bank does
 one operation per edge, in this priority:
 
 #. A write-back that has already waited once (the deferred write).
-#. A combine read. The map stalls a read that would meet a deferred write.
-#. A write-back that has not waited. It loses to a combine read and moves
-   into the deferred-write register for one edge.
+#. A combine read. The map stalls a read whose bank takes a deferred write
+   on the next edge.
+#. A write-back that has not waited. It loses to a combine read or to a
+   deferred write in its bank, and moves into the deferred-write register
+   for one edge. No write waits twice, so read to write-back stays at 5.
 #. Drain reads and drain clears.
 
 Within one pass a sequential stream never meets its own write-back, because
@@ -171,16 +197,18 @@ Timeline
 
 The ``fakeram7_128x64`` context table holds one row per occasion: base (11
 bits), length (9), repetitions expected (4), hop mask (2), deadline slot (10),
-state (2, idle, open, complete or draining), repetitions received (4), the 16
-received bits and the timeout flag. Only the timeline and the register bus use
-the table. The word path reads the occasion map, a flip-flop copy of base,
+repetitions received (4) and the 16 received bits. The row state and the
+timeout flag are kept beside it in three 128-bit flop vectors (open, pending
+and timeout), so the strobe scan and the drain search read them without a
+table cycle. Only the timeline, the drain header and the register bus use the
+table. The word path reads the occasion map, a flip-flop copy of base,
 length, hop mask, open bit and expire bit that is written with the row.
 
 The last word of each repetition and hop (tag bit 22) posts an event at
 write-back into a 12-entry event FIFO. It reserves its entry at the map stage,
 and the map stalls while no entry is free, so an event is never lost. The
-timeline applies an event as a read-modify-write of the row in two table
-cycles:
+timeline applies one event at a time, as a read, a decision and a write in
+separate table cycles:
 
 * It sets received bit ``rep * 2 + hop``.
 * When the received bits of that repetition, masked by the hop mask, first
@@ -193,10 +221,13 @@ repetitions overlap, for example when the first hop of repetition 1 ends
 before the second hop of repetition 0. An event for a row that is not open
 still updates its received bits and count, but never completes it again.
 
-Events take the table ahead of the strobe scan and the register bus, but the
-scan and the register bus each get at least one table cycle in four, so
-neither starves. Full rate needs repetition-hops of at least two words, and
-one-word hops run at half rate.
+Table cycles rotate over four phases. Events have priority in phases 2 and
+3, the strobe scan in phase 0 and the register bus in phase 1, and each phase
+falls to the others when its owner has nothing to do. Neither the scan nor the
+register bus waits more than four cycles for the table. A slice therefore
+applies at most one event per four cycles. When last words come faster, the
+event FIFO fills, the map stalls, and the words wait in the slice input FIFO
+and behind the credits, so nothing is lost.
 
 Deadline
 --------
@@ -216,11 +247,12 @@ bit is set, and clears all expire bits. Words that reach the map after that
 cycle are dropped as closed. The scan then visits the 128 rows and completes,
 with the timeout flag, every open row that the rule above selects.
 
-Slot strobes are at least 1,024 core cycles apart. The scan needs at most two
-table cycles per row (a read, and a write for a row that times out), 256 in
-all, and gets at least one table cycle in four, so it ends within 1,024
-cycles and every expire bit is in place before the next strobe. A slot is at
-least 62.5 us long, so the rule holds with a wide margin.
+Slot strobes are at least 1,024 core cycles apart. The scan copies the open
+bits three cycles after the strobe, skips closed rows at one per cycle and
+reads each open row in one table cycle, for which it waits at most four
+cycles. A timeout changes only the flop vectors, so the scan ends within
+about 515 cycles and every expire bit is in place before the next strobe. A
+slot is at least 62.5 us long, so the rule holds with a wide margin.
 
 Drain
 -----
@@ -236,6 +268,11 @@ The drain engine sends two header beats and then ``length`` data beats in
 offset order. Each data word is cleared to zero after it is read, so the
 next occasion on those addresses starts from zero. The row is draining while
 the packet goes out and returns to idle after the last clear.
+
+A data word costs a read and then a clear on its bank port, and drain
+operations take only bank cycles that the combine path leaves free. A slice
+therefore drains at most one beat every two cycles. Two outputs serve eight
+slices, so in normal use the outputs, not the slices, bound the drain rate.
 
 Top output
 ----------
@@ -286,27 +323,54 @@ and the new number to all slices with equal latency.
 Protocol models
 ===============
 
-The occasion lifecycle and the register handshake, and the combine pipeline,
-are model-checked before their RTL (``make model``, outside CI). The message
-model covers configuration, words, events, strobe and deadline, drain, BIST
-and one-sided resets. The pipeline model covers the map stage, read, forwarding at
-every distance, the deferred write, write-back, event reservation, drain read
-and clear and bank arbitration, cycle by cycle, at two banks, three addresses
-and two occasions. Both leave out the LLR values and the metric arithmetic
-(the reference model checks those), the spine and its credits, and slot
-numbers beyond the few needed to reach a deadline and a wrap.
+The occasion lifecycle with the register handshake, and the combine
+pipeline, were model-checked before their RTL (``make model``, outside CI).
+Their sizes, and what each leaves out, are given in *Models*. Both pass on
+four threads:
 
-Modelling settled these rules, which stand above as the design's rules:
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Model
+     - States
+     - Time
+   * - lifecycle and register handshake
+     - 25 million
+     - 61 s
+   * - combine pipeline
+     - 1.5 million
+     - 123 s
+
+Modelling settled these rules, and the RTL follows each of them:
 
 * 16 received bits, one per repetition and hop, instead of a hop pair per
   occasion
-* expire bits, so that words of the slot after the deadline are dropped from
+* an expire bit per map entry, set also by a row write whose deadline is the
+  current slot, so that words of the slot after the deadline are dropped from
   the first cycle after the strobe
+* an event completes a row only while the row is open, and otherwise only
+  updates its received bits and count
 * a drain that starts only after the metrics and events of every word of its
-  row
+  row, with the registered busy query covering the event FIFO
+* a write-back that meets the deferred write in its bank is deferred as well,
+  and the map stalls a word whose bank takes a deferred write on the next edge
 * a core reset that aborts an outstanding register access, and an access
   abandoned by a register-side reset that is finished without done
+* the front end keeps its address and data registers through a register reset,
+  because the core may still take the abandoned request
+* a level crossing a synchronizer counts only after the synchronizer has
+  sampled it since its own reset, and the core takes only a rise of the
+  request level seen after its own reset
 * slot strobes at least 1,024 core cycles apart
+
+The forwarding takes another form in the RTL than in the pipeline model. The
+model compares distances 1 to 5 at the map and forwards from the write-back
+register and a three-entry history. The RTL compares distances 1 to 4 and
+forwards from the write-back register, the deferred-write register and a
+one-entry history, as "Slice word path" describes. The model does not check
+this form, and the unit testbench of the word path and the random bench runs
+cover it instead.
 
 Memories and BIST
 =================
@@ -343,24 +407,32 @@ levels stays within 120 ps. ``clk_reg`` enters on the south edge and feeds the
 register front end only. Crossings between the two clocks are the request and
 done levels through ``scb_sync2`` wrappers, with held address and data.
 
+The RTL writes every register under a plain enable. Synthesis turns each
+enable that covers 20 bits or more into an integrated clock gate (808 in the
+slice, mostly on the rows of the metric file, the occasion map and the input
+FIFO). Instantiated row gates were dropped because they made simulation about
+ten times slower.
+
 Resets
 ------
 
 ``rst_core_n`` and ``rst_reg_n`` are asserted low and may assert
 asynchronously. Each is synchronized at the top by a ``scb_reset_sync``
 wrapper, and every flop has a synchronous reset, because the ASAP7 scan flops
-have none. The core reset is stretched at the top by at least 16 cycles, the
-depth of the spine in both directions, so that words and credits in flight
-are flushed, and is then pipelined to the slices as ``rst_n``.
+have none. The ports behind a reset therefore close only when the
+synchronized reset arrives, a few cycles after the reset asserts. The core
+reset is stretched at the top by at least 16 cycles, the depth of the spine
+in both directions, so that words and credits in flight are flushed, and is
+then pipelined to the slices as ``rst_n``.
 
 After ``rst_n`` each slice clears its banks, context table and register files
 (256 cycles) and then raises a registered ready level. Until the top sees
 ready from a slice, it holds that slice's credit counter at zero and ignores
-its drain input. No port accepts a transfer while the logic behind it is in
-reset or clearing: ``ingN_ready`` stays low until every slice is ready, and
-``rp_ack`` stays low during ``rst_reg_n``. A reset of ``clk_reg`` alone does
-not disturb traffic. A reset of ``clk_core`` alone loses every occasion and
-every word in flight.
+its drain input. No port accepts a new transfer while the logic behind it is
+in reset or clearing. ``ingN_ready`` stays low until every slice is ready,
+and ``rp_ack`` stays low until the synchronized ``rst_reg_n`` ends. A reset
+of ``clk_reg`` alone does not disturb traffic. A reset of ``clk_core`` alone
+loses every occasion and every word in flight.
 
 Modes
 -----
@@ -401,9 +473,9 @@ Full scan uses mux-D flops, stitched by location after the first global
 placement. Each slice has 10 chains, stitched inside the slice. Each of the
 80 top chains is a short prefix of top ``clk_core`` flops, a lockup latch on
 the top side of the slice boundary and one slice chain. The ``clk_reg`` flops
-form chain 80, so every chain stays within one clock domain. Clock gates
-(``scb_clock_gate``) have their test enable on ``scan_en``, so they are
-forced on during shift.
+form chain 80, so every chain stays within one clock domain. The scan swap
+joins the test enable of every clock gate to ``scan_en``, so the gates are
+open during shift.
 
 Floorplan
 =========
@@ -438,22 +510,21 @@ drops of the two levels add, so the 3% static IR limit per rail is split into
 1% inside a slice and 2% at the top. At the SS corner (0.63 V) that is 6.3 mV
 and 12.6 mV. For IR analysis each 256x64 macro draws 3 mW and each 128x64
 macro 2 mW. These figures rest on the typical-only SRAM models and are
-estimates. The standard cells take the activity of the workload run once it
-exists.
+estimates. The standard cells will take the activity of the workload run.
+No IR analysis has been run yet.
 
 Sizes and margins
 =================
 
-The figures below are first estimates. We derive them again from the first
-synthesis and from the first routed slice, and the floorplan script sizes the
-outline from the synthesized netlist by the same steps.
+The figures below come from the first full-size synthesis of the slice. The
+floorplan script derives the outline by the same steps from every synthesized
+netlist, so the outline follows the design as it changes.
 
 Slice outline
 -------------
 
-The outline is sized from the area after routing and repair, not from
-synthesis, because scan flops, the clock tree, repair and hold buffers add
-a large share.
+The outline is sized from the area after repair, not from synthesis, because
+scan flops, the clock tree, repair and hold buffers add a large share.
 
 .. list-table::
    :header-rows: 1
@@ -468,47 +539,71 @@ a large share.
    * - context table
      - 16.72 x 21.6
      - 361.2
+   * - cells as synthesized
+     - 37,898 cells, 14,326 flops
+     - 8,641.0
    * - scan flops
-     - 12,300 x 0.3645 (SDFHx1)
-     - 4,483
+     - 14,326 x 0.0729 (SDFHx1 over DFFHQNx1)
+     - 1,044.4
+   * - clock tree, resizing and repair
+     - 15% of the two rows above
+     - 1,452.8
    * - hold buffers
      - 3,300 x 0.0729 (BUFx2), about five per macro input pin (665 pins)
-     - 241
-   * - other logic, clock tree and repair
-     - about 16,400 cells
-     - 2,676
-   * - cells after routing
+     - 240.6
+   * - cells after repair
      -
-     - 7,400
+     - 11,378.8
    * - cells and macros
      -
-     - 13,379
+     - 17,357.8
 
-We checked the flop count against a tally of the slice's registers: the
-metric register file (128 x 48 = 6,144), the occasion map (128 x 24 = 3,072),
-the input FIFO (12 x 101 = 1,212), the capture registers (8 x 64 = 512), the
-pipeline registers, history and deferred write (about 1,100), and the event
-FIFO, pending vector, counters and control (about 700). That gives about
-12,700, which is 400 flops (146 um2) above the figure in the table and would
-put the snapped outline below at about 63.6%. The floorplan script sizes the
-outline from the real flop count, so it absorbs such a difference.
+At 63% utilization the core needs 17,357.8 / 0.63 = 27,552 um2. A 3:2
+rectangle of that area is 203.3 x 135.5 um, long edge horizontal. Snapped to
+3,765 sites of 0.054 um and 502 rows of 0.27 um it is 203.31 x 135.54 um
+(27,557 um2, 63.0%). A core margin of 1.08 um on each side makes the slice
+outline 205.47 x 137.70 um.
 
-At 63% utilization of cells and macros the core needs 13,379 / 0.63 = 21,237
-um2. A 3:2 rectangle of that area is 178.5 x 119.0 um, long edge horizontal.
-Snapped to 3,306 sites of 0.054 um and 441 rows of 0.27 um it is 178.52 x
-119.07 um (21,257 um2, 62.9%).
+The first estimate was 12,300 flops and a core of 178.5 x 119.1 um. The
+synthesized slice has 14,326 flops, and three units hold most of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Unit
+     - Flops
+   * - metric register file (128 x 48 and its update pipeline)
+     - 6,583
+   * - occasion map
+     - 3,328
+   * - input FIFO (12 x 101 and pointers)
+     - 1,226
+   * - timeline, with the row state vectors
+     - 795
+   * - bank capture registers and collars
+     - 560
+   * - combine pipeline and weight multiply
+     - 972
+   * - register slave, drain, event FIFO, March C- and the rest
+     - 862
+
+Lanes per slice stay at 8. The slice has 37,907 cells with its macros, below
+the planned size of 64,000 cells that its sign-off limits fix, and fewer
+lanes would save little. The
+metric file and the occasion map, 9,911 of the 14,326 flops, do not depend on
+the lane count, and the input FIFO keeps its 37 tag bits per entry.
 
 Bank row channels
 -----------------
 
-The bank row needs 8 x 16.72 + 4 x 10 = 173.8 um for eight banks and four
-channels of at least 10 um. The slice is 178.5 um wide, so the spare 4.8 um
-goes to the channels, which come out at about 11.1 um. Each channel carries
-the 278 signal nets of its two banks (per bank 8 address, 64 write data, 64
-read data, chip enable, write enable and clock). Across 10 um there are 277
-vertical M3 tracks and 208 M5 tracks, 485 in all, so the nets use about 57%
-of them before the M5 straps. At 9 um that would be 64%, with less room at
-the channel mouths, where the hold buffers sit.
+The core is 203.31 um wide and the eight banks take 8 x 16.72 = 133.76 um, so
+each of the four channels gets (203.31 - 133.76) / 4 = 17.39 um, rounded
+down to the two-site grid, 17.28 um. Each channel carries the 278 signal
+nets of its two banks (per bank 8 address, 64 write data, 64 read data, chip
+enable, write enable and clock). Across 17.28 um there are about 480 vertical
+M3 tracks and 360 M5 tracks, so the nets use about a third of them before the
+M5 straps, and the channel mouths have room for the hold buffers.
 
 Spine height
 ------------
@@ -542,19 +637,25 @@ number. The horizontal routing layers give 27.8 tracks per um on M2 (pitch
 36 nm), 20.8 on M4 (48 nm) and 15.6 on M6 (64 nm). M2 also carries the rails
 and the spine cells' own wiring, and M6 carries straps, so we count 25% of M2,
 60% of M4 and 60% of M6 for through wires, which gives 28.8 tracks per um.
-The wires then need 1,181 / 28.8 = 41 um, and we plan a spine of 45 um, which
-leaves about 9% of the through tracks free. The spine cells (about 25,000,
-roughly 6,300 um2) fill less than a fifth of the band, so the wires, not the
-cells, set the height.
+The wires then need 1,181 / 28.8 = 41 um. We plan 45 um, which the floorplan
+rounds up to 167 rows (45.09 um) and which leaves about 9% of the through
+tracks free. The spine cells (32,160 and about 5,800 um2 as synthesized)
+fill about a sixth of the band, so the wires, not the cells, set the height.
 
 Die
 ---
 
-Channels between slices are 10 um (limit 12 um), and a 5 um margin on every
-side keeps the slices clear of the die edge and the pins.
+The top floorplan reads the slice outline from the slice abstract. Channels
+between slices are 185 sites (9.99 um, limit 12 um), and a margin of 16 rows
+(4.32 um) keeps the slices clear of the die edge and the pins. With slice
+width ``W`` and height ``H``:
 
-* width 4 x 178.52 + 3 x 10 + 2 x 5 = 754.1 um
-* height 2 x 119.07 + 45 + 2 x 5 = 293.1 um
+* width 4 W + 3 x 9.99 + 2 x 4.32
+* height 2 H + 45.09 + 2 x 4.32
+
+The current top floorplan was made from the earlier slice abstract of
+195.53 x 131.22 um, which gives a die of 820.75 x 316.17 um. With the outline
+of the latest synthesis (205.47 x 137.70 um) the die becomes 860.5 x 329.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -564,37 +665,40 @@ side keeps the slices clear of the die edge and the pins.
      - Lower left y (um)
      - Orientation
    * - slice ``c`` (south row, ``c`` 0 to 3)
-     - 5 + 188.52 c
-     - 5.00
+     - 4.32 + (W + 9.99) c
+     - 4.32
      - R0
    * - slice ``c + 4`` (north row)
-     - 5 + 188.52 c
-     - 169.07
+     - 4.32 + (W + 9.99) c
+     - 4.32 + H + 45.09
      - MX
    * - spine
      - 0
-     - 124.07 (to 169.07)
+     - 4.32 + H (to 4.32 + H + 45.09)
      -
-
-The floorplan script snaps these positions to the row and track grids.
 
 Clock insertion delay
 ---------------------
 
-The farthest slice clock pin is about 800 um of trunk from the southwest
-corner: about 525 um to the spine centre and 283 um from there to the
-outermost column tap. Buffered on M6 and M7 under a non-default rule, that
-trunk takes about 380 ps with RVT buffers and about 330 ps with LVT. The
-first plan gave the slice tree 250 ps, and with the 5% late derate of
-sign-off the RVT case came to (380 + 250) x 1.05 = 662 ps against the limit
-of 650 ps. The LVT case, 609 ps, left only 41 ps for the whole error of the
-trunk estimate.
+The first estimate put the farthest slice clock pin about 800 um of trunk
+from the southwest corner, about 380 ps with RVT buffers and 330 ps with LVT
+on M6 and M7 under a non-default rule. With a 250 ps slice tree and the 5%
+late derate of sign-off the RVT case came to (380 + 250) x 1.05 = 662 ps
+against the limit of 650 ps. We therefore hold the top to at most 400 ps and
+each slice to at most 200 ps, with LVT or SLVT buffers on the trunk. With both
+budgets spent in full, (400 + 200) x 1.05 = 630 ps, which leaves 20 ps.
 
-We therefore hold the top to at most 400 ps and each slice to at most 200 ps,
-with LVT or SLVT buffers on the trunk. With both budgets spent in full,
-(400 + 200) x 1.05 = 630 ps, which leaves 20 ps. With the expected LVT trunk
-it is (330 + 200) x 1.05 = 557 ps. A trial trunk is timed on the first top
-floorplan before the slice budget is fixed.
+A trial trunk on the first top floorplan runs 897 um from the corner pin to
+the clock pin of ``u_slice3``. With SLVT buffers (BUFx12f) every 70 um it
+reaches the spine centre at 310 ps and the far slice pin at 531 ps, 131 ps
+over the top's share. With the slice's 200 ps that is (531 + 200) x 1.05 =
+768 ps. The first 158 um, from the pin north to the spine, has no rows to
+hold a buffer and alone costs 108 ps, and the estimate prices the wire at the
+resistance of the lower layers, not of M6 and M7 under the rule. The budgets
+stay as they are. The next top floorplan gets a strip of rows along the west
+edge for the trunk, and the trunk is routed and estimated on M6 and M7 under
+the rule. The run is recorded in *Trial clock trunk on the first top
+floorplan*.
 
 Slice port budgets
 ------------------
@@ -608,40 +712,38 @@ of 357 ps against that arrival, and the top is held to the mirror image.
 Scan chains
 -----------
 
-A slice has about 12,300 flops, which 10 chains split into chains of about
-1,230. The slice limit of 1,450 leaves room for 14,500 flops, 18% more than
-planned. Stitching by location balances the chains of a slice to within one
-flop, well inside the 10% allowed.
+The slice has 14,326 flops, which stitching by location splits into 10 chains
+of 1,432 and 1,433, within one flop of each other. The limit of 1,450 leaves
+17 flops per chain, so about 170 more flops in the slice (1.2%) need an
+eleventh chain, for which the top has no scan pins.
 
 A top chain is a prefix of top ``clk_core`` flops, a lockup latch and one
-slice chain, and may hold at most 1,600 flops, so each prefix may hold
-1,600 minus its slice chain. We expect about 11,800 top ``clk_core`` flops,
-mostly the east beat buffers (8 x 12 x 67 = 6,432), the skid buffers, the
-spine registers and the drain path, or about 148 per prefix. That gives top
-chains of about 1,380 flops at the planned slice size, and 1,598 if every
-slice chain reached its limit of 1,450. The ``clk_reg`` front end has about
-150 flops in chain 80. At 100 MHz the longest chain loads in 16 us.
+slice chain, and may hold at most 1,600 flops. The prefixes hold 146 or 147
+top flops, so the top chains are 1,578 to 1,580 long, 20 below the limit.
+Chain 80 holds the 94 ``clk_reg`` flops. The margin at both levels is small,
+and the slice limit is reached first. At 100 MHz the longest chain loads in
+15.8 us.
 
 Credit depth
 ------------
 
 For a slice in the farthest column a credit is out for eight edges: switch,
-midway register, column tap, FIFO, map and credit register, column tap,
+midway register, port register, FIFO, map and credit register, port register,
 midway register and counter. With ``C`` credits a slice receives ``min(1, C /
 8)`` words per cycle. Eight credits would give exactly one word per cycle, and
 one further register on the path would cut that to 8/9. The input FIFO and the
 credit count are 12, which keeps one word per cycle with up to four more
-registers on the round trip. The count is checked again against the final
-stage count of the RTL.
+registers on the round trip. In the workload run port 3 keeps the slices of
+column 3 at one word per cycle, so the round trip of the RTL fits.
 
 March C- cycle count
 --------------------
 
 March C- runs six elements, up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
 down(r1, w0) and up(r0), that is 10 operations per word. On 256 words that is
-2,560 operations at one per cycle, and with pipeline fill and the start and
-done handshakes about 2,600 cycles, against a limit of 4,000. The context
-table's 1,280 operations run in the same cycles.
+2,560 operations at one per cycle, and the start and done handshakes bring it
+to 2,579 cycles in the BIST run, against a limit of 4,000. The context table's
+1,280 operations run in the same cycles.
 
 Budgets
 =======
@@ -672,23 +774,28 @@ Budgets
      - slice 1%, top 2%
      - 3%
    * - channels between slices
-     - 10 um
+     - 9.99 um
      - 12 um
    * - bank row channels
-     - about 11.1 um
+     - 17.28 um
      - at least 10 um
    * - SLVT share of cells
      - at each level
      - 28%
    * - cells
-     - slice 32,000, top 25,000
-     -
+     - slice 37,907 and top 32,168 as synthesized
+     - planned size 64,000, 50,000
    * - scan chains
      - slice chains 1,450 at most, top chains 1,600 at most, within 10% in a slice
      - 1,600
    * - March C-
-     - about 2,600 cycles, all 72 macros in parallel
+     - all 72 macros in parallel, 2,579 cycles
      - 4,000
 
-Lanes per slice is the sizing parameter. We plan 8, and 4 to 8 are accepted.
-At 4 the banks become ``fakeram7_256x32`` and slice throughput halves.
+At detailed placement with ideal clocks at SS the slice misses 714 ps by
+27.9 ps and the top meets it with 32.1 ps to spare. Both figures rest on the
+typical-only SRAM models and are estimates.
+
+Lanes per slice is the sizing parameter, accepted from 4 to 8. We keep 8
+(see "Slice outline"). At 4 the banks would become ``fakeram7_256x32`` and
+slice throughput would halve.
