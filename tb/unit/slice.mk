@@ -7,7 +7,7 @@ SLICE_UNIT_SOURCES = $(shell cat rtl/slice.f) \
 
 slice-unit:
 	mkdir -p $(SLICE_UNIT_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal --top-module slice_tb \
+	verilator --binary --timing --assert -j 4 -Wno-fatal --top-module slice_tb \
 		-Mdir $(SLICE_UNIT_DIR)/obj $(SLICE_UNIT_SOURCES) > $(SLICE_UNIT_DIR)/build.log 2>&1
 	$(SLICE_UNIT_DIR)/obj/Vslice_tb +period_ns=0.714 | tee $(SLICE_UNIT_DIR)/verilator.log
 	grep -qx 'BENCH PASS' $(SLICE_UNIT_DIR)/verilator.log
