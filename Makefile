@@ -10,6 +10,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
 include tb/bench.mk
 include tb/unit/wordpath.mk
 include tb/unit/slice.mk
@@ -23,12 +24,14 @@ help:
 	@echo "make unit             the unit testbenches"
 	@echo "make model            the protocol models (outside CI)"
 	@echo "make place-slice      the slice flow through detailed placement"
+	@echo "make final-slice      the slice through clock tree, routing, fill and GDS"
+	@echo "make views-slice      the routed slice's LEF and Liberty for the top"
 	@echo "make place-top        the top flow through detailed placement"
 	@echo "make signoff          both levels through sign-off"
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := design-check docs model-test vectors-check unit signoff-function place-slice place-top check-floorplan equiv-slice equiv-top signoff-early
+CI_STEPS := design-check docs model-test vectors-check unit signoff-function place-slice final-slice views-slice place-top check-floorplan equiv-slice equiv-top signoff-early
 
 ci:
 	@passed=0; failed=0; \

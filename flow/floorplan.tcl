@@ -71,6 +71,28 @@ foreach {name value} [list \
   puts $record [format "%s %.4f" $name $value]
 }
 
+
+# PIN TRACKS
+# The macros' pins must sit on the M4 tracks, or the router finds no access
+# to them, so each macro is lifted to the next y that puts its first signal
+# pin's centre on a track (48 nm pitch, 12 nm offset).
+proc snap_pins_y {master y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
+    set centre [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    break
+  }
+  set phase [expr {fmod($y + $centre - 0.012, 0.048)}]
+  if {$phase > 0.0005 && $phase < 0.0475} {
+    set y [expr {$y + 0.048 - $phase}]
+  }
+  return [expr {round($y * 1000) / 1000.0}]
+}
+
 # BANK ROW
 # Four facing pairs along the south edge: the left bank of a pair is mirrored
 # so that both sets of pins open into the channel between them.
@@ -92,7 +114,7 @@ foreach bank $banks position {0 1 2 3 4 5 6 7} {
     set orient R0
     set x [expr {$x + $bank_width + $channel}]
   }
-  place_macro -macro_name [$bank getName] -location [list $x $core_ly] -orientation $orient -exact
+  place_macro -macro_name [$bank getName] -location [list $x [snap_pins_y $bank_lef $core_ly]] -orientation $orient -exact
   if {$position % 2 == 0} {
     set channel_lx [expr {$x + $bank_width}]
     set channel_ux [expr {$channel_lx + $channel}]
@@ -117,7 +139,7 @@ set table [lindex [masters_of $table_master] 0]
 set table_lef [$table getMaster]
 set table_height [expr {double([$table_lef getHeight]) / $dbu}]
 set table_y [expr {$core_ly + floor(($core_height - $table_height) / $row_height) * $row_height}]
-place_macro -macro_name [$table getName] -location [list $core_lx $table_y] -orientation MY -exact
+place_macro -macro_name [$table getName] -location [list $core_lx [snap_pins_y $table_lef $table_y]] -orientation MY -exact
 close $record
 
 # TAPS

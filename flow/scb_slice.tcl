@@ -17,9 +17,9 @@ set row_halo 1.0
 
 # Area still to come after synthesis, per flop and in total.
 set scan_flop_growth 0.0729         ;# SDFHx1 over DFFHQNx1
-set repair_growth 0.15              ;# clock tree, resizing and repair buffers
-set hold_buffers 3300               ;# mostly on macro inputs
-set hold_buffer_master BUFx2_ASAP7_75t_L
+set repair_growth 0.09              ;# clock tree, resizing and repair, as routed in slice-route-1
+set hold_buffers 4700               ;# delay cells on shift and port paths, as routed
+set hold_buffer_master HB1xp67_ASAP7_75t_R
 
 # PINS
 # West to east along the north edge, which faces the spine.
@@ -35,9 +35,37 @@ set centre_pins {rst_n clk_core slice_ready}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# CLOCK TREE
+# SLVT buffers keep the insertion short. Clock wires are estimated on M5,
+# where the trunks are routed, since the platform's average wire has almost
+# three times its resistance.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 40
+set clock_max_slew 60
+set clock_wire_layer M5
+
+# REPAIR
+# Hold is repaired with the HB delay cells, which the general dont_use list
+# bars with every other xp cell.
+set hold_margin 10
+set setup_margin 5
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
+set bottom_route_layer M2
+set top_route_layer M6
+
+# FILL
+# Fill goes in after routing, so it has no metal of its own. The decap cells
+# carry M1 obstructions that could break spacing to the routed wires. Every
+# threshold is listed because a gap takes fill of its neighbours' implant.
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # POWER
 # Supply pins stay on M6, where the top's M7 straps land on them.

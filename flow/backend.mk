@@ -1,0 +1,66 @@
+PYTHON_EXE ?= python3
+
+.PHONY: cts-slice route-slice final-slice views-slice
+
+slice_backend_env = $(slice_env) FLOW_THREADS=$(BACKEND_THREADS)
+slice_backend_common = flow/setup_backend.tcl $(slice_common)
+
+# SLICE
+cts-slice: $(SLICE_DIR)/4_cts.odb
+route-slice: $(SLICE_DIR)/5_2_route.odb
+final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/route.png
+
+$(SLICE_DIR)/4_cts.sha: $(SLICE_DIR)/3_3_place_dp.sha flow/cts.tcl $(slice_backend_common) FORCE
+	$(refresh_hash)
+$(SLICE_DIR)/5_1_route_global.sha: $(SLICE_DIR)/4_cts.sha flow/route_global.tcl $(slice_backend_common) FORCE
+	$(refresh_hash)
+$(SLICE_DIR)/5_2_route.sha: $(SLICE_DIR)/5_1_route_global.sha flow/route_detail.tcl $(slice_backend_common) FORCE
+	$(refresh_hash)
+$(SLICE_DIR)/6_final.sha: $(SLICE_DIR)/5_2_route.sha flow/finish.tcl $(slice_backend_common) FORCE
+	$(refresh_hash)
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/4_cts.sha $(SLICE_DIR)/3_3_place_dp.odb
+	$(slice_backend_env) $(PNR_BACKEND) flow/cts.tcl > $(SLICE_DIR)/4_cts.log 2>&1 || (tail -20 $(SLICE_DIR)/4_cts.log; exit 1)
+$(SLICE_DIR)/5_1_route_global.odb: $(SLICE_DIR)/5_1_route_global.sha $(SLICE_DIR)/4_cts.odb
+	$(slice_backend_env) $(PNR_BACKEND) flow/route_global.tcl > $(SLICE_DIR)/5_1_route_global.log 2>&1 || (tail -20 $(SLICE_DIR)/5_1_route_global.log; exit 1)
+$(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.sha $(SLICE_DIR)/5_1_route_global.odb
+	$(slice_backend_env) $(PNR_BACKEND) flow/route_detail.tcl > $(SLICE_DIR)/5_2_route.log 2>&1 || (tail -20 $(SLICE_DIR)/5_2_route.log; exit 1)
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/6_final.sha $(SLICE_DIR)/5_2_route.odb
+	$(slice_backend_env) $(PNR_BACKEND) flow/finish.tcl > $(SLICE_DIR)/6_final.log 2>&1 || (tail -20 $(SLICE_DIR)/6_final.log; exit 1)
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb ;
+
+# GDS
+# The standard cells come from the kit's GDS. The memories have no layout in
+# the platform and stay as empty cells, each placed at its instance.
+slice_gds_cells = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+slice_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $< --lef $(slice_lefs) --gds $(slice_gds_cells) --allow-empty 'fakeram.*' \
+	  --out $@ > $(SLICE_DIR)/gds_merge.log 2>&1 || (tail -20 $(SLICE_DIR)/gds_merge.log; exit 1)
+
+# PICTURE
+# The picture script draws FLOW_STAGE of FLOW_BUILD into place.png, so the
+# routed DEF is linked into a folder of its own and the result renamed.
+$(SLICE_DIR)/route.png: $(SLICE_DIR)/final.def flow/picture.tcl
+	rm -rf $(SLICE_DIR)/picture_route && mkdir -p $(SLICE_DIR)/picture_route
+	ln -s ../final.def $(SLICE_DIR)/picture_route/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(SLICE_DIR)/picture_route FLOW_STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -no_splash -exit flow/picture.tcl > $(SLICE_DIR)/picture_route.log 2>&1 || (tail -20 $(SLICE_DIR)/picture_route.log; exit 1)
+	mv $(SLICE_DIR)/picture_route/place.png $@
+
+# VIEWS
+# The views for the top come from the routed slice, one session a corner.
+# They replace any set that abstract-slice wrote from an earlier stage, and
+# views.stage records the stage that the last set came from.
+views-slice: $(SLICE_DIR)/views_final.txt
+
+$(SLICE_DIR)/views_final.txt: $(SLICE_DIR)/final.odb $(SLICE_VIEW_SDC) flow/abstract.tcl
+	for corner in $(ABSTRACT_CORNERS); do \
+	  $(slice_env) FLOW_SDC=$(SLICE_VIEW_SDC) FLOW_CORNER=$$corner FLOW_ABSTRACT_STAGE=final \
+	  $(PNR) flow/abstract.tcl > $(SLICE_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(SLICE_DIR)/abstract_$$corner.log; exit 1; }; \
+	done
+	cat $(SLICE_DIR)/reports/clock_slew_TT.rpt > $@
