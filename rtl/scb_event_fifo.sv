@@ -92,9 +92,9 @@ module scb_event_fifo #(
   // CHECKS
   // A last word reserves its entry at the map stage, so a push never finds the
   // store full and the claims never pass the depth.
-  assert property (@(posedge clk) disable iff (!rst_n) !(store_write && (count == (PTR_BITS+1)'(STORE))))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_write && (count == (PTR_BITS+1)'(STORE))))
     else $error("event pushed into a full FIFO");
-  assert property (@(posedge clk) disable iff (!rst_n) claimed <= COUNT_BITS'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) claimed <= COUNT_BITS'(DEPTH))
     else $error("event FIFO claims pass its depth");
 
   // ENTRIES
