@@ -16,6 +16,7 @@ PNR_BACKEND = laypnr -threads $(BACKEND_THREADS) -no_splash -exit
 # SIMULATION
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
+include tools/checks_sim.mk
 
 # EQUIVALENCE
 EQUIV = eqcheck --config
