@@ -15,6 +15,7 @@ include tb/bench.mk
 include tb/unit/wordpath.mk
 include tb/unit/slice.mk
 include model/model.mk
+include checks/checks.mk
 
 .PHONY: help ci design-check docs vectors-check unit signoff-function signoff-early signoff clean
 
@@ -31,7 +32,7 @@ help:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := design-check docs model-test vectors-check unit signoff-function place-slice final-slice views-slice place-top check-floorplan equiv-slice equiv-top signoff-early
+CI_STEPS := design-check docs model-test vectors-check unit signoff-function place-slice final-slice views-slice place-top check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top signoff-early
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,115 @@
+CHECKS_DIR ?= build/checks
+CHECK_TIMEOUT ?= 600
+
+# The RTL and macro models may be replaced on the command line, which is how
+# a check is run on a copy with a fault in it.
+CHECK_RTL ?= $(shell cat rtl/slice.f rtl/top.f | awk 'NF && !seen[$$0]++')
+CHECK_MACROS ?= $(wildcard macros/*.v)
+
+LATENCY_INGRESS_LIMIT ?= 12
+LATENCY_READ_LIMIT ?= 5
+BIST_CYCLE_LIMIT ?= 4000
+
+.PHONY: checks check-xstate check-latency check-bist check-scan chain-map
+
+checks: check-xstate check-latency check-bist check-scan
+
+# Runs the command $(2) with its log in $(1) and prints the figure lines. A
+# check passes on exit status 0 with at least one figure, no FAIL and a
+# closing CHECK PASS, so a crash, a time-out or a cut log fails.
+define check_run
+	@mkdir -p $(dir $(1))
+	@start=$$(date +%s); \
+	timeout $(CHECK_TIMEOUT) $(2) > $(1) 2>&1; status=$$?; \
+	grep -E '  (PASS|FAIL)' $(1); \
+	echo "$(notdir $(basename $(1))): $$(( $$(date +%s) - start )) s, log $(1)"; \
+	if [ $$status -ne 0 ]; then echo "exit status $$status"; tail -5 $(1); exit 1; fi; \
+	if ! grep -q -E '  PASS' $(1); then echo "no figures in $(1)"; exit 1; fi; \
+	if grep -q -E '  FAIL' $(1); then exit 1; fi; \
+	if ! grep -q -x 'CHECK PASS' $(1); then echo "no verdict in $(1)"; exit 1; fi
+endef
+
+# Writes the file list $(1) of the RTL, the macro models and the testbench $(2).
+define check_files
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_MACROS) $(2) > $(1)
+endef
+
+# FOUR-STATE RESET
+check-xstate:
+	$(call check_files,$(CHECKS_DIR)/xstate/files.f,checks/xstate_tb.sv)
+	$(call check_run,$(CHECKS_DIR)/xstate/xstate.log,$(call check_sim_rtl,$(CHECKS_DIR)/xstate/files.f,xstate_tb))
+
+# WORD PATH LATENCY
+check-latency:
+	$(call check_files,$(CHECKS_DIR)/latency/files.f,checks/latency_tb.sv)
+	$(call check_run,$(CHECKS_DIR)/latency/latency.log,$(call check_sim_rtl,$(CHECKS_DIR)/latency/files.f,latency_tb,\
+	  +ingress_limit=$(LATENCY_INGRESS_LIMIT) +read_limit=$(LATENCY_READ_LIMIT)))
+
+# MEMORY BIST
+check-bist:
+	$(call check_files,$(CHECKS_DIR)/bist/files.f,checks/bist_tb.sv)
+	$(call check_run,$(CHECKS_DIR)/bist/bist.log,$(call check_sim_rtl,$(CHECKS_DIR)/bist/files.f,bist_tb,\
+	  +cycle_limit=$(BIST_CYCLE_LIMIT)))
+
+# SCAN SHIFT
+# Both levels run from their placed and stitched netlists, with the slice
+# netlist in all eight slices of the top. The flow's netlist is taken when it
+# is newer than the database and is written from the database otherwise. The
+# kit has cell models for RVT only, so the others are derived from them.
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_SLICE_DB ?= $(SLICE_DIR)/3_3_place_dp.odb
+SCAN_TOP_DB ?= $(TOP_DIR)/3_3_place_dp.odb
+SCAN_SLICE_CHAINS ?= $(SLICE_DIR)/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(TOP_DIR)/scan_chains.txt
+SCAN_SLICE_NETLIST ?= $(SCAN_DIR)/scb_slice.v
+SCAN_TOP_NETLIST ?= $(SCAN_DIR)/scb_top.v
+
+.PHONY: check-scan-slice check-scan-top
+
+# Writes the netlist $(1) from the database $(2), or copies the flow's own $(3).
+define scan_netlist
+	@mkdir -p $(dir $(1))
+	@test -f $(2) || { echo "no placed database $(2)"; exit 1; }
+	@if [ $(3) -nt $(2) ]; then \
+	  cp $(3) $(1); \
+	else \
+	  CHECK_DB=$(2) CHECK_NETLIST=$(1) $(PNR) checks/scan_netlist.tcl > $(1).log 2>&1 || \
+	    { tail -5 $(1).log; exit 1; }; \
+	fi
+endef
+
+$(SCAN_DIR)/scb_slice.v: FORCE
+	$(call scan_netlist,$@,$(SCAN_SLICE_DB),$(SLICE_DIR)/3_3_place_dp.v)
+
+$(SCAN_DIR)/scb_top.v: FORCE
+	$(call scan_netlist,$@,$(SCAN_TOP_DB),$(TOP_DIR)/3_3_place_dp.v)
+
+$(SCAN_DIR)/cells.v: checks/scan_cells.py
+	@mkdir -p $(dir $@)
+	python3 checks/scan_cells.py --models $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+SCAN_MODELS = $(SCAN_DIR)/cells.v macros/fakeram_256x64.v macros/fakeram7_128x64.v
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: $(SCAN_SLICE_NETLIST) $(SCAN_DIR)/cells.v
+	@test -f $(SCAN_SLICE_CHAINS) || { echo "no chain list $(SCAN_SLICE_CHAINS)"; exit 1; }
+	@printf '%s\n' $(SCAN_MODELS) $(SCAN_SLICE_NETLIST) checks/scan_shifter.sv checks/scan_slice_tb.sv \
+	  > $(SCAN_DIR)/slice_files.f
+	$(call check_run,$(SCAN_DIR)/scan_slice.log,$(call check_sim_gates,$(SCAN_DIR)/slice_files.f,scan_slice_tb,\
+	  +chains=$(SCAN_SLICE_CHAINS)))
+
+check-scan-top: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_DIR)/cells.v
+	@test -f $(SCAN_SLICE_CHAINS) || { echo "no chain list $(SCAN_SLICE_CHAINS)"; exit 1; }
+	@test -f $(SCAN_TOP_CHAINS) || { echo "no chain list $(SCAN_TOP_CHAINS)"; exit 1; }
+	@printf '%s\n' $(SCAN_MODELS) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) checks/scan_shifter.sv \
+	  checks/scan_top_tb.sv > $(SCAN_DIR)/top_files.f
+	$(call check_run,$(SCAN_DIR)/scan_top.log,$(call check_sim_gates,$(SCAN_DIR)/top_files.f,scan_top_tb,\
+	  +chains=$(SCAN_TOP_CHAINS) +slice_chains=$(SCAN_SLICE_CHAINS)))
+
+# CHAIN AND BIST MAP
+chain-map:
+	python3 checks/chain_map.py --slice-chains $(SLICE_DIR)/scan_chains.txt --top-chains $(TOP_DIR)/scan_chains.txt \
+	  --top-def $(TOP_DIR)/3_3_place_dp.def --slice-def $(SLICE_DIR)/3_3_place_dp.def --package rtl/scb_pkg.sv \
+	  --out doc/chain_map.rst
