@@ -89,14 +89,6 @@ module scb_event_fifo #(
     end
   end
 
-  // CHECKS
-  // A last word reserves its entry at the map stage, so a push never finds the
-  // store full and the claims never pass the depth.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_write && (count == (PTR_BITS+1)'(STORE))))
-    else $error("event pushed into a full FIFO");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) claimed <= COUNT_BITS'(DEPTH))
-    else $error("event FIFO claims pass its depth");
-
   // ENTRIES
   always_ff @(posedge clk) begin
     if (store_write) begin

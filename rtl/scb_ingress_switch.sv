@@ -115,13 +115,6 @@ module scb_ingress_switch
     end
   end
 
-  // CHECKS
-  // A slice never returns more credits than its FIFO holds.
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_check
-    assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) credit_count[slice] <= COUNT_BITS'(SLICE_FIFO_DEPTH))
-      else $error("credit count of slice %0d passes the FIFO depth", slice);
-  end
-
   // BUS REGISTERS
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -68,6 +68,16 @@ module wordpath_tb;
 
   scb_wordpath dut (.*);
 
+  // EVENT FIFO CHECKS
+  // A last word reserves its entry at the map stage, so no push may find the
+  // store full and the claims may never pass the depth.
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(dut.u_event_fifo.store_write && (dut.u_event_fifo.count == 4'(dut.u_event_fifo.STORE))))
+    else $error("event pushed into a full FIFO");
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    dut.u_event_fifo.claimed <= 4'(dut.u_event_fifo.DEPTH))
+    else $error("event FIFO claims pass its depth");
+
   // MODEL STATE
   int          errors = 0;
   int          cycle = 0;
