@@ -39,6 +39,12 @@ against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[25]"]
+reason = "reserved bits of context row word 0, which no slice register holds"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
