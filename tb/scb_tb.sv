@@ -478,8 +478,40 @@ module scb_tb;
       send(p, words[p]);
     end
     measure_window("ingress_words_per_cycle_random", 300);
-
     wait_packets(30000);
+
+    // FOUR PORTS INTO ONE SLICE, EACH SLICE IN TURN
+    for (int s = 0; s < SLICES; s++) begin
+      occasion_t shared;
+      longint start_words [PORTS];
+      longint taken [PORTS];
+      longint least;
+      longint most;
+      shared = allocate(s, 48, PORTS, 1, 20);
+      open_occasion(shared);
+      for (int p = 0; p < PORTS; p++) begin
+        word_list_t stream;
+        stream = {stream, rep_words(shared, p, 1'b1)};
+        send(p, stream);
+      end
+      core_cycles(8);
+      for (int p = 0; p < PORTS; p++) start_words[p] = ingress_accepted[p];
+      while (ingress_queue[0].size() > 0 && ingress_queue[1].size() > 0 && ingress_queue[2].size() > 0 &&
+             ingress_queue[3].size() > 0) @(posedge clk_core);
+      for (int p = 0; p < PORTS; p++) taken[p] = ingress_accepted[p] - start_words[p];
+      least = taken[0];
+      most = taken[0];
+      for (int p = 1; p < PORTS; p++) begin
+        if (taken[p] < least) least = taken[p];
+        if (taken[p] > most) most = taken[p];
+      end
+      // A port's two-entry skid buffer lets its count run ahead of its arbiter turns by two words.
+      if (most - least > 4)
+        fail($sformatf("slice %0d shared unevenly by four ports: %0d %0d %0d %0d words", s, taken[0], taken[1], taken[2],
+                       taken[3]));
+      wait_ingress(2000);
+    end
+    wait_packets(10000);
     check_counters();
     check_quiet();
   endtask
@@ -606,6 +638,27 @@ module scb_tb;
     reg_check(REG_ERROR, 0, '1, "ERROR after fast strobes");
   endtask
 
+  // Raises the strobe and offers one word for each of the given rows in the first cycles after it. The rows expire
+  // at this strobe, so every such word is dropped as closed.
+  task automatic strobe_with_words(input occasion_t rows [$]);
+    while (cycle - last_strobe_cycle < 1030) @(posedge clk_core);
+    @(negedge clk_core);
+    slot_strobe = 1'b1;
+    foreach (rows[i]) begin
+      word_t stray;
+      stray = stray_word(rows[i].slice, rows[i].row, rows[i].length - 1, 0);
+      stray.tag[22] = 1'b0;
+      offer(i % PORTS, stray);
+    end
+    @(posedge clk_core);
+    model.strobe();
+    last_strobe_cycle = cycle;
+    @(negedge clk_core);
+    slot_strobe = 1'b0;
+    wait_ingress(200);
+    core_cycles(300);
+  endtask
+
   function automatic int slot_plus(input int base, input int count);
     return (base + count + SLOTS) % SLOTS;
   endfunction
@@ -618,6 +671,8 @@ module scb_tb;
     occasion_t farther;
     occasion_t late;
     occasion_t edge_rows [PORTS];
+    occasion_t scanned [SLICES];
+    occasion_t expired [$];
     word_list_t words;
     logic [31:0] data;
     int start;
@@ -650,22 +705,9 @@ module scb_tb;
     core_cycles(200);
 
     // STROBE TO start+1 AND A WORD FOR EVERY EXPIRED ROW IN THE FIRST CYCLE AFTER IT
-    while (cycle - last_strobe_cycle < 1030) @(posedge clk_core);
-    @(negedge clk_core);
-    slot_strobe = 1'b1;
-    for (int p = 0; p < PORTS; p++) begin
-      word_t stray;
-      stray = stray_word(edge_rows[p].slice, edge_rows[p].row, 7, 0);
-      stray.tag[22] = 1'b0;
-      offer(p, stray);
-    end
-    @(posedge clk_core);
-    model.strobe();
-    last_strobe_cycle = cycle;
-    @(negedge clk_core);
-    slot_strobe = 1'b0;
-    wait_ingress(200);
-    core_cycles(300);
+    expired.delete();
+    for (int p = 0; p < PORTS; p++) expired.push_back(edge_rows[p]);
+    strobe_with_words(expired);
 
     // SLOT start+1: ROW WRITES JUST AFTER AND BEFORE THE DEADLINE
     late = allocate(1, 8, 1, 1, 0);
@@ -676,6 +718,17 @@ module scb_tb;
     expect_refusal(late, ROW_LATE, "row with its deadline 300 slots back");
     far = allocate(5, 10, 2, 1, 3);
     expect_refusal(far, 0, "row written three slots ahead");
+
+    // ROW 127 OF EVERY SLICE, EXPIRED BY THE SCAN AT start+4 AND CLOSED BY THE STROBE TO start+5
+    wait_packets(4000);
+    for (int s = 0; s < SLICES; s++) begin
+      scanned[s] = allocate(s, 6, 2, 1, 3);
+      scanned[s].row = 127;
+      scanned[s].base = 2040;
+      open_occasion(scanned[s]);
+      words = rep_words(scanned[s], 0, 1'b0);
+      send(s % PORTS, words);
+    end
     words = rep_words(by_count, 1, 1'b0);
     send(2, words);
     words = rep_words(far, 0, 1'b0);
@@ -692,7 +745,11 @@ module scb_tb;
     slot_strobe_spaced();
     reg_check(REG_SLOT, slot_plus(start, 4), 32'h3FF, "SLOT four strobes on");
     reg_check(slice_address(far.slice, 2 * far.row + 1), (OPEN << 10) | far.deadline, 32'h0000_0FFF, "row open in its deadline slot");
-    slot_strobe_spaced();
+    reg_check(slice_address(7, 2 * 127 + 1), (1 << 16) | (1 << 12) | (OPEN << 10) | scanned[7].deadline, '1,
+              "row 127 open in its deadline slot");
+    expired.delete();
+    for (int s = 0; s < SLICES; s++) expired.push_back(scanned[s]);
+    strobe_with_words(expired);
     words.delete();
     words.push_back(stray_word(far.slice, far.row, 2, 0));
     send(0, words);
@@ -776,11 +833,61 @@ module scb_tb;
     wait_packets(4000);
   endtask
 
+  // Row r of each slice expects one repetition but gets two, one word each, with two duplicate events of a filler row
+  // between them. The first event completes r, and its drain must wait for the second, whose pass through the
+  // timeline the strobe stalls at one of 24 offsets. The reference is told to expect both repetitions.
+  task automatic completed_row_event(input int offset, input occasion_t fillers [SLICES]);
+    occasion_t target [SLICES];
+    word_list_t words [PORTS];
+    for (int s = 0; s < SLICES; s++) begin
+      target[s] = allocate(s, 1, 1, 1, 10);
+      open_occasion(target[s]);
+      model.rows[s][target[s].row].reps_expected = 2;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      word_list_t first;
+      word_list_t second;
+      word_list_t filler;
+      first = rep_words(target[s], 0, 1'b1);
+      second = rep_words(target[s], 1, 1'b1);
+      filler = rep_words(fillers[s], 0, 1'b1);
+      words[s % PORTS] = {words[s % PORTS], first, filler, filler, second, filler, filler};
+    end
+    while (cycle - last_strobe_cycle < 1030) @(posedge clk_core);
+    @(negedge clk_core);
+    for (int p = 0; p < PORTS; p++) send(p, words[p]);
+    repeat (offset) @(negedge clk_core);
+    slot_strobe = 1'b1;
+    @(posedge clk_core);
+    model.strobe();
+    last_strobe_cycle = cycle;
+    @(negedge clk_core);
+    slot_strobe = 1'b0;
+    wait_packets(4000);
+  endtask
+
   task automatic test_events();
     occasion_t occasion;
     occasion_t race [PORTS];
     int lead [PORTS] = '{1, 2, 3, 6};
     word_list_t words [PORTS];
+    occasion_t neighbours [$];
+    occasion_t fillers [SLICES];
+
+    // ROWS 0 TO 15 OF EVERY SLICE OPEN TOGETHER, EACH WITH ITS OWN FIELDS
+    for (int n = 0; n < 16; n++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        occasion = allocate(s, 1 + (n + s) % 6, 1, (n % 3) + 1, 10);
+        open_occasion(occasion);
+        neighbours.push_back(occasion);
+      end
+    end
+    foreach (neighbours[i]) begin
+      word_list_t stream;
+      stream = {stream, occasion_words(neighbours[i], 1'b0)};
+      send(neighbours[i].slice % PORTS, stream);
+    end
+    wait_packets(4000);
 
     // ONE-WORD AND FOUR-WORD REPETITION-HOPS ACROSS STROBES
     for (int burst = 0; burst < 2; burst++) begin
@@ -816,6 +923,17 @@ module scb_tb;
     send(0, words[0]);
     wait_packets(4000);
 
+    // A REPETITION AFTER COMPLETION, ITS EVENT STALLED BY THE STROBE
+    for (int s = 0; s < SLICES; s++) begin
+      fillers[s] = allocate(s, 1, 2, 1, 200);
+      open_occasion(fillers[s]);
+    end
+    for (int offset = 8; offset < 32; offset++) completed_row_event(offset, fillers);
+    for (int p = 0; p < PORTS; p++) words[p].delete();
+    for (int s = 0; s < SLICES; s++) words[s % PORTS] = {words[s % PORTS], rep_words(fillers[s], 1, 1'b1)};
+    for (int p = 0; p < PORTS; p++) send(p, words[p]);
+    wait_packets(4000);
+
     // LAST WORD JUST BEFORE A TIME-OUT
     for (int p = 0; p < PORTS; p++) begin
       race[p] = allocate(p, 4 + p, 2, 1, 0);
@@ -829,6 +947,8 @@ module scb_tb;
   // TEST: DECODER BACKPRESSURE
   task automatic test_backpressure();
     int lengths [3] = '{12, 20, 64};
+    int order_rows [4] = '{77, 50, 20, 120};
+    occasion_t ordered [SLICES][4];
     word_list_t words [PORTS];
     for (int phase = 0; phase < 2; phase++) begin
       decoder_mode[0] = 2;
@@ -848,6 +968,46 @@ module scb_tb;
     end
     decoder_mode[0] = 0;
     decoder_mode[1] = 0;
+
+    // DRAIN ORDER WITH BOTH OUTPUTS HELD
+    // Row 77 of each slice completes first and holds the drain. Rows 50, 20 and 120 complete behind it in that
+    // order, and must then leave as 120, 20, 50, round robin from the row after 77.
+    decoder_mode[0] = 3;
+    decoder_mode[1] = 3;
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        ordered[s][k] = allocate(s, k == 0 ? 40 : 6 + s, 1, 1, 20);
+        ordered[s][k].row = order_rows[k];
+        open_occasion(ordered[s][k]);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      words[0].delete();
+      words[0] = {words[0], occasion_words(ordered[s][0], 1'b0)};
+      send(s % PORTS, words[0]);
+    end
+    wait_ingress(2000);
+    core_cycles(200);
+    for (int k = 1; k < 4; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        words[0].delete();
+        words[0] = {words[0], occasion_words(ordered[s][k], 1'b0)};
+        send(s % PORTS, words[0]);
+      end
+      wait_ingress(2000);
+      core_cycles(50);
+    end
+    core_cycles(200);
+    header_order.delete();
+    decoder_mode[0] = 0;
+    decoder_mode[1] = 0;
+    wait_packets(10000);
+    for (int s = 0; s < SLICES; s++) begin
+      int seen [$];
+      foreach (header_order[i]) if (header_order[i] / ROWS == s) seen.push_back(header_order[i] % ROWS);
+      if (seen.size() != 4 || seen[0] != 77 || seen[1] != 120 || seen[2] != 20 || seen[3] != 50)
+        fail($sformatf("slice %0d drained rows %p, expected 77, 120, 20, 50", s, seen));
+    end
     check_counters();
     check_quiet();
   endtask
@@ -1205,6 +1365,20 @@ module scb_tb;
   endtask
 
   // TEST: MEMORY BIST
+  // Polls BIST_CONTROL until done. March C- is 2,560 operations at one a cycle, so a shorter count skipped some.
+  task automatic bist_finish(output logic [31:0] data);
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_BIST_CONTROL, data);
+      if (!data[1] && !data[0]) fail($sformatf("BIST_CONTROL reads %08h, neither busy nor done", data));
+      polls++;
+    end while (!data[1] && polls < 400);
+    if (!data[1]) fail("BIST did not finish");
+    if (data[0]) fail($sformatf("BIST_CONTROL reads %08h, busy and done", data));
+    if (data[31:16] >= 4000 || data[31:16] < 2560) fail($sformatf("BIST took %0d cycles", data[31:16]));
+  endtask
+
   task automatic test_bist();
     occasion_t busy;
     occasion_t probe;
@@ -1213,7 +1387,7 @@ module scb_tb;
     logic [31:0] data;
     longint started;
     longint held_words [PORTS];
-    int polls;
+    logic [31:0] failed [3];
 
     // REFUSED WHILE A ROW IS OPEN
     busy = allocate(2, 1, 1, 1, 20);
@@ -1254,15 +1428,9 @@ module scb_tb;
     for (int p = 0; p < PORTS; p++) if (ingress_accepted[p] != held_words[p]) fail($sformatf("ing%0d accepted a word during BIST", p));
 
     // COMPLETION
-    polls = 0;
-    do begin
-      reg_read(REG_BIST_CONTROL, data);
-      polls++;
-    end while (!data[1] && polls < 400);
-    if (!data[1]) fail("BIST did not finish");
+    bist_finish(data);
     $display("FIGURE bist_cycles %0d", data[31:16]);
     note($sformatf("BIST done seen %0d core cycles after the start was acknowledged", cycle - started));
-    if (data[31:16] >= 4000 || data[31:16] == 0) fail($sformatf("BIST took %0d cycles", data[31:16]));
     if (!data[2]) fail("BIST_CONTROL pass bit low");
     reg_check(REG_BIST_FAIL0, 0, '1, "BIST_FAIL0");
     reg_check(REG_BIST_FAIL1, 0, '1, "BIST_FAIL1");
@@ -1297,6 +1465,35 @@ module scb_tb;
     end
     slot_strobe_spaced();
     wait_packets(20000);
+
+    // A RUN WITH SCAN MODE RAISED, WHICH FAILS
+    // Scan mode turns every capture register to its collar inputs, so the compares in that window cannot match.
+    reg_check(REG_STATUS_CORE, 32'h0000_FF1D, 32'h0000_FF1F, "STATUS before a second BIST");
+    reg_write(REG_BIST_CONTROL, 1);
+    reg_check(REG_BIST_CONTROL, 1, 32'h7, "BIST_CONTROL busy in a second run");
+    @(posedge clk_core);
+    scan_mode <= 1'b1;
+    core_cycles(300);
+    scan_mode <= 1'b0;
+    bist_finish(data);
+    if (data[2]) fail("BIST passed with scan mode raised during the run");
+    reg_read(REG_BIST_FAIL0, failed[0]);
+    reg_read(REG_BIST_FAIL1, failed[1]);
+    reg_read(REG_BIST_FAIL2, failed[2]);
+    note($sformatf("BIST with scan mode raised: fail %02h_%08h_%08h", failed[2][7:0], failed[1], failed[0]));
+    if ({failed[2][7:0], failed[1], failed[0]} == '0) fail("BIST with scan mode raised reports no failing macro");
+    reg_check(REG_STATUS_CORE, 32'h0000_FF15, 32'h0000_FF1F, "STATUS after a failed BIST");
+
+    // A CLEAN RUN CLEARS THE RESULT OF THE FAILED ONE
+    reg_write(REG_BIST_CONTROL, 1);
+    reg_check(REG_BIST_CONTROL, 1, 32'h7, "BIST_CONTROL busy after a failed run");
+    reg_check(REG_STATUS_CORE, 32'h0000_0002, 32'h0000_000E, "STATUS in a run after a failed one");
+    bist_finish(data);
+    if (!data[2]) fail("BIST_CONTROL pass bit low after a clean run");
+    reg_check(REG_BIST_FAIL0, 0, '1, "BIST_FAIL0 after a clean run");
+    reg_check(REG_BIST_FAIL1, 0, '1, "BIST_FAIL1 after a clean run");
+    reg_check(REG_BIST_FAIL2, 0, '1, "BIST_FAIL2 after a clean run");
+    reg_check(REG_STATUS_CORE, 32'h0000_FF1D, 32'h0000_FF1F, "STATUS after a clean run");
   endtask
 
   // TEST: REFERENCE VECTORS

@@ -26,6 +26,7 @@ module scb_tb_decoder #(
         fail($sformatf("dec%0d packet of occasion %0h cut after %0d beats", PORT, beats[0][9:0], beats.size()));
         beats.delete();
       end
+      if (data[64]) header_order.push_back(int'(data[9:0]));
       if (beats.size() > 0 || data[64]) beats.push_back(data);
       if (data[65] && beats.size() > 0) begin
         packets_seen++;
@@ -42,6 +43,7 @@ module scb_tb_decoder #(
     case (decoder_mode[PORT])
       0: ready <= 1'b1;
       1: ready <= ($urandom_range(99) < 60);
+      3: ready <= 1'b0;
       default: begin
         if (stall > 0) begin
           stall--;

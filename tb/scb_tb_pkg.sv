@@ -87,10 +87,11 @@ package scb_tb_pkg;
   int ingress_gap[PORTS] = '{0, 0, 0, 0}; // percent of cycles left idle
   longint ingress_accepted[PORTS] = '{0, 0, 0, 0};
   longint ingress_first_cycle[PORTS] = '{-1, -1, -1, -1};
-  int decoder_mode[DECODERS] = '{0, 0};   // 0 ready, 1 random, 2 long stalls
+  int decoder_mode[DECODERS] = '{0, 0};   // 0 ready, 1 random, 2 long stalls, 3 held low
   longint packets_seen = 0;
   bit keep_packets = 0;
   beat_t kept_beats[$];                   // every matched packet, in arrival order
+  int header_order[$];                    // occasion of every header beat 0, in arrival order
 
   function automatic void fail(string text);
     errors++;
