@@ -41,13 +41,11 @@ sdc = ["sdc/scb_top_shift.sdc"]
 name = "scan_in*"
 modes = ["func", "mbist"]
 input_pct = [0, 50]
-against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
 output_pct = [0, 50]
-against = "mean"
 
 [[timing.port]]
 name = "*"
