@@ -67,8 +67,8 @@ unit: wordpath-unit slice-unit
 
 # SIGN-OFF GROUPS USED WHILE WORKING
 signoff-function:
-	signoff run signoff/scb_slice.toml --only lock,design,bench --out $(BUILD)/signoff/function_slice
-	signoff run signoff/scb_top.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
+	signoff run signoff/scb_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_slice
+	signoff run signoff/scb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_top
 
 signoff-early: place-slice place-top
 	signoff run signoff/scb_slice.toml --early $(BUILD)/slice/3_3_place_dp.def --out $(BUILD)/signoff/early_slice
