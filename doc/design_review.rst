@@ -133,10 +133,10 @@ yet, and planned means that the check exists but has not been run.
      - The floorplan script sizes the outline from the area after repair of
        each synthesis (203.3 x 135.5 um core, 17.28 um bank channels at the
        first), and the die follows the slice.
-     - floorplan check in CI (58.5% at placement of ``slice-place-2``). The
-       repaired utilization is measured after the clock tree, and global-route
-       overflow at the channel mouths after routing. Neither has run.
-     - open
+     - floorplan check in CI; the routed slice of ``slice-route-2`` sits at
+       63.0% with no global-route overflow and no router violation, after the
+       estimate was calibrated on ``slice-route-1`` (61.1%)
+     - passes
    * - DR-11
      - Length 12 at one word per cycle: offset 0 of the next repetition reads
        the bank that offset 8 writes back, and the map stalls once per
@@ -212,6 +212,7 @@ yet, and planned means that the check exists but has not been run.
      - medium
      - Shift-mode constraints hold ``scan_mode`` at 1 and leave ``scan_en``
        free, so shift and capture are both timed at 100 MHz.
-     - shift-mode constraints, checked by the early sign-off run, which is
-       planned in CI
-     - planned
+     - the slice's whole sign-off run times the shift mode at SS and FF with
+       ``scan_mode`` at 1 and ``scan_en`` free: setup slack 4.67 ns, hold
+       slack 8.4 ps at FF (run ``slice-signoff-1``)
+     - passes

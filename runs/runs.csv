@@ -5,3 +5,4 @@ top-trunk-1,scb_top,f26f3d8,trial clock trunk,,,,,,,,531 ps from the corner pin 
 slice-place-2,scb_slice,ad37e9a,detailed placement,-27.9,-259.7,-7.2,,,,37907,clock gates inferred by synthesis; utilization 58.5%
 slice-route-1,scb_slice,c562d65,detailed route,10.2,0,8.0,0,0,8991,47815,macros moved onto the M4 pin tracks in a patched floorplan; utilization 61.1%; insertion 206 ps
 slice-route-2,scb_slice,5e68c08,detailed route,18.3,0,8.5,0,0,9050,49236,clean rebuild from synthesis; utilization 63.0%; insertion 201.8 ps; register skew 58.8 ps
+slice-signoff-1,scb_slice,5e68c08,sign-off (whole),22.9,0,8.4,0,0,9050,37898,24 checks passed; failed mutants gatesim structure record

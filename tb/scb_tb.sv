@@ -369,7 +369,11 @@ module scb_tb;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     core_reset_cycle = cycle;
+    // The outputs are unknown until the synchronized reset has acted, so the
+    // monitors drop whatever they collected from the power-up state.
+    decoder_flush = 1'b1;
     core_cycles(8);
+    decoder_flush = 1'b0;
     checks_enable = 1'b1;
     core_cycles(40);
     @(posedge clk_reg);
