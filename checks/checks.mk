@@ -113,3 +113,76 @@ chain-map:
 	python3 checks/chain_map.py --slice-chains $(SLICE_DIR)/scan_chains.txt --top-chains $(TOP_DIR)/scan_chains.txt \
 	  --top-def $(TOP_DIR)/3_3_place_dp.def --slice-def $(SLICE_DIR)/3_3_place_dp.def --package rtl/scb_pkg.sv \
 	  --out doc/chain_map.rst
+
+# LAYOUT CHECKS
+# These read the routed layouts of both levels. Flat timing links the top
+# netlist with the slice netlist in all eight slices and reads each level's
+# SPEF, the slice's once per instance. Every mode and corner is a session of
+# its own, as in sign-off.
+LAYOUT_DIR = $(CHECKS_DIR)/layout
+LAYOUT_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
+LAYOUT_SLICE_SPEF ?= $(SLICE_DIR)/final.spef
+LAYOUT_SLICE_DEF ?= $(SLICE_DIR)/final.def
+LAYOUT_SLICE_LEF ?= $(SLICE_DIR)/scb_slice.lef
+LAYOUT_TOP_NETLIST ?= $(TOP_DIR)/final.v
+LAYOUT_TOP_SPEF ?= $(TOP_DIR)/final.spef
+LAYOUT_TOP_DEF ?= $(TOP_DIR)/final.def
+
+FLAT_MODES ?= func mbist shift
+FLAT_CORNERS ?= SS FF
+FLAT_SETUP_LIMIT ?= 0
+FLAT_HOLD_LIMIT ?= 0
+CLOCK_INSERTION_LIMIT ?= 650
+CLOCK_SLICE_SKEW_LIMIT ?= 60
+CLOCK_LEVEL_SKEW_LIMIT ?= 120
+MACRO_SLACK_LIMIT ?= 0
+MACRO_TABLE ?= $(CHECKS_DIR)/macro_paths.txt
+CHANNEL_LIMIT ?= 12
+SLVT_LIMIT ?= 0.28
+SLICE_UTILIZATION ?= 0.62 0.64
+
+.PHONY: layout-checks check-flat flat-session check-clock check-macros check-layout
+
+layout-checks: check-flat check-clock check-macros check-layout
+
+# Environment of a flat session in mode $(1) at corner $(2).
+flat_env = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SDC_DIR=sdc CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+  CHECK_SLICE_NETLIST=$(LAYOUT_SLICE_NETLIST) CHECK_SLICE_SPEF=$(LAYOUT_SLICE_SPEF) \
+  CHECK_TOP_NETLIST=$(LAYOUT_TOP_NETLIST) CHECK_TOP_SPEF=$(LAYOUT_TOP_SPEF)
+
+# FLAT TIMING
+# Every session runs, so that all figures are printed, and the target fails
+# at the end if one of them failed.
+check-flat:
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(MAKE) --no-print-directory flat-session FLAT_MODE=$$mode FLAT_CORNER=$$corner || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+flat-session:
+	$(call check_run,$(LAYOUT_DIR)/flat_$(FLAT_MODE)_$(FLAT_CORNER).log,$(call flat_env,$(FLAT_MODE),$(FLAT_CORNER)) \
+	  CHECK_SETUP_LIMIT=$(FLAT_SETUP_LIMIT) CHECK_HOLD_LIMIT=$(FLAT_HOLD_LIMIT) $(PNR) checks/flat_slack.tcl)
+
+# CLOCK INSERTION AND SKEW
+check-clock:
+	$(call check_run,$(LAYOUT_DIR)/clock.log,$(call flat_env,func,SS) CHECK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	  CHECK_SLICE_SKEW_LIMIT=$(CLOCK_SLICE_SKEW_LIMIT) CHECK_LEVEL_SKEW_LIMIT=$(CLOCK_LEVEL_SKEW_LIMIT) \
+	  $(PNR) checks/flat_clock.tcl)
+
+# MACRO PATHS
+check-macros:
+	$(call check_run,$(LAYOUT_DIR)/macros.log,$(call flat_env,func,SS) CHECK_SLACK_LIMIT=$(MACRO_SLACK_LIMIT) \
+	  CHECK_TABLE=$(MACRO_TABLE) $(PNR) checks/flat_macros.tcl)
+
+# CHANNELS, THRESHOLDS AND UTILIZATION
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(LAYOUT_SLICE_LEF)
+
+check-layout:
+	$(call check_run,$(LAYOUT_DIR)/layout.log,python3 checks/layout_check.py --slice-def $(LAYOUT_SLICE_DEF) \
+	  --top-def $(LAYOUT_TOP_DEF) --lef $(LAYOUT_LEFS) --channel-limit $(CHANNEL_LIMIT) --slvt-limit $(SLVT_LIMIT) \
+	  --utilization $(SLICE_UTILIZATION))
