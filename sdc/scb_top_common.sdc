@@ -82,10 +82,11 @@ set_output_delay {*}$reg_clock -min 0 $register_outputs
 # SCAN PORTS
 # Chains 0 to 79 run on clk_core and chain 80 on clk_reg. scan_en and
 # scan_mode reach both domains, so they are timed against both clocks.
-# In shift the tester budget is 4 ns. Outside shift the chain inputs and
-# outputs take half the period of their clock from the mean arrival, as the
-# slice ports do. The scan outputs are gated by scan_mode, which holds them
-# low in func and mbist, so they are budgeted in shift and in the flow only.
+# In shift the tester budget is 4 ns. Outside shift the chain inputs take a
+# fifth of the period of their clock from the mean arrival, since they stand
+# still there and the prefix flops sit in the spine, up to 160 um from the
+# south edge. The scan outputs are gated by scan_mode, which holds them low
+# in func and mbist, so they are budgeted in shift and in the flow only.
 #
 # scan_en and scan_mode get a fifth of the period outside the top, so that
 # the flow builds their trees for the core clock. Behind their slice pins
@@ -106,8 +107,8 @@ if {$scb_mode eq "shift"} {
   set core_test_budget 4000
   set reg_test_budget 4000
 } else {
-  set core_scan_budget [expr {$core_period / 2.0}]
-  set reg_scan_budget [expr {$reg_period / 2.0}]
+  set core_scan_budget [expr {$core_period / 5.0}]
+  set reg_scan_budget [expr {$reg_period / 5.0}]
   set core_test_budget [expr {$core_period / 5.0}]
   set reg_test_budget [expr {$reg_period / 5.0}]
 }
@@ -139,16 +140,19 @@ if {$scb_mode eq "flow"} {
   }
 }
 
-# The flow leaves scan_en and scan_mode free so that shift and capture paths
-# get hold repair. Each clock's launch of these pins is timed into its own
-# domain only, since the two clocks are asynchronous outside shift and the
-# pins are static there.
-if {$scb_mode eq "flow"} {
+# The test pins carry an input delay for each clock. Each clock's launch of
+# them is timed into its own domain only: the tester drives them in step with
+# the clock of the flops they reach, and outside shift the two clocks are
+# asynchronous. Without this, shift times clk_core flops against the early
+# clk_reg reference and shows a false hold miss of some 250 ps.
+if {$scb_mode in {shift flow}} {
   # clk_reg flops take the test pins as launched by clk_reg
   set_false_path -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_reg]
   # clk_core flops take the test pins as launched by clk_core
   set_false_path -from [get_clocks clk_reg] -through $test_pins -to [get_clocks clk_core]
+}
 
+if {$scb_mode eq "flow"} {
   # scan_en and scan_mode hold still in function and change only while the
   # clocks run at the 10 ns shift period, where the shift mode of sign-off
   # times the same paths for setup. From the south edge to every slice they

@@ -35,12 +35,13 @@ name = "shift"
 sdc = ["sdc/scb_top_shift.sdc"]
 
 # PORT BUDGETS OUTSIDE THE SPECIFICATION'S
-# Chain ports outside shift take half the period from the mean clock arrival,
-# like any registered port; in shift every port takes the scan budget.
+# Chain inputs outside shift take a fifth of the period from the mean clock
+# arrival, since they stand still there; in shift every port takes the scan
+# budget.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
-input_pct = [0, 50]
+input_pct = [0, 20]
 
 [[timing.port]]
 name = "scan_out*"
