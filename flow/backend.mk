@@ -53,14 +53,53 @@ $(SLICE_DIR)/route.png: $(SLICE_DIR)/final.def flow/picture.tcl
 	mv $(SLICE_DIR)/picture_route/place.png $@
 
 # VIEWS
-# The views for the top come from the routed slice, one session a corner.
-# They replace any set that abstract-slice wrote from an earlier stage, and
-# views.stage records the stage that the last set came from.
+# The views for the top come from the routed slice, one session a corner, by
+# the pattern rule of flow/flow.mk.
 views-slice: $(SLICE_DIR)/views_final.txt
 
-$(SLICE_DIR)/views_final.txt: $(SLICE_DIR)/final.odb $(SLICE_VIEW_SDC) flow/abstract.tcl
-	for corner in $(ABSTRACT_CORNERS); do \
-	  $(slice_env) FLOW_SDC=$(SLICE_VIEW_SDC) FLOW_CORNER=$$corner FLOW_ABSTRACT_STAGE=final \
-	  $(PNR) flow/abstract.tcl > $(SLICE_DIR)/abstract_$$corner.log 2>&1 || { tail -20 $(SLICE_DIR)/abstract_$$corner.log; exit 1; }; \
-	done
+$(SLICE_DIR)/views_final.txt: $(slice_views)
 	cat $(SLICE_DIR)/reports/clock_slew_TT.rpt > $@
+
+# TOP
+.PHONY: cts-top route-top final-top
+
+top_backend_env = $(top_env) FLOW_THREADS=$(BACKEND_THREADS)
+top_backend_common = flow/setup_backend.tcl flow/scb_top_backend.tcl $(top_common)
+
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/5_2_route.odb
+final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/route.png
+
+$(TOP_DIR)/4_cts.sha: $(TOP_DIR)/3_3_place_dp.sha flow/clock_top.tcl $(top_backend_common) FORCE
+	$(refresh_hash)
+$(TOP_DIR)/5_1_route_global.sha: $(TOP_DIR)/4_cts.sha flow/route_global.tcl $(top_backend_common) FORCE
+	$(refresh_hash)
+$(TOP_DIR)/5_2_route.sha: $(TOP_DIR)/5_1_route_global.sha flow/route_detail.tcl $(top_backend_common) FORCE
+	$(refresh_hash)
+$(TOP_DIR)/6_final.sha: $(TOP_DIR)/5_2_route.sha flow/finish.tcl $(top_backend_common) FORCE
+	$(refresh_hash)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.sha $(TOP_DIR)/3_3_place_dp.odb
+	$(top_backend_env) $(PNR_BACKEND) flow/clock_top.tcl > $(TOP_DIR)/4_cts.log 2>&1 || (tail -20 $(TOP_DIR)/4_cts.log; exit 1)
+$(TOP_DIR)/5_1_route_global.odb: $(TOP_DIR)/5_1_route_global.sha $(TOP_DIR)/4_cts.odb
+	$(top_backend_env) $(PNR_BACKEND) flow/route_global.tcl > $(TOP_DIR)/5_1_route_global.log 2>&1 || (tail -20 $(TOP_DIR)/5_1_route_global.log; exit 1)
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.sha $(TOP_DIR)/5_1_route_global.odb
+	$(top_backend_env) $(PNR_BACKEND) flow/route_detail.tcl > $(TOP_DIR)/5_2_route.log 2>&1 || (tail -20 $(TOP_DIR)/5_2_route.log; exit 1)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_2_route.odb
+	$(top_backend_env) $(PNR_BACKEND) flow/finish.tcl > $(TOP_DIR)/6_final.log 2>&1 || (tail -20 $(TOP_DIR)/6_final.log; exit 1)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
+
+# The slices come from their own GDS, which holds the memories as empty cells.
+top_lefs = $(slice_lefs) $(abspath $(SLICE_DIR)/scb_slice.lef)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $< --lef $(top_lefs) --gds $(slice_gds_cells) --blocks $(SLICE_DIR)/final.gds \
+	  --allow-empty 'fakeram.*' --out $@ > $(TOP_DIR)/gds_merge.log 2>&1 || (tail -20 $(TOP_DIR)/gds_merge.log; exit 1)
+
+$(TOP_DIR)/route.png: $(TOP_DIR)/final.def flow/picture.tcl
+	rm -rf $(TOP_DIR)/picture_route && mkdir -p $(TOP_DIR)/picture_route
+	ln -s ../final.def $(TOP_DIR)/picture_route/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(TOP_DIR)/picture_route FLOW_STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -no_splash -exit flow/picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || (tail -20 $(TOP_DIR)/picture_route.log; exit 1)
+	mv $(TOP_DIR)/picture_route/place.png $@

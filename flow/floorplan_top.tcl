@@ -10,7 +10,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
 # Four columns of slices with a channel between columns, two rows with the
-# spine between them.
+# spine between them. A strip of rows west of the first column carries the
+# clock trunk from the corner pin up to the spine.
 set slice_lef [[ord::get_db] findMaster $slice_master]
 set slice_width [expr {double([$slice_lef getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_lef getHeight]) / $dbu}]
@@ -20,8 +21,23 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 set spine_rows [expr {int(ceil($spine_height / $row_height))}]
 set spine [expr {$spine_rows * $row_height}]
-set channel [expr {floor($slice_channel / $site_width) * $site_width}]
-set core_width [expr {4 * $slice_width + 3 * $channel}]
+
+# Every slice must stand on the sites and on the tracks of its pin layer, or
+# the router finds no way into its pins. Column pitch and strip are whole
+# multiples of both grids, and the channel takes what is left.
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set pin_pitch [[[[ord::get_db] getTech] findLayer $slice_pin_layer] getPitch]
+set grid_dbu [expr {[$site getWidth] * $pin_pitch / [gcd [$site getWidth] $pin_pitch]}]
+set grid [expr {double($grid_dbu) / $dbu}]
+set column_pitch [expr {ceil(($slice_width + $slice_channel) / $grid) * $grid}]
+set channel [expr {$column_pitch - $slice_width}]
+set strip [expr {ceil(($edge_space + $trunk_strip) / $grid) * $grid - $edge_space}]
+set core_width [expr {$strip + 4 * $slice_width + 3 * $channel}]
 set core_height [expr {2 * $slice_height + $spine}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
@@ -39,7 +55,7 @@ set core_ly [expr {double([$core yMin]) / $dbu}]
 set record [open $build/floorplan.txt w]
 puts $record "# written by flow/floorplan_top.tcl"
 foreach {name value} [list slice_width_um $slice_width slice_height_um $slice_height \
-    channel_um $channel spine_um $spine die_width_um $die_width die_height_um $die_height] {
+    channel_um $channel trunk_strip_um $strip spine_um $spine die_width_um $die_width die_height_um $die_height] {
   puts [format "%-20s %.3f" $name $value]
   puts $record [format "%s %.4f" $name $value]
 }
@@ -51,7 +67,7 @@ close $record
 set north_y [expr {$core_ly + $slice_height + $spine}]
 for {set s 0} {$s < 8} {incr s} {
   set column [expr {$s % 4}]
-  set x [expr {$core_lx + $column * ($slice_width + $channel)}]
+  set x [expr {$core_lx + $strip + $column * ($slice_width + $channel)}]
   if {$s < 4} {
     place_macro -macro_name u_slice$s -location [list $x $core_ly] -orientation R0 -exact
   } else {
@@ -62,7 +78,7 @@ for {set s 0} {$s < 8} {incr s} {
 # CHANNELS
 # Channels between columns are too narrow for tapped rows and carry only wires.
 for {set column 0} {$column < 3} {incr column} {
-  set channel_lx [expr {$core_lx + ($column + 1) * $slice_width + $column * $channel}]
+  set channel_lx [expr {$core_lx + $strip + ($column + 1) * $slice_width + $column * $channel}]
   set channel_ux [expr {$channel_lx + $channel}]
   create_blockage -region [list $channel_lx $core_ly $channel_ux [expr {$core_ly + $slice_height + $row_halo}]]
   create_blockage -region [list $channel_lx [expr {$north_y - $row_halo}] $channel_ux [expr {$north_y + $slice_height}]]
@@ -90,21 +106,30 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# TRUNK STRIP
+# The strip beside the slices holds only the trunk buffers, which are placed
+# on its rows by the clock stage. Its rows and taps stay, under a soft
+# blockage that keeps the placer's cells in the spine.
+set strip_ux [expr {$core_lx + $strip}]
+create_blockage -soft -region [list $core_lx $core_ly $strip_ux [expr {$core_ly + $slice_height + $row_halo}]]
+create_blockage -soft -region [list $core_lx [expr {$north_y - $row_halo}] $strip_ux [expr {$north_y + $slice_height}]]
+
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PINS
 # Ingress and decoder pins sit at the spine on the west and east edges. The
 # register port, strobe, scan and clk_reg reach the spine on M7 over the
-# south slices. clk_core enters at the south-west corner.
+# south slices. clk_core enters at the south-west corner, below the middle
+# of the trunk strip.
 set spine_low [expr {$core_ly + $slice_height + $row_halo}]
 set spine_high [expr {$north_y - $row_halo}]
 set spine_region [format "%.2f-%.2f" $spine_low $spine_high]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$spine_region
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$spine_region
 set_io_pin_constraint -pin_names [get_ports $south_pins] \
-  -region [format "bottom:%.2f-%.2f" [expr {$core_lx + 20}] [expr {$die_width - 20}]]
-place_pin -pin_name $corner_pin -layer $pin_layer_vertical -location [list [expr {$edge_space / 2}] 0] \
+  -region [format "bottom:%.2f-%.2f" [expr {$core_lx + $strip + 20}] [expr {$die_width - 20}]]
+place_pin -pin_name $corner_pin -layer $pin_layer_vertical -location [list [expr {$core_lx + $strip / 2}] 0] \
   -force_to_die_boundary
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layer_vertical
 

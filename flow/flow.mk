@@ -11,7 +11,7 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLD
 ABSTRACT_CORNERS = SS FF TT
 
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice \
-        synth-top floorplan-top place-top trunk-top check-floorplan check-floorplan-slice check-floorplan-top FORCE
+        synth-top floorplan-top place-top check-floorplan check-floorplan-slice check-floorplan-top FORCE
 
 FORCE:
 
@@ -76,9 +76,10 @@ $(SLICE_DIR)/3_3_place_dp.odb: $(SLICE_DIR)/3_3_place_dp.sha $(SLICE_DIR)/3_2_sc
 	$(slice_env) $(PNR) flow/place_detail.tcl > $(SLICE_DIR)/3_3_place_dp.log 2>&1 || (tail -20 $(SLICE_DIR)/3_3_place_dp.log; exit 1)
 	@tail -4 $(SLICE_DIR)/reports/place.rpt
 
-# The views come from the placed slice unless ABSTRACT_STAGE names an earlier
-# checkpoint, so that the top can start from the floorplan.
-ABSTRACT_STAGE ?= 3_3_place_dp
+# The views come from the routed slice. ABSTRACT_STAGE may name an earlier
+# checkpoint so that the top can start from the floorplan, but views from
+# before the slice's clock tree carry no insertion delay.
+ABSTRACT_STAGE ?= final
 SLICE_VIEW_SDC ?= sdc/scb_slice_views.sdc
 
 $(SLICE_DIR)/scb_slice_%.lib: $(SLICE_DIR)/$(ABSTRACT_STAGE).odb $(SLICE_VIEW_SDC) flow/abstract.tcl
@@ -91,7 +92,6 @@ $(SLICE_DIR)/scb_slice.lef: $(SLICE_DIR)/scb_slice_SS.lib
 synth-top: $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/2_3_scan_swap.odb
 place-top: $(TOP_DIR)/3_3_place_dp.odb $(TOP_DIR)/place.png
-trunk-top: $(TOP_DIR)/reports/trunk.rpt
 
 slice_views = $(SLICE_DIR)/scb_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),$(SLICE_DIR)/scb_slice_$(corner).lib)
 
@@ -134,10 +134,6 @@ $(TOP_DIR)/3_2_scan_stitch.odb: $(TOP_DIR)/3_2_scan_stitch.sha $(TOP_DIR)/3_1_pl
 $(TOP_DIR)/3_3_place_dp.odb: $(TOP_DIR)/3_3_place_dp.sha $(TOP_DIR)/3_2_scan_stitch.odb
 	$(top_env) $(PNR) flow/place_detail.tcl > $(TOP_DIR)/3_3_place_dp.log 2>&1 || (tail -20 $(TOP_DIR)/3_3_place_dp.log; exit 1)
 	@tail -4 $(TOP_DIR)/reports/place.rpt
-
-$(TOP_DIR)/reports/trunk.rpt: $(TOP_DIR)/2_2_pdn.odb flow/trunk.tcl flow/scb_top.tcl
-	$(top_env) $(PNR) flow/trunk.tcl > $(TOP_DIR)/trunk.log 2>&1 || (tail -20 $(TOP_DIR)/trunk.log; exit 1)
-	@cat $@
 
 # PICTURES
 %/place.png: %/3_3_place_dp.odb flow/picture.tcl

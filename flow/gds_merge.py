@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--blocks", nargs="*", default=[], help="layouts of hardened blocks, read after the cells")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells that may have no layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -52,6 +53,14 @@ def main():
     merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
     for path in args.gds:
         layout.read(path, merge)
+
+    # HARDENED BLOCKS
+    # A block's layout holds the same standard cells again. Its cells replace
+    # those of the same name, so that no shape is drawn twice.
+    replace = db.LoadLayoutOptions()
+    replace.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for path in args.blocks:
+        layout.read(path, replace)
 
     # MISSING LAYOUTS
     allowed = re.compile(args.allow_empty) if args.allow_empty else None

@@ -6,17 +6,20 @@ if {[info exists ::env(FLOW_CORNER)]} {
 }
 set block_masters [list $slice_master]
 set block_views [dict create $slice_master [dict create \
-  lef build/slice/scb_slice.lef lib build/slice/scb_slice_$slice_corner.lib]]
+  lef build/slice/scb_slice.lef lib build/slice/scb_slice_$slice_corner.lib \
+  lib_SS build/slice/scb_slice_SS.lib lib_FF build/slice/scb_slice_FF.lib]]
 
 # FLOORPLAN
 # About 1,100 east-west wires cross the spine at its east end on M2, M4 and
 # M6, some 62 tracks per um together. At 40 % usable that is 44 um.
 set spine_height 45.0
 set max_channel 12.0
-set slice_channel 10.0              ;# between columns
+set slice_channel 10.0              ;# between columns, at least
+set slice_pin_layer M5
 set edge_space 4.32                 ;# die edge to the slices, 16 rows
 set row_halo 1.0
 set core_space $edge_space
+set trunk_strip 17.28               ;# rows west of column 0, wide enough for taps
 
 # PINS
 set west_pins {ing*}
@@ -29,6 +32,8 @@ set pin_layer_vertical M7
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set bottom_route_layer M2
+set top_route_layer M7
 
 # POWER
 # M8 and M9 carry power over the whole die, M7 joins them to the slices' M6
@@ -48,8 +53,47 @@ set tap_distance 25
 set min_tapped_row 14.0
 
 # CLOCK TRUNK
+# The trunk runs north in the strip, east along the spine centre to the
+# middle of the die, and splits there into an H over the four column taps, so
+# every tap sits behind the same buffers and the same length of wire. It is
+# routed on M6 and M7 at 0.16 um, the next width that these layers allow
+# above the minimum (a double width is refused and tapered by the router),
+# with the 0.072 um spacing of wide metal.
 set trunk_buffer BUFx12f_ASAP7_75t_SL
-set trunk_spacing 70.0
+set trunk_hop 120.0
+set trunk_layers M6-M7
+set trunk_rule clock_trunk
+set trunk_width 0.16
+set trunk_spacing 0.072
+set spine_root_buffer BUFx16f_ASAP7_75t_SL
+set lockup_root_buffer BUFx12f_ASAP7_75t_SL
+set lockup_pattern lockup_*
+
+# CLOCK TREE
+# Under each tap the spine registers get a tree of their own, about as deep
+# as the path from a slice pin to the slice registers. The lockup latches
+# share one tree from the west end of the spine.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_master ICGx5_ASAP7_75t_L
+set gated_net_span 30.0             ;# um, half perimeter of a gate's registers
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 40
+set clock_max_slew 60
+set clock_wire_layer M5
+
+# REPAIR
+# Flat timing reads hold between the levels 4 to 6 ps worse than the slice
+# views do, and extraction took up to 11 ps from the hold slack of the global
+# routes, which the hold margin covers.
+set hold_margin 15
+set setup_margin 5
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# FILL
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # SCAN
 set scan_enable_port scan_en

@@ -27,11 +27,16 @@ foreach corner $corners {
 set_dont_use {*DFFHQx4_ASAP7* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # BLOCKS
-# The macros have a typical view only, which serves both corners.
+# The macros have a typical view only, which serves both corners. A hardened
+# block has a view for each corner.
 foreach master $block_masters {
   read_lef [dict get $block_views $master lef]
   foreach corner $corners {
-    read_liberty -corner $corner [dict get $block_views $master lib]
+    set view [dict get $block_views $master lib]
+    if {[dict exists $block_views $master lib_$corner]} {
+      set view [dict get $block_views $master lib_$corner]
+    }
+    read_liberty -corner $corner $view
   }
 }
 
@@ -132,6 +137,11 @@ proc write_stage_report {stage {extra {}}} {
       puts $report [format "%s %.1f" $name $value]
     }
   }
+  if {[llength [info procs level_clock_figures]]} {
+    foreach {name value} [level_clock_figures $stage] {
+      puts $report [format "%s %.1f" $name $value]
+    }
+  }
   foreach {name value} $extra {
     puts $report "$name $value"
   }
@@ -160,4 +170,9 @@ proc clock_figures {corner} {
       macro_clock_max_${corner}_ps [lindex $macro_times end]
   }
   return $figures
+}
+
+# Procedures of the level's own back end.
+if {[file exists flow/${level}_backend.tcl]} {
+  source flow/${level}_backend.tcl
 }

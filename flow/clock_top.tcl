@@ -1,0 +1,288 @@
+source flow/setup_backend.tcl
+load_stage 3_3_place_dp
+file mkdir $build/reports
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc centre_of {box} {
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A buffer under a placement blockage is put on a site of the row there and
+# fixed, so that legalization keeps it in the trunk strip.
+proc place_in_blockage {inst x y} {
+  global block
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {$y < [$row_box yMin] || $y >= [$row_box yMax] || $x < [$row_box xMin] || $x > [$row_box xMax]} {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      set left [expr {$x - [[$inst getMaster] getWidth] / 2}]
+      set left [expr {[$row_box xMin] + max(0, ($left - [$row_box xMin]) / $site) * $site}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      return 1
+    }
+  }
+  return 0
+}
+
+# A buffer placed at x y in um, driven by net, and the new net that it drives.
+proc add_buffer {name master x y net} {
+  global block db dbu
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {int(round($x * $dbu))}]
+  set y [expr {int(round($y * $dbu))}]
+  if {![place_in_blockage $inst $x $y]} {
+    $inst setLocation [expr {$x - $width / 2}] $y
+    $inst setPlacementStatus PLACED
+  }
+  [$inst findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_y]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Buffers every hop or less along a straight leg, the last one at its end.
+proc add_leg {prefix master from to hop net} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(round($length / $hop)))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($count)}]
+    set net [add_buffer ${prefix}_$i $master $x $y $net]
+  }
+  return $net
+}
+
+# PORT BUFFERS
+buffer_ports
+
+# GEOMETRY
+set port_net [[$block findBTerm $corner_pin] getNet]
+lassign [centre_of [[lindex [[$block findBTerm $corner_pin] getBPins] 0] getBBox]] pin_x pin_y
+set core [$block getCoreArea]
+set south_top [um [[[$block findInst u_slice0] getBBox] yMax]]
+set north_bottom [um [[[$block findInst u_slice4] getBBox] yMin]]
+set spine_y [expr {($south_top + $north_bottom) / 2}]
+set columns {}
+for {set c 0} {$c < 4} {incr c} {
+  lappend columns [lindex [centre_of [[$block findInst u_slice$c] getBBox]] 0]
+}
+set centre_x [expr {([lindex $columns 0] + [lindex $columns 3]) / 2}]
+set pair_x [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
+                 [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
+
+# SINKS BY COLUMN
+# Every register of the spine joins the tree of the nearest column tap. The
+# slice clock pins are kept apart and hung on the tap itself. The lockup
+# latches pass the last top bit of a chain to its slice on the falling edge,
+# across up to 400 um of spine, so they are clocked early from a tree of
+# their own at the west end of the spine.
+set sinks [dict create]
+set lockups {}
+foreach pin [$port_net getITerms] {
+  set inst [$pin getInst]
+  $pin disconnect
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    continue
+  }
+  set x [lindex [centre_of [$inst getBBox]] 0]
+  set column 0
+  while {$column < 3 && $x > ([lindex $columns $column] + [lindex $columns [expr {$column + 1}]]) / 2} {
+    incr column
+  }
+  if {[string match $lockup_pattern [$inst getName]]} {
+    lappend lockups $pin
+  } else {
+    dict lappend sinks $column $pin
+  }
+}
+
+# TRUNK
+# North from the pin through the strip, then east along the spine centre.
+set trunk_start [list $pin_x [expr {[um [$core yMin]] + 0.5}]]
+set net [add_buffer clock_trunk_0 $trunk_buffer {*}$trunk_start $port_net]
+set net [add_leg clock_trunk_north $trunk_buffer $trunk_start [list $pin_x $spine_y] $trunk_hop $net]
+set lockup_net [add_buffer clock_lockup $lockup_root_buffer [expr {$pin_x + 3.0}] $spine_y $net]
+foreach pin $lockups {
+  $pin connect $lockup_net
+}
+set tree_nets [list [$lockup_net getName]]
+set net [add_leg clock_trunk_east $trunk_buffer [list $pin_x $spine_y] [list $centre_x $spine_y] $trunk_hop $net]
+set trunk_nets [list $port_net]
+foreach candidate [$block getNets] {
+  if {[string match clock_trunk_* [$candidate getName]]} {
+    lappend trunk_nets $candidate
+  }
+}
+
+# H OVER THE COLUMN TAPS
+set tap_nets {}
+set branch_nets {}
+foreach side {0 1} {
+  set branch [add_leg clock_branch_$side $trunk_buffer [list $centre_x $spine_y] \
+                [list [lindex $pair_x $side] $spine_y] $trunk_hop $net]
+  foreach c [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
+    lappend branch_nets $branch
+    lappend tap_nets [add_leg clock_tap_$c $trunk_buffer [list [lindex $pair_x $side] $spine_y] \
+                        [list [lindex $columns $c] $spine_y] $trunk_hop $branch]
+  }
+}
+foreach candidate [$block getNets] {
+  if {[regexp {^clock_(branch|tap)_} [$candidate getName]]} {
+    lappend trunk_nets $candidate
+  }
+}
+
+# COLUMN TAPS
+# Each tap drives the two slice pins of its column. The root of the spine
+# tree stands beside it but hangs on the branch ahead of it, one buffer
+# earlier. Hung on the tap, the spine registers came 20 ps nearer the slice
+# registers, but adjacent spine trees then differed by up to 115 ps at the
+# east end, and repair on the global routes lost 180 ps there.
+for {set c 0} {$c < 4} {incr c} {
+  set tap [lindex $tap_nets $c]
+  foreach s [list $c [expr {$c + 4}]] {
+    [[$block findInst u_slice$s] findITerm clk_core] connect $tap
+  }
+  set net [add_buffer clock_spine_$c $spine_root_buffer [expr {[lindex $columns $c] - 3.0}] $spine_y \
+             [lindex $branch_nets $c]]
+  foreach pin [dict get $sinks $c] {
+    $pin connect $net
+  }
+  lappend tree_nets [$net getName]
+}
+
+# ROUTING RULE
+set rule_layers [string map {- :} $trunk_layers]
+create_ndr -name $trunk_rule -width [list $rule_layers $trunk_width] -spacing [list $rule_layers $trunk_spacing]
+foreach net $trunk_nets {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+  set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+}
+
+# CLOCK GATES
+# The tree builder leaves the net behind a gate on a named net as it is, so
+# each gate drives its registers alone. A stronger gate keeps their clock
+# edges sharp, and the builder still balances the gated registers against
+# the rest of the tree. Registers behind a gate that lie far apart get a
+# tree of their own.
+set gate_master [$db findMaster $clock_gate_master]
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  set gated [[$inst findITerm GCLK] getNet]
+  set box [$gated getTermBBox]
+  if {[um [expr {[$box dx] + [$box dy]}]] > $gated_net_span} {
+    lappend gated_nets [$gated getName]
+  }
+}
+puts "[llength $gated_nets] gated nets span over $gated_net_span um"
+
+# LEGALIZATION
+# The trunk is kept out of the tree builder and of repair.
+detailed_placement
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|branch|tap|spine|lockup)(_|$)} [$inst getName]]} {
+    lappend fixed_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $fixed_cells]
+set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
+
+# SPINE TREES
+lappend tree_nets clk_reg
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The trees behind far-spread gates are built first, so that the spine trees
+# are balanced with the delay behind those gates in view.
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+}
+
+# Without -no_tree_balance the builder holds the lockup tree back to the
+# latest spine tree, which takes away the early clock the latches need.
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_tree_balance
+read_constraints_after_tree
+estimate_parasitics -placement
+
+# SLICE BALANCE
+# Mean spine register arrival of each column against the mean arrival of the
+# slice registers beside it: the slice pin arrival plus the clock tree path
+# of the slice view, and plus the latency that the routed slice measured
+# from its own port. The columns are left as the tree builder makes them.
+# Delay buffers that brought every column to the latest one cut the skew
+# between the levels from 110 to 64 ps, but the ingress registers then lay
+# late against the mean arrival that the port budgets count from, and their
+# input paths missed setup by 38 ps behind hold buffers.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [lindex [arrival_at $pin SS] 1]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc column_pins {c} {
+  global sinks
+  return [lmap pin [dict get $sinks $c] {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
+}
+
+set view_latency [expr {([slice_view_latency min_clock_tree_path] + [slice_view_latency max_clock_tree_path]) / 2}]
+set own_latency [expr {([slice_own_latency min] + [slice_own_latency max]) / 2}]
+set record [open $build/reports/clock_balance.rpt w]
+puts $record [format "slice_view_latency_mean_SS_ps %.1f" $view_latency]
+puts $record [format "slice_own_latency_mean_SS_ps %.1f" $own_latency]
+for {set c 0} {$c < 4} {incr c} {
+  set slice_pin [lindex [arrival_at [get_pins u_slice$c/clk_core] SS] 1]
+  set spine [mean_arrival [column_pins $c]]
+  puts $record [format "column_%d_spine_mean_SS_ps %.1f" $c $spine]
+  puts $record [format "column_%d_spine_minus_slice_view_ps %.1f" $c [expr {$spine - $slice_pin - $view_latency}]]
+  puts $record [format "column_%d_spine_minus_slice_own_ps %.1f" $c [expr {$spine - $slice_pin - $own_latency}]]
+}
+close $record
+puts [exec cat $build/reports/clock_balance.rpt]
+
+# REPAIR
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+unset_dont_use $delay_cells
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+set_dont_use $delay_cells
+
+# LEGALIZATION
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew -scenes SS
+report_checks -path_delay max -scenes SS -format full_clock_expanded > $build/reports/cts_setup_path.rpt
+report_checks -path_delay min -scenes FF -format full_clock_expanded > $build/reports/cts_hold_path.rpt
+write_stage_report cts
+save_stage 4_cts
