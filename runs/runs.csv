@@ -1,8 +1,9 @@
 run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 slice-place-1,scb_slice,f26f3d8,detailed placement,5.8,0,-9.1,,,,41111,first full-size placement; ideal clocks at SS; utilization 58.5%
 top-place-1,scb_top,f26f3d8,detailed placement,32.1,0,39.9,,,,32105,slice views from the placed slice before its clock tree
-top-trunk-1,scb_top,f26f3d8,trial clock trunk,,,,,,,,531 ps from the corner pin to the far slice pin against a 400 ps budget
+top-trunk-1,scb_top,f26f3d8,trial clock trunk,,,,,,,,531 ps from the corner pin to the far slice pin against a 400 ps budget; superseded by top-route-1
 slice-place-2,scb_slice,ad37e9a,detailed placement,-27.9,-259.7,-7.2,,,,37907,clock gates inferred by synthesis; utilization 58.5%
 slice-route-1,scb_slice,c562d65,detailed route,10.2,0,8.0,0,0,8991,47815,macros moved onto the M4 pin tracks in a patched floorplan; utilization 61.1%; insertion 206 ps
 slice-route-2,scb_slice,5e68c08,detailed route,18.3,0,8.5,0,0,9050,49236,clean rebuild from synthesis; utilization 63.0%; insertion 201.8 ps; register skew 58.8 ps
 slice-signoff-1,scb_slice,5e68c08,sign-off (whole),22.9,0,8.4,0,0,9050,37898,24 checks passed; failed mutants gatesim structure record
+top-route-1,scb_top,537cead,detailed route,7.3,0,9.5,0,0,7410,46788,trunk from the southwest corner; top share 304 ps; flat insertion 496 ps; cross-level skew 110 ps flat
