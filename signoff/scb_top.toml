@@ -93,9 +93,15 @@ scheme = "qualified"
 from = ["u_core_regs.rdata*"]
 reason = "held by the core while done is high; the front end loads rp_rdata only once the synchronized done is seen"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches on the top side of each slice boundary, one per chain, open while clk_core is low so that the slice's first flop takes the top prefix's last bit half a cycle late"
+
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, lockup latches join the top prefixes to the slice chains; the RTL ties scan_out low"
