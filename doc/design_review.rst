@@ -111,10 +111,11 @@ yet, and planned means that the check exists but has not been run.
      - medium
      - Top 400 ps, slice 200 ps, LVT or SLVT trunk on M6 and M7 with a
        non-default rule, trial trunk on the first top floorplan.
-     - trial trunk ``top-trunk-1``: 531 ps to the far slice pin against the
-       top's 400 ps. The insertion-delay check on flat timing needs the clock
-       trees and has not run.
-     - open
+     - trial trunk ``top-trunk-1`` missed (531 ps to the far slice pin);
+       the routed trunk of ``top-route-1`` reaches every slice pin at 302 to
+       304 ps, and ``make check-clock`` on flat timing measures 496 ps to the
+       latest flop or macro at SS
+     - passes
    * - DR-9
      - A credit for the farthest column is out for 8 edges, so an 8-entry FIFO
        gives one word per cycle only with no further register, and 8/9 with

@@ -134,10 +134,10 @@ Clocks
 ``clk_core`` enters at the southwest corner and reaches every flop and macro
 within 650 ps. Of that the top spends at most 400 ps on a trunk to the spine
 centre and a balanced tree to the column taps, and a slice at most 200 ps.
-Skew stays within 60 ps inside a slice and within 120 ps across levels. A
-trial trunk on the first top floorplan reached the far slice pin at 531 ps, so
-the top's share is not met yet (*Junagadh-SCB plan*, section "Clock insertion
-delay"). The Liberty view carries the block's insertion delay to its port
+Skew stays within 60 ps inside a slice and within 120 ps across levels. The
+routed trunk reaches the eight slice pins at 302 to 304 ps, and flat timing
+at SS measures 496 ps to the latest flop or macro (*Junagadh-SCB plan*,
+section "Clock insertion delay"). The Liberty view carries the block's insertion delay to its port
 registers, so the SoC balances its own tree against it. ``clk_reg`` enters on the south
 edge and feeds only the register front end. The two clocks are asynchronous,
 and every crossing between them is inside the block. In ``shift`` mode the SoC

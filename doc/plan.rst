@@ -688,17 +688,21 @@ against the limit of 650 ps. We therefore hold the top to at most 400 ps and
 each slice to at most 200 ps, with LVT or SLVT buffers on the trunk. With both
 budgets spent in full, (400 + 200) x 1.05 = 630 ps, which leaves 20 ps.
 
-A trial trunk on the first top floorplan runs 897 um from the corner pin to
-the clock pin of ``u_slice3``. With SLVT buffers (BUFx12f) every 70 um it
-reaches the spine centre at 310 ps and the far slice pin at 531 ps, 131 ps
-over the top's share. With the slice's 200 ps that is (531 + 200) x 1.05 =
-768 ps. The first 158 um, from the pin north to the spine, has no rows to
-hold a buffer and alone costs 108 ps, and the estimate prices the wire at the
-resistance of the lower layers, not of M6 and M7 under the rule. The budgets
-stay as they are. The next top floorplan gets a strip of rows along the west
-edge for the trunk, and the trunk is routed and estimated on M6 and M7 under
-the rule. The run is recorded in *Trial clock trunk on the first top
-floorplan*.
+A trial trunk on the first top floorplan ran 897 um from the corner pin to
+the clock pin of ``u_slice3`` and reached it at 531 ps, 131 ps over the top's
+share. The first 158 um, from the pin north to the spine, had no rows to hold
+a buffer and alone cost 108 ps (*Trial clock trunk on the first top
+floorplan*).
+
+The top now keeps a 17.7 um strip of rows west of the first column for the
+trunk. The trunk runs from a buffer at the pin north through the strip to the
+spine, east to the middle of the die, and splits there into an H over the four
+column taps, so every tap sits behind the same eight SLVT buffers and the same
+wire. It is routed on M6 and M7 under a rule of 0.16 um width and 0.072 um
+spacing, because a double-width rule is not legal on those layers. Each
+136 um hop costs about 38 ps, 29 ps of it in the buffer. The eight slice pins
+arrive at 302 to 304 ps, and flat timing at SS measures 496 ps to the latest
+flop or macro, against 650 ps (*Routed clock trunk at the top*).
 
 Slice port budgets
 ------------------
