@@ -187,7 +187,10 @@ if {$level eq "scb_slice"} {
     set inst [lindex $item 0]
     set expected [expr {$position % 2 ? "R0" : "MY"}]
     set orient [$inst getOrient]
-    if {$orient ne $expected || [[$inst getBBox] yMin] != [$core yMin]} {
+    # A bank may stand up to one M4 track pitch (48 nm) above the core edge,
+    # where the floorplan lifts it to put its pins on the tracks.
+    set lift [expr {[[$inst getBBox] yMin] - [$core yMin]}]
+    if {$orient ne $expected || $lift < 0 || $lift >= 48 * $dbu / 1000} {
       set row_ok 0
     }
     lappend detail $orient
