@@ -145,11 +145,17 @@ if {$scb_mode eq "flow"} {
 # the clock of the flops they reach, and outside shift the two clocks are
 # asynchronous. Without this, shift times clk_core flops against the early
 # clk_reg reference and shows a false hold miss of some 250 ps.
+# The other clock's launch keeps a bound of one shift period, so that the
+# crossing stays constrained.
 if {$scb_mode in {shift flow}} {
   # clk_reg flops take the test pins as launched by clk_reg
-  set_false_path -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_reg]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_reg]
+  # no hold check for the other clock's launch of the test pins
+  set_false_path -hold -from [get_clocks clk_core] -through $test_pins -to [get_clocks clk_reg]
   # clk_core flops take the test pins as launched by clk_core
-  set_false_path -from [get_clocks clk_reg] -through $test_pins -to [get_clocks clk_core]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_reg] -through $test_pins -to [get_clocks clk_core]
+  # no hold check for the other clock's launch of the test pins
+  set_false_path -hold -from [get_clocks clk_reg] -through $test_pins -to [get_clocks clk_core]
 }
 
 if {$scb_mode eq "flow"} {

@@ -36,8 +36,8 @@ sdc = ["sdc/scb_top_shift.sdc"]
 
 # PORT BUDGETS OUTSIDE THE SPECIFICATION'S
 # Chain inputs outside shift take a fifth of the period from the mean clock
-# arrival, since they stand still there; in shift every port takes the scan
-# budget.
+# arrival, since they stand still there. In shift the functional ports keep
+# their functional budgets.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
@@ -49,10 +49,27 @@ modes = ["func", "mbist"]
 output_pct = [0, 50]
 
 [[timing.port]]
-name = "*"
+name = "ing*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "dec*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "slot_strobe"
+modes = ["shift"]
+input_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "rp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
 
 # DRIVERS AND LOADS
 [[timing.port]]
