@@ -3,7 +3,7 @@
 # each level runs in the real build folder with its inputs in in/ below.
 EQUIV_ROOT = $(realpath build)/equiv
 EQUIV_REF = gatesyn ref --threads $(FLOW_THREADS)
-EQUIV_WALL ?= 1800
+EQUIV_WALL ?= 600
 EQUIV_NLDM = $(PLATFORM_DIR)/lib/NLDM
 
 .PHONY: equiv equiv-slice equiv-top
@@ -43,7 +43,9 @@ equiv-slice: place-slice
 	  $(EQUIV_MACRO_MODELS) $(call equiv_sources,$(SLICE_FILES)) > $(EQUIV_ROOT)/slice/ref.log 2>&1 || (tail -20 $(EQUIV_ROOT)/slice/ref.log; exit 1)
 	EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(FLOW_THREADS) \
 	tools/equiv_job.sh scb_slice in/netlist.v clk_core $(EQUIV_ROOT)/slice/ref.findings $(call equiv_libraries,$(EQUIV_ROOT)/slice) > $(EQUIV_ROOT)/slice/job.yaml
-	cd $(EQUIV_ROOT)/slice && $(EQUIV) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+	cd $(EQUIV_ROOT)/slice && $(EQUIV) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "equiv scb_slice exit $$status, limit 0  $$verdict"; exit $$status
 
 # TOP
 # The slice is a black box on both sides and is compared at its pins.
@@ -58,4 +60,6 @@ equiv-top: place-top
 	  $(call equiv_sources,$(TOP_FILES)) > $(EQUIV_ROOT)/top/ref.log 2>&1 || (tail -20 $(EQUIV_ROOT)/top/ref.log; exit 1)
 	EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(FLOW_THREADS) \
 	tools/equiv_job.sh scb_top in/netlist.v "clk_core clk_reg" $(EQUIV_ROOT)/top/ref.findings $(call equiv_libraries,$(EQUIV_ROOT)/top) > $(EQUIV_ROOT)/top/job.yaml
-	cd $(EQUIV_ROOT)/top && $(EQUIV) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+	cd $(EQUIV_ROOT)/top && $(EQUIV) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "equiv scb_top exit $$status, limit 0  $$verdict"; exit $$status
