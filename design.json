@@ -75,7 +75,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=bist",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=sweep"
     ],
     "files": [
       "tb/scb_tb_pkg.sv",

@@ -28,6 +28,7 @@ RUNS = [
     "+test=reset_reg",
     "+test=bist",
     "+test=vectors",
+    "+test=sweep",
 ]
 
 

@@ -48,7 +48,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=bist",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=sweep"
     ],
     "files": [
       "rtl/scb_sync2.sv",

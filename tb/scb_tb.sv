@@ -667,6 +667,54 @@ module scb_tb;
     return (base + count + SLOTS) % SLOTS;
   endfunction
 
+  // Commits a row of slice 0 with the current slot as its deadline and raises the strobe lead cycles after rp_req.
+  // A commit taken before the strobe opens the row, which then times out at once, and one taken after it is refused
+  // as late. Either outcome is right, but never both.
+  task automatic commit_meets_strobe(input int lead);
+    occasion_t trial;
+    logic [31:0] data;
+    int index;
+    trial = allocate(0, 4, 1, 1, 0);
+    reg_write(slice_address(0, 2 * trial.row), row_word0(trial.base, trial.length, trial.reps, trial.hop_mask));
+    while (cycle - last_strobe_cycle < 1030) @(posedge clk_core);
+    fork
+      reg_access(1'b1, slice_address(0, 2 * trial.row + 1), trial.deadline, data);
+      begin
+        // The strobe is driven at the falling edge, because a nonblocking pulse raised inside this fork never
+        // reached the design in Verilator.
+        @(posedge rp_req);
+        repeat (lead + 1) @(negedge clk_core);
+        slot_strobe = 1'b1;
+        @(negedge clk_core);
+        slot_strobe = 1'b0;
+        last_strobe_cycle = cycle;
+        if (model.register_write(slice_address(0, 2 * trial.row + 1), trial.deadline) != 0)
+          fail($sformatf("bench: reference refuses row %0d", trial.row));
+        model.strobe();
+      end
+    join
+    core_cycles(200);
+    reg_read(slice_address(0, SLICE_ERROR), data);
+    index = model.find_pending(0, trial.row);
+    if (data == ROW_LATE) begin
+      if (index < 0) fail($sformatf("row %0d with the strobe %0d cycles after rp_req was both refused and drained", trial.row, lead));
+      else begin
+        model.pending.delete(index);
+        model.timeout_count[0]--;
+      end
+      refused_expected++;
+      reg_write(slice_address(0, SLICE_ERROR), ROW_LATE);
+      reg_write(REG_ERROR, 32'h1);
+    end else if (data != 0) begin
+      fail($sformatf("row %0d committed at the strobe: SLICE_ERROR %08h", trial.row, data));
+      reg_write(slice_address(0, SLICE_ERROR), 32'h7);
+      reg_write(REG_ERROR, 32'h1);
+    end
+    if (data == 0) note($sformatf("row %0d with the strobe %0d cycles after rp_req: timed out", trial.row, lead));
+    else note($sformatf("row %0d with the strobe %0d cycles after rp_req: refused", trial.row, lead));
+    wait_packets(2000);
+  endtask
+
   task automatic test_timeout(input bit wrap_counter);
     occasion_t early;
     occasion_t by_count;
@@ -766,6 +814,9 @@ module scb_tb;
     slot_strobe_spaced();
     wait_packets(4000);
     reg_check(REG_SLOT, slot_plus(start, 6), 32'h3FF, "SLOT six strobes on");
+
+    // ROW COMMITS THAT MEET THE STROBE
+    for (int lead = 0; lead < 16; lead++) commit_meets_strobe(lead);
     check_counters();
     reg_read(REG_REFUSED, data);
     if (data[15:0] != refused_expected) fail($sformatf("REFUSED_COUNT %0d, expected %0d", data[15:0], refused_expected));
@@ -1485,7 +1536,10 @@ module scb_tb;
     reg_read(REG_BIST_FAIL1, failed[1]);
     reg_read(REG_BIST_FAIL2, failed[2]);
     note($sformatf("BIST with scan mode raised: fail %02h_%08h_%08h", failed[2][7:0], failed[1], failed[0]));
-    if ({failed[2][7:0], failed[1], failed[0]} == '0) fail("BIST with scan mode raised reports no failing macro");
+    // All 72 macros compare in parallel inside the window, so every one of them must report the failure.
+    if ({failed[2][7:0], failed[1], failed[0]} != {72{1'b1}})
+      fail($sformatf("BIST with scan mode raised: fail %02h_%08h_%08h, expected every macro", failed[2][7:0], failed[1],
+                     failed[0]));
     reg_check(REG_STATUS_CORE, 32'h0000_FF15, 32'h0000_FF1F, "STATUS after a failed BIST");
 
     // A CLEAN RUN CLEARS THE RESULT OF THE FAILED ONE
@@ -1609,6 +1663,71 @@ module scb_tb;
     check_counters();
   endtask
 
+  // TEST: EVERY ROW OF ONE SLICE
+  // Lanes and weights near full scale weigh to -128 or 127, so every row's energy passes 2^17 within its
+  // repetitions and its last repetition reads a sum with bit 17 set.
+  function automatic word_list_t loud(input word_list_t words);
+    foreach (words[i]) begin
+      words[i].tag[29:23] = 7'($urandom_range(127, 96));
+      for (int lane = 0; lane < LANES; lane++) begin
+        int magnitude;
+        magnitude = $urandom_range(127, 120);
+        words[i].llr[8*lane +: 8] = ($urandom_range(1) == 1) ? 8'(-magnitude - $urandom_range(1)) : 8'(magnitude);
+      end
+    end
+    return words;
+  endfunction
+
+  task automatic test_sweep();
+    occasion_t rows [ROWS];
+    word_list_t words;
+    int base;
+
+    // OPEN ROWS 0 TO 127 IN TURN, ALL BUT THE LAST REPETITION FOLLOWING EACH OPEN
+    // Each row keeps one port, so words to one address never pass each other.
+    base = 1400;
+    for (int r = 0; r < ROWS; r++) begin
+      rows[r].slice = 0;
+      rows[r].row = r;
+      rows[r].base = base;
+      rows[r].length = (r == 100) ? 256 : 9 + r % 6;
+      rows[r].reps = (r == 100) ? 2 : 8;
+      rows[r].hop_mask = r % 3 + 1;
+      rows[r].deadline = (model.slot + 20) % SLOTS;
+      base = (base + rows[r].length) % WORDS;
+      open_occasion(rows[r]);
+      words.delete();
+      for (int rep = 0; rep < rows[r].reps - 1; rep++) words = {words, loud(rep_words(rows[r], rep, 1'b0))};
+      send(r % PORTS, words);
+    end
+
+    // STROBES WHILE EVERY ROW IS OPEN
+    // The last two strobes follow at an odd and at an even spacing, so a map bit that flips every cycle is met in
+    // both of its states.
+    slot_strobe_spaced();
+    for (int spacing = 1031; spacing <= 1032; spacing++) begin
+      while (cycle - last_strobe_cycle < spacing - 1) @(posedge clk_core);
+      strobe();
+    end
+    reg_check(slice_address(0, SLICE_STATUS), 32'h1, 32'hF, "SLICE_STATUS with every row open");
+
+    // STRAY WORDS, THEN THE LAST REPETITIONS
+    // Strays go ahead of the last repetition, because a row that has completed drops them as closed.
+    for (int r = 0; r < ROWS; r++) begin
+      words.delete();
+      if (rows[r].hop_mask != 3) words.push_back(stray_word(0, r, r % rows[r].length, rows[r].hop_mask == 1 ? 1 : 0));
+      if (r % 8 == 0) words.push_back(stray_word(0, r, rows[r].length + r % 16, rows[r].hop_mask == 2 ? 1 : 0));
+      words = {words, loud(rep_words(rows[r], rows[r].reps - 1, 1'b0))};
+      send(r % PORTS, words);
+    end
+    wait_packets(40000);
+    for (int r = 0; r < ROWS; r += 37)
+      reg_check(slice_address(0, 2 * r + 1), IDLE << 10, 32'h0000_0C00, $sformatf("row %0d idle after its packet", r));
+    reg_check(slice_address(0, SLICE_ERROR), 0, '1, "SLICE_ERROR after the sweep");
+    check_counters();
+    check_quiet();
+  endtask
+
   // WATCHDOG
   initial begin
     #1;
@@ -1638,6 +1757,7 @@ module scb_tb;
       "reset_reg": test_reset_reg();
       "bist": test_bist();
       "vectors": test_vectors();
+      "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_packets(20000);

@@ -19,7 +19,7 @@ module scb_tb_decoder #(
 
   always @(posedge clk) begin
     // COLLECT
-    if (decoder_flush) begin
+    if (decoder_flush || !checks_enable) begin
       beats.delete();
     end else if (valid && ready) begin
       if (data[64] && beats.size() > 0) begin
