@@ -35,7 +35,7 @@ help:
 # A failing step of the project's own checks is open, not failed, while
 # signoff/pending lists it under its own name with the figure that misses,
 # and only if the step printed a failing figure and no error.
-CI_STEPS := design-check docs model-test vectors-check unit signoff-function place-slice final-slice views-slice place-top check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top signoff-early
+CI_STEPS := design-check docs model-test vectors-check unit signoff-function place-slice final-slice views-slice place-top final-top check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top check-flat check-clock check-macros check-layout signoff-early
 
 ci:
 	@passed=0; failed=0; open=0; \
@@ -81,6 +81,17 @@ signoff-function:
 signoff-early: place-slice place-top
 	signoff run signoff/scb_slice.toml --early $(BUILD)/slice/3_3_place_dp.def --out $(BUILD)/signoff/early_slice
 	signoff run signoff/scb_top.toml --early $(BUILD)/top/3_3_place_dp.def --out $(BUILD)/signoff/early_top
+
+# WHOLE SIGN-OFF
+# Every level from its sources to GDS, then the command on each level, slice
+# first, and the project's own checks. Every part runs, and the exit code
+# tells whether all passed.
+signoff: final-slice views-slice final-top
+	status=0; \
+	signoff run signoff/scb_slice.toml -j 8 || status=1; \
+	signoff run signoff/scb_top.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory -k checks layout-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -161,21 +161,26 @@ set scan_mode_net [[$block findBTerm scan_mode] getNet]
 
 proc gate_scan_out {block chain chain_end x y} {
   global scan_out_port scan_out_gate_master scan_mode_net
-  set out_port [$block findBTerm [bit_name $scan_out_port $chain]]
+  set port_name [bit_name $scan_out_port $chain]
+  set out_port [$block findBTerm $port_name]
+  set old_net [$out_port getNet]
   $out_port disconnect
 
-  # The port keeps a net of its own name. A chain-end net that carried it is
-  # renamed, because the netlist writer renames an inner net that shares a
-  # port's name and the parasitics would then no longer match the netlist.
-  if {[$chain_end getName] eq [bit_name $scan_out_port $chain]} {
-    $chain_end rename scan_chain_end_$chain
+  # The port keeps a net of its own name, and the net that carried it before
+  # is renamed. The netlist writer renames an inner net that shares a port's
+  # name, and the parasitics would then no longer match the netlist.
+  if {$old_net ne "NULL"} {
+    $old_net rename scan_chain_end_$chain
   }
   set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect $scan_mode_net
-  set gated [odb::dbNet_create $block [bit_name $scan_out_port $chain]]
+  set gated [odb::dbNet_create $block $port_name]
+  if {$gated eq "NULL"} {
+    error "a net named $port_name is still in the design"
+  }
   [$gate findITerm Y] connect $gated
   $out_port connect $gated
 }

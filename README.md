@@ -9,37 +9,48 @@ deadline slot has passed. It is built in ASAP7 at 1.4 GHz as eight hardened
 slices (`scb_slice`) around a spine of top logic (`scb_top`), with 72 SRAM
 macros, memory BIST and full scan.
 
-![Placed slice](doc/figures/slice_place.png)
+![Routed top](doc/figures/top_route.png)
 
-*The placed slice from run `slice-place-2`: eight bank macros along the far
-edge as facing pairs with blocked channels between their pin edges, the
-context table at the pin edge, and the pins on the north edge, which faces
-the spine.*
+*The routed top from run `top-route-1`: the south row of slices in R0, the
+north row mirrored about the spine, the clock trunk's strip of rows along the
+west edge, and the register port, slot strobe and scan pins on the south
+edge.*
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size; clock trees, routing, GDS and the whole sign-off run are still open.
+**Status: not signed off.** Both levels are routed to GDS at full size from
+the committed scripts. The slice passed 24 of the sign-off command's checks
+on its first whole run; the top's first whole run was stopped before its DRC
+to rebuild the layout. The open items stand in `signoff/pending` with their
+figures.
 
 ## Targets and results
 
-Figures come from the run named in the last column (see `runs/runs.csv`).
-Figures that rest on the typical-only SRAM models are estimates.
+Figures come from the run named in the last column (`runs/runs.csv` and the
+records beside it) or from the named check. Figures that rest on the
+typical-only SRAM models are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Sustained ingress, four slices at a time | 4 words/cycle | 4.000 | bench `+test=workload` at aa6aeaa |
-| Ingress with a random slice per word | reported | 3.246 | bench `+test=workload` at aa6aeaa |
-| March C- on all 72 macros | < 4,000 cycles | 2,579 | bench `+test=bist` at aa6aeaa |
-| Slice setup at placement, SS, ideal clocks | within 36 ps of 714 ps | -27.9 ps | `slice-place-2` |
-| Top setup at placement, SS, ideal clocks | within 36 ps of 714 ps | +32.1 ps | `top-place-1` |
-| Clock insertion, trial trunk to the far slice | top share 400 ps | 531 ps (open) | `top-trunk-1` |
-| Slice scan chains | at most 1,450 flops, within 10% | 10 chains of 1,432 to 1,433 | `slice-place-2` |
-| Top scan chains | at most 1,600 flops | 94 to 1,580 | `top-place-1` |
-| Setup and hold in every mode, routed | 0 ps | not yet run | |
-| Clock skew, slice and across levels | 60 ps, 120 ps | not yet run | |
-| Top channels | at most 12 um | 9.99 um | `top-place-1` |
-| SLVT share | at most 28% | slice 7.0%, top 8.4% | `slice-place-2`, `top-place-1` |
-| Static IR drop | 3% per rail | not yet run | |
-| Read to write-back, ingress to write | 5 and 12 cycles | 4 or 5, 9 to 10 by design; not yet measured | |
+| Sustained ingress, four slices at a time | 4 words/cycle | 4.000 | bench `+test=workload` |
+| Ingress with a random slice per word | reported | 3.246 | bench `+test=workload` |
+| Ingress port to accumulator write | at most 12 cycles | 10 (9 for columns 0 and 1) | `make check-latency` |
+| Read to write-back | at most 5 cycles | 4, or 5 deferred | `make check-latency` |
+| March C- on all 72 macros | under 4,000 cycles | 2,579, all 72 pass | `make check-bist` |
+| Slice setup and hold, every mode, SS and FF | 0 | +22.9 ps, +8.4 ps | `slice-signoff-1` |
+| Top setup and hold, every mode, SS and FF | 0 | 54 of 54 slack items pass | first top run, stopped |
+| Flat setup and hold across both levels | 0 | -20.3 ps setup at SS (open), hold +6.2 ps | `make check-flat` |
+| Clock insertion, flat | at most 650 ps | 496 ps | `make check-clock` |
+| Skew within a slice | at most 60 ps | 32.8 ps | `make check-clock` |
+| Skew across levels | at most 120 ps | 98.4 ps | `make check-clock` |
+| Every functional macro path, 72 macros | 714 ps | worst input slack +59.5 ps (estimate) | `make check-macros` |
+| Top channels | at most 12 um | 10.31 um | `make check-layout` |
+| SLVT share | at most 28% | slice 11.9%, top 12.9% | `make check-layout` |
+| Slice utilization after repair | 62 to 64% | 63.0% | `slice-route-2` |
+| Static IR drop, slice share | at most 1% | 0.54% (estimate) | `slice-signoff-1` |
+| Static IR drop, top share | at most 2% | passed (estimate) | first top run, stopped |
+| Slice scan chains | at most 1,450 flops, within 10% | 10 chains of 1,432 to 1,433 | `make check-scan` |
+| Top scan chains | at most 1,600 flops | 94 to 1,580 | `make check-scan` |
+| Slice DRC and LVS | no marker | pass | `slice-signoff-1` |
+| Top DRC and LVS | no marker | LVS pass, DRC not run | first top run, stopped |
 
 ## Using the repository
 
@@ -48,23 +59,30 @@ The test command, which CI runs, is
     make ci
 
 It checks the design files and documents, runs the reference-model tests,
-the unit testbenches, the sign-off command's lock, design and bench groups
-at both levels, the flow at full size through detailed placement at both
-levels, the floorplan and scan check, and the early sign-off run on each
-placed level. Other targets:
+the unit testbenches, the sign-off command's lock, design, bench, coverage
+and mutant groups at both levels, the flow at full size through detailed
+routing at both levels, the floorplan and scan check, the simulation checks
+(unknown outputs after reset, latencies, BIST, scan shift), the equivalence
+proofs, the flat timing and layout checks, and the early sign-off run on each
+placed level. Its last line counts the steps that passed and failed; a step
+of the project's own checks that signoff/pending lists is counted open.
 
 | Target | What it does |
 | --- | --- |
 | `make bench` | every run of the top-level testbench |
 | `make unit` | the unit testbenches of the word path and the slice |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
-| `make place-slice`, `make place-top` | the flow to detailed placement |
+| `make final-slice`, `make views-slice` | the slice to GDS, and its views for the top |
+| `make final-top` | the top to GDS |
+| `make checks`, `make layout-checks` | the project's own simulation and layout checks |
 | `make signoff-function`, `make signoff-early` | the sign-off groups used while working |
 
 The project needs the machine's `signoff` command, which is the project's
-sign-off: only SIGNOFF PASS counts as signed off. The tools that synthesize,
-place and route, simulate and prove equivalence, with their versions and the
-step each one runs, are described in `tools/README.rst`.
+sign-off: only SIGNOFF PASS counts as signed off. Where it is run whole, it
+is run as `signoff run signoff/scb_slice.toml`, then
+`signoff run signoff/scb_top.toml`. The tools that synthesize, place and
+route, simulate and prove equivalence, with their versions and the step each
+one runs, are described in `tools/README.rst`.
 
 ## Documents
 
@@ -72,5 +90,7 @@ step each one runs, are described in `tools/README.rst`.
 - `doc/interface.rst`: ports, registers, packets and what happens when requests meet
 - `doc/design_review.rst`: the review findings and the test that covers each
 - `doc/integration.rst`: notes for chip integration
+- `doc/chain_map.rst`: the scan chain and BIST map for the test team (generated)
 - `model/README.rst`: the protocol models and what they found
+- `checks/README.rst`: the project's own checks
 - `runs/`: the table of runs and a record of each run that decided something
