@@ -59,7 +59,9 @@ yet, and planned means that the check exists but has not been run.
      - tb/unit/wordpath_tb.sv (twelve last words fill the FIFO, the next
        waits at the map, every event arrives), ``+test=events`` (one-word and
        four-word hops across strobes, counts and timeout flag against the
-       reference). No assertion on a push into a full FIFO.
+       reference). The unit testbench asserts that no push finds the FIFO
+       full and that its claims never pass its depth; the assertion fired on
+       a copy with the reservation removed.
      - passes
    * - DR-4
      - A 15-cycle core reset during a row write. The write is acknowledged but
@@ -95,7 +97,8 @@ yet, and planned means that the check exists but has not been run.
      - ``+test=reset_core`` (resets of 1 to 8 cycles in mid-traffic, 3 and 60
        cycles during drains, header-first check on both outputs, later
        packets against the reference). The top's credit counters have no
-       assertion.
+       assertion: one in the RTL fired on the random start of gate-level
+       simulation, before any reset, and was removed.
      - passes
    * - DR-7
      - A row write during March C- is accepted and corrupts the test or is
