@@ -8,3 +8,4 @@ slice-route-2,scb_slice,5e68c08,detailed route,18.3,0,8.5,0,0,9050,49236,clean r
 slice-signoff-1,scb_slice,5e68c08,sign-off (whole),22.9,0,8.4,0,0,9050,37898,24 checks passed; failed mutants gatesim structure record
 top-route-1,scb_top,537cead,detailed route,7.3,0,9.5,0,0,7410,46788,trunk from the southwest corner; top share 304 ps; flat insertion 496 ps; cross-level skew 110 ps flat
 top-route-2,scb_top,2fa5fb2,detailed route,14.5,0,9.3,0,0,7373,45959,rebuilt with the constraint changes and the scan-out net names; flat insertion 507 ps; cross-level skew 79 ps by the views
+top-signoff-1,scb_top,537cead,sign-off (stopped before DRC),,,,0,,7410,46788,slack gatesim ir lvs routing mutants pass; structure equiv sdc constrained fixed since
