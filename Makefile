@@ -17,7 +17,7 @@ include tb/unit/slice.mk
 include model/model.mk
 include checks/checks.mk
 
-.PHONY: help ci design-check docs vectors-check unit signoff-function signoff-early signoff clean
+.PHONY: help ci handoff design-check docs vectors-check unit signoff-function signoff-early signoff clean
 
 help:
 	@echo "make ci               everything that CI runs (the README's test command)"
@@ -28,6 +28,7 @@ help:
 	@echo "make final-slice      the slice through clock tree, routing, fill and GDS"
 	@echo "make views-slice      the routed slice's LEF and Liberty for the top"
 	@echo "make place-top        the top flow through detailed placement"
+	@echo "make handoff          the hand-off views of both levels"
 	@echo "make signoff          both levels through sign-off"
 
 # CONTINUOUS INTEGRATION
@@ -81,6 +82,21 @@ signoff-function:
 signoff-early: place-slice place-top
 	signoff run signoff/scb_slice.toml --early $(BUILD)/slice/3_3_place_dp.def --out $(BUILD)/signoff/early_slice
 	signoff run signoff/scb_top.toml --early $(BUILD)/top/3_3_place_dp.def --out $(BUILD)/signoff/early_top
+
+# HAND-OFF VIEWS
+# GDS, netlist and parasitics of both levels, the slice's LEF and Liberty per
+# corner, and the constraints of every mode, gathered for chip integration.
+HANDOFF := $(BUILD)/handoff
+
+handoff: final-slice views-slice final-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/scb_slice $(HANDOFF)/scb_top
+	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(HANDOFF)/scb_slice/
+	cp $(SLICE_DIR)/scb_slice.lef $(SLICE_DIR)/scb_slice_SS.lib $(SLICE_DIR)/scb_slice_TT.lib $(SLICE_DIR)/scb_slice_FF.lib $(HANDOFF)/scb_slice/
+	cp sdc/scb_slice_common.sdc sdc/scb_slice_func.sdc sdc/scb_slice_mbist.sdc sdc/scb_slice_shift.sdc $(HANDOFF)/scb_slice/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF)/scb_top/
+	cp sdc/scb_top_common.sdc sdc/scb_top_func.sdc sdc/scb_top_mbist.sdc sdc/scb_top_shift.sdc $(HANDOFF)/scb_top/
+	ls -l $(HANDOFF)/scb_slice $(HANDOFF)/scb_top
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, then the command on each level, slice

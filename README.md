@@ -74,6 +74,7 @@ of the project's own checks that signoff/pending lists is counted open.
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make final-slice`, `make views-slice` | the slice to GDS, and its views for the top |
 | `make final-top` | the top to GDS |
+| `make handoff` | GDS, netlist, parasitics, the slice's LEF and Liberty, and every mode's constraints, in build/handoff |
 | `make checks`, `make layout-checks` | the project's own simulation and layout checks |
 | `make signoff-function`, `make signoff-early` | the sign-off groups used while working |
 
