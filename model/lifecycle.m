@@ -114,7 +114,7 @@ var
   packets: array [row_t] of 0..1;           -- packets of the current occasion
 
 
--- HELPERS
+-- FUNCTIONS
 
 function late(s: slot_t; d: slot_t): boolean;
 begin

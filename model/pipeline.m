@@ -83,7 +83,7 @@ var
   accepted: array [occasion_t] of count_t;
 
 
--- HELPERS
+-- FUNCTIONS
 
 -- Bank 0 holds three addresses. With only two, a read that would meet the
 -- deferred write always shares its address with a word in flight and skips
