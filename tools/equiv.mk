@@ -28,38 +28,54 @@ endef
 EQUIV_MACROS = fakeram_256x64 fakeram7_128x64
 EQUIV_MACRO_MODELS = $(foreach macro,$(EQUIV_MACROS),macros/$(macro).v)
 
+# The first job proves the RTL against the netlist of synthesis, both with
+# the scan outputs that the RTL ties low; the second proves that netlist
+# against the placed one, where they become an inner wire since the placed
+# copy has no such port. Only exit 0 of both passes.
+define equiv_proofs
+	sed -e '1,/);/ s/, scan_out);/);/' -e 's/^  output \(\[[0-9]*:0\] \)\?scan_out;/  wire \1scan_out;/' \
+	  $(1)/in/synth.v > $(1)/in/synth_core.v
+	@if grep -q -E '^ +output .*scan_out;' $(1)/in/synth_core.v || ! grep -q -E '^  wire .*scan_out;' $(1)/in/synth_core.v; then \
+	  echo "equiv: scan_out was not taken off the netlist of synthesis"; exit 1; fi
+	EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(FLOW_THREADS) EQUIV_NAME=rtl \
+	tools/equiv_job.sh $(2) in/ref.v in/synth.v "$(3)" $(1)/ref.findings $(call equiv_libraries,$(1)) > $(1)/job_rtl.yaml
+	EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(FLOW_THREADS) EQUIV_NAME=layout \
+	tools/equiv_job.sh $(2) in/synth_core.v in/netlist.v "$(3)" $(1)/ref.findings $(call equiv_libraries,$(1)) > $(1)/job_layout.yaml
+	cd $(1) && $(EQUIV) job_rtl.yaml > run_rtl.log 2>&1; rtl=$$?; tail -3 run_rtl.log; \
+	$(EQUIV) job_layout.yaml > run_layout.log 2>&1; layout=$$?; tail -3 run_layout.log; \
+	if [ $$rtl -eq 0 ] && [ $$layout -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "equiv $(2) RTL to synthesis exit $$rtl, synthesis to layout exit $$layout, limit 0  $$verdict"; \
+	[ $$verdict = PASS ]
+endef
+
 equiv_sources = $(shell sed -e 's/\#.*//' -e 's|//.*||' $(1) | awk 'NF && !seen[$$1]++ {print $$1}')
 equiv_libraries = $$(cd $(1) && ls in/*.lib)
 
 # SLICE
+# Two proofs: the RTL against the netlist of synthesis, then that netlist
+# against the placed one, whose scan flops, buffers, clock gates and sizes
+# the layout has changed. In one step from the RTL to the placed netlist the
+# checker gave no answer on the inferred clock gates.
 equiv-slice: place-slice
 	$(call equiv_inputs,$(EQUIV_ROOT)/slice)
+	cp $(SLICE_DIR)/1_synth.v $(EQUIV_ROOT)/slice/in/synth.v
 	EQUIV_DB=$(SLICE_DIR)/3_3_place_dp.odb EQUIV_NETLIST=$(SLICE_DIR)/3_3_place_dp.v \
 	EQUIV_COPY=$(EQUIV_ROOT)/slice/in/netlist.v EQUIV_REMOVE=scan_out \
 	$(PNR) tools/equiv_netlist.tcl > $(EQUIV_ROOT)/slice/netlist.log 2>&1 || (tail -20 $(EQUIV_ROOT)/slice/netlist.log; exit 1)
 	$(EQUIV_REF) --top scb_slice --lib $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	  $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --remove-port scan_out \
-	  --findings $(EQUIV_ROOT)/slice/ref.findings -o $(EQUIV_ROOT)/slice/in/ref.v \
+	  $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --findings $(EQUIV_ROOT)/slice/ref.findings -o $(EQUIV_ROOT)/slice/in/ref.v \
 	  $(EQUIV_MACRO_MODELS) $(call equiv_sources,$(SLICE_FILES)) > $(EQUIV_ROOT)/slice/ref.log 2>&1 || (tail -20 $(EQUIV_ROOT)/slice/ref.log; exit 1)
-	EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(FLOW_THREADS) \
-	tools/equiv_job.sh scb_slice in/netlist.v clk_core $(EQUIV_ROOT)/slice/ref.findings $(call equiv_libraries,$(EQUIV_ROOT)/slice) > $(EQUIV_ROOT)/slice/job.yaml
-	cd $(EQUIV_ROOT)/slice && $(EQUIV) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
-	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "equiv scb_slice exit $$status, limit 0  $$verdict"; exit $$status
+	$(call equiv_proofs,$(EQUIV_ROOT)/slice,scb_slice,clk_core)
 
 # TOP
 # The slice is a black box on both sides and is compared at its pins.
 equiv-top: place-top
 	$(call equiv_inputs,$(EQUIV_ROOT)/top)
+	cp $(TOP_DIR)/1_synth.v $(EQUIV_ROOT)/top/in/synth.v
 	EQUIV_DB=$(TOP_DIR)/3_3_place_dp.odb EQUIV_NETLIST=$(TOP_DIR)/3_3_place_dp.v \
 	EQUIV_COPY=$(EQUIV_ROOT)/top/in/netlist.v EQUIV_REMOVE=scan_out EQUIV_CHAINS=$(TOP_DIR)/scan_chains.txt \
 	$(PNR) tools/equiv_netlist.tcl > $(EQUIV_ROOT)/top/netlist.log 2>&1 || (tail -20 $(EQUIV_ROOT)/top/netlist.log; exit 1)
 	$(EQUIV_REF) --top scb_top --lib $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	  --blackbox scb_slice --remove-port scan_out \
-	  --findings $(EQUIV_ROOT)/top/ref.findings -o $(EQUIV_ROOT)/top/in/ref.v \
+	  --blackbox scb_slice --findings $(EQUIV_ROOT)/top/ref.findings -o $(EQUIV_ROOT)/top/in/ref.v \
 	  $(call equiv_sources,$(TOP_FILES)) > $(EQUIV_ROOT)/top/ref.log 2>&1 || (tail -20 $(EQUIV_ROOT)/top/ref.log; exit 1)
-	EQUIV_WALL=$(EQUIV_WALL) EQUIV_THREADS=$(FLOW_THREADS) \
-	tools/equiv_job.sh scb_top in/netlist.v "clk_core clk_reg" $(EQUIV_ROOT)/top/ref.findings $(call equiv_libraries,$(EQUIV_ROOT)/top) > $(EQUIV_ROOT)/top/job.yaml
-	cd $(EQUIV_ROOT)/top && $(EQUIV) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
-	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "equiv scb_top exit $$status, limit 0  $$verdict"; exit $$status
+	$(call equiv_proofs,$(EQUIV_ROOT)/top,scb_top,clk_core clk_reg)

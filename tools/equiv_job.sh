@@ -1,10 +1,11 @@
 #!/bin/bash
 set -euo pipefail
 top=$1
-netlist=$2
-clocks=$3
-findings=$4
-shift 4
+golden=$2
+candidate=$3
+clocks=$4
+findings=$5
+shift 5
 
 if [ ! -s "$findings" ]; then
   echo "equiv_job.sh: no reference findings in $findings" >&2
@@ -20,8 +21,8 @@ quoted() {
 }
 
 echo "input_paths:"
-echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-echo "  - ['$netlist', 'in/ref.v.boxes']"
+echo "  - ['$golden', 'in/ref.v.boxes']"
+echo "  - ['$candidate', 'in/ref.v.boxes']"
 echo "verilog_design1_top: '$top'"
 echo "verilog_design2_top: '$top'"
 echo "liberty_files: $(quoted "$@")"
@@ -49,5 +50,5 @@ fi
 
 echo "budget_wall_s: ${EQUIV_WALL:-1800}"
 echo "threads: ${EQUIV_THREADS:-4}"
-echo "report_json: report.json"
-echo "log_file: eqcheck.log"
+echo "report_json: ${EQUIV_NAME:-report}.json"
+echo "log_file: ${EQUIV_NAME:-eqcheck}.log"
