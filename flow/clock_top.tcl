@@ -233,13 +233,16 @@ estimate_parasitics -placement
 
 # SLICE BALANCE
 # Mean spine register arrival of each column against the mean arrival of the
-# slice registers beside it: the slice pin arrival plus the clock tree path
-# of the slice view, and plus the latency that the routed slice measured
-# from its own port. The columns are left as the tree builder makes them.
-# Delay buffers that brought every column to the latest one cut the skew
-# between the levels from 110 to 64 ps, but the ingress registers then lay
-# late against the mean arrival that the port budgets count from, and their
-# input paths missed setup by 38 ps behind hold buffers.
+# slice registers beside it: the slice pin arrival plus the latency that the
+# routed slice measured from its own port. The tree builder leaves the
+# columns apart by the size of their trees: in the first routed top the
+# east column's spine came 84 ps before its slices' registers, its
+# slice-to-spine paths missed setup in flat timing, and its decoder port
+# registers lay 50 ps before the mean arrival of the port registers at the
+# west end. Each column therefore gets a chain of delay buffers ahead of its
+# spine root until its spine registers are within half a buffer of the
+# slice registers. The chain ends on the spine root, so the slice pins and
+# the other columns keep their arrivals.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -258,15 +261,58 @@ set own_latency [expr {([slice_own_latency min] + [slice_own_latency max]) / 2}]
 set record [open $build/reports/clock_balance.rpt w]
 puts $record [format "slice_view_latency_mean_SS_ps %.1f" $view_latency]
 puts $record [format "slice_own_latency_mean_SS_ps %.1f" $own_latency]
+set delay_master [$db findMaster $column_delay_buffer]
+set delay_cells_added {}
 for {set c 0} {$c < 4} {incr c} {
+  set root [$block findInst clock_spine_$c]
   set slice_pin [lindex [arrival_at [get_pins u_slice$c/clk_core] SS] 1]
+  set target [expr {$slice_pin + $own_latency}]
   set spine [mean_arrival [column_pins $c]]
+  puts $record [format "column_%d_spine_mean_before_SS_ps %.1f" $c $spine]
+  lassign [$root getLocation] root_x root_y
+  set stages 0
+  set step $column_delay_step
+  while {$stages < $column_delay_max && $spine < $target - $step / 2} {
+    set input [[$root findITerm A] getNet]
+    # The root and the trunk net are held against repair: free them for the
+    # edit and hold them again after it.
+    unset_dont_touch [get_cells clock_spine_$c]
+    unset_dont_touch [get_nets [$input getName]]
+    set inst [odb::dbInst_create $block $delay_master clock_spine_${c}_delay_$stages]
+    $inst setLocation [expr {$root_x - ($stages + 1) * [$delay_master getWidth]}] $root_y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_spine_${c}_delay_${stages}_y]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $output
+    lappend delay_cells_added [$inst getName]
+    set_dont_touch [get_cells clock_spine_$c]
+    set_dont_touch [get_nets [$input getName]]
+    estimate_parasitics -placement
+    set previous $spine
+    set spine [mean_arrival [column_pins $c]]
+    set step [expr {$spine - $previous}]
+    incr stages
+  }
+  puts $record [format "column_%d_delay_stages %d" $c $stages]
   puts $record [format "column_%d_spine_mean_SS_ps %.1f" $c $spine]
   puts $record [format "column_%d_spine_minus_slice_view_ps %.1f" $c [expr {$spine - $slice_pin - $view_latency}]]
   puts $record [format "column_%d_spine_minus_slice_own_ps %.1f" $c [expr {$spine - $slice_pin - $own_latency}]]
 }
 close $record
 puts [exec cat $build/reports/clock_balance.rpt]
+if {[llength $delay_cells_added]} {
+  set_dont_touch [get_cells $delay_cells_added]
+  set_dont_touch [get_nets [lmap name $delay_cells_added {string cat $name _y}]]
+}
+
+# The port budgets count from the mean register arrival, which the delay
+# chains have moved: read the constraints again before repair, or hold
+# repair pads the ingress paths against the earlier mean.
+read_constraints_after_tree
+estimate_parasitics -placement
 
 # REPAIR
 repair_design

@@ -67,6 +67,9 @@ set trunk_width 0.16
 set trunk_spacing 0.072
 set spine_root_buffer BUFx16f_ASAP7_75t_SL
 set lockup_root_buffer BUFx12f_ASAP7_75t_SL
+set column_delay_buffer BUFx8_ASAP7_75t_SL  ;# ahead of a spine root, to meet its slices
+set column_delay_step 20.0           ;# ps a stage, until one is measured
+set column_delay_max 12
 set lockup_pattern lockup_*
 
 # CLOCK TREE
