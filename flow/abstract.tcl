@@ -8,8 +8,13 @@ if {$clocked} {
   set ::clock_tree_built 1
 }
 load_stage $stage
+# The timer sees extracted wires only through a SPEF file: without the
+# round trip, the first views carried no wire delay, and a slice output
+# path read 150 ps shorter at the top than in flat timing.
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/abstract_$corner.spef
+  read_spef $build/abstract_$corner.spef
 } else {
   estimate_parasitics -placement
 }

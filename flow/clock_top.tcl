@@ -175,8 +175,13 @@ for {set c 0} {$c < 4} {incr c} {
 # ROUTING RULE
 set rule_layers [string map {- :} $trunk_layers]
 create_ndr -name $trunk_rule -width [list $rule_layers $trunk_width] -spacing [list $rule_layers $trunk_spacing]
+# The port net runs a few microns from the pin to the first buffer and keeps
+# the default width: under the wide rule its wire joined the narrower M7 pin
+# in an L, which broke the rectangle-only rule at the pin in one build.
 foreach net $trunk_nets {
-  assign_ndr -ndr $trunk_rule -net [$net getName]
+  if {$net ne $port_net} {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+  }
   set_net_routing -layers $trunk_layers [get_nets [$net getName]]
 }
 
@@ -317,9 +322,9 @@ estimate_parasitics -placement
 # REPAIR
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-unset_dont_use $delay_cells
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
-set_dont_use $delay_cells
+# Hold waits for the global routes. Repaired here on placement estimates,
+# the ingress paths took delay cells that the routed top did not need
+# (hold slack of 72 ps at FF on some), and their setup missed by 1 ps.
 
 # LEGALIZATION
 detailed_placement

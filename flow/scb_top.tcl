@@ -86,10 +86,15 @@ set clock_wire_layer M5
 
 # REPAIR
 # Flat timing reads hold between the levels 4 to 6 ps worse than the slice
-# views do, and extraction took up to 11 ps from the hold slack of the global
-# routes, which the hold margin covers.
+# views do, and extraction took 4 to 12 ps from the hold slack of the global
+# routes, which the hold margin covers. The ingress ports count from the
+# mean register with no minimum delay, so their registers, behind clock
+# gates on the far side of the trunk, take hold delay at FF that costs about
+# 2.7 times as much setup at SS; the setup margin of 10 ps keeps repair
+# working on them and on the slice-to-spine paths, which flat timing reads
+# against a mean arrival that includes the slices' registers.
 set hold_margin 15
-set setup_margin 5
+set setup_margin 10
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # FILL
