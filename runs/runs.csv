@@ -9,3 +9,6 @@ slice-signoff-1,scb_slice,5e68c08,sign-off (whole),22.9,0,8.4,0,0,9050,37898,24 
 top-route-1,scb_top,537cead,detailed route,7.3,0,9.5,0,0,7410,46788,trunk from the southwest corner; top share 304 ps; flat insertion 496 ps; cross-level skew 110 ps flat
 top-route-2,scb_top,2fa5fb2,detailed route,14.5,0,9.3,0,0,7373,45959,rebuilt with the constraint changes and the scan-out net names; flat insertion 507 ps; cross-level skew 79 ps by the views
 top-signoff-1,scb_top,537cead,sign-off (stopped before DRC),,,,0,,7410,46788,slack gatesim ir lvs routing mutants pass; structure equiv sdc constrained fixed since
+slice-signoff-2,scb_slice,88faae9,sign-off (whole),22.9,0,8.4,0,0,9050,37898,SIGNOFF PASS; 28 checks passed; figures recorded in runs/signoff.csv
+top-route-3,scb_top,88faae9,detailed route,11.2,0,9.3,0,1,7532,47461,spine columns balanced to their slices by delay buffers at the roots; port registers 476 to 496 ps at SS; flat setup +2.7 ps SS; one rectangle-only marker at the clock pin
+top-route-4,scb_top,af0cf58,detailed route,27.8,0,3.1,0,0,7462,46692,slice views with extracted wires; hold repaired on the global routes only; flat setup +10.7 ps SS and hold +2.1 ps FF; skew across levels 25.9 to 47.2 ps

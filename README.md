@@ -11,7 +11,7 @@ macros, memory BIST and full scan.
 
 ![Routed top](doc/figures/top_route.png)
 
-*The routed top from run `top-route-2`: the south row of slices in R0, the
+*The routed top from run `top-route-4`: the south row of slices in R0, the
 north row mirrored about the spine, the clock trunk's strip of rows along the
 west edge, and the register port, slot strobe and scan pins on the south
 edge.*
@@ -21,6 +21,15 @@ the committed scripts. The slice passed 24 of the sign-off command's checks
 on its first whole run; the top's first whole run was stopped before its DRC
 to rebuild the layout. The open items stand in `signoff/pending` with their
 figures.
+
+## RTL freeze
+
+The RTL (`rtl/`, and the macro models in `macros/`) is frozen at commit
+`cec4781`, "Move the event-FIFO assertions from the RTL into the word-path
+unit testbench". Both levels are built from it, and its coverage under the
+sign-off command's coverage check, which CI runs, is 99% of lines and 98% of
+branches. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
 
 ## Targets and results
 
@@ -35,21 +44,21 @@ typical-only SRAM models are estimates.
 | Ingress port to accumulator write | at most 12 cycles | 10 (9 for columns 0 and 1) | `make check-latency` |
 | Read to write-back | at most 5 cycles | 4, or 5 deferred | `make check-latency` |
 | March C- on all 72 macros | under 4,000 cycles | 2,579, all 72 pass | `make check-bist` |
-| Slice setup and hold, every mode, SS and FF | 0 | +22.9 ps, +8.4 ps | `slice-signoff-1` |
+| Slice setup and hold, every mode, SS and FF | 0 | +22.9 ps, +8.4 ps | `slice-signoff-2` |
 | Top setup and hold, every mode, SS and FF | 0 | 54 of 54 slack items pass | first top run, stopped |
-| Flat setup and hold across both levels | 0 | -19.5 ps setup at SS (open), hold +8.0 ps | `make check-flat` |
-| Clock insertion, flat | at most 650 ps | 498 ps | `make check-clock` |
-| Skew within a slice | at most 60 ps | 32.8 ps | `make check-clock` |
-| Skew across levels | at most 120 ps | 99.2 ps | `make check-clock` |
+| Flat setup and hold across both levels | 0 | +10.7 ps setup at SS, +2.1 ps hold at FF | `make check-flat` on `top-route-4` |
+| Clock insertion, flat | at most 650 ps | 521 ps | `make check-clock` on `top-route-4` |
+| Skew within a slice | at most 60 ps | 32.8 ps | `make check-clock` on `top-route-4` |
+| Skew across levels | at most 120 ps | 47.2 ps | `make check-clock` on `top-route-4` |
 | Every functional macro path, 72 macros | 714 ps | worst input slack +59.5 ps (estimate) | `make check-macros` |
 | Top channels | at most 12 um | 10.31 um | `make check-layout` |
-| SLVT share | at most 28% | slice 11.9%, top 12.4% | `make check-layout` |
+| SLVT share | at most 28% | slice 11.9%, top 13.5% | `make check-layout` on `top-route-4` |
 | Slice utilization after repair | 62 to 64% | 63.0% | `slice-route-2` |
-| Static IR drop, slice share | at most 1% | 0.54% (estimate) | `slice-signoff-1` |
+| Static IR drop, slice share | at most 1% | 0.54% (estimate) | `slice-signoff-2` |
 | Static IR drop, top share | at most 2% | passed (estimate) | first top run, stopped |
 | Slice scan chains | at most 1,450 flops, within 10% | 10 chains of 1,432 to 1,433 | `make check-scan` |
 | Top scan chains | at most 1,600 flops | 94 to 1,580 | `make check-scan` |
-| Slice DRC and LVS | no marker | pass | `slice-signoff-1` |
+| Slice DRC and LVS | no marker | pass | `slice-signoff-2` |
 | Top DRC and LVS | no marker | LVS pass, DRC not run | first top run, stopped |
 
 ## Using the repository
