@@ -1,5 +1,5 @@
 Spine columns balanced, slice views with wires
-=============================================
+==============================================
 
 Runs ``top-route-3`` and ``top-route-4`` took the top from its placement
 through the clock tree, routing and fill again, after the first whole
@@ -48,19 +48,19 @@ Routed and extracted, flow constraints, slack at SS for setup and at FF for
 hold. Flat figures come from ``make check-flat`` and ``make check-clock``
 on the same layout.
 
-=================================== ============== ============== ==============
-Figure                              ``top-route-2`` ``top-route-3`` ``top-route-4``
-=================================== ============== ============== ==============
-Spine column means at SS            359 to 432 ps  443 to 455 ps  443 to 453 ps
-Port registers at SS                389 to 467 ps  476 to 496 ps  461 to 510 ps
-Setup slack, top                    +14.5 ps       +11.2 ps       +27.8 ps
-Hold slack, top                     +9.3 ps        +9.3 ps        +3.1 ps
-Flat setup slack (func, mbist)      -19.5 ps       +2.7 ps        +10.7 ps
-Flat hold slack                     +8.0 ps        +8.5 ps        +2.1 ps
-Skew across levels, flat            99.2 ps        19.6 to 32.2   25.9 to 47.2
-Router markers                      0              1              0
-Cells                               45,959         47,461         46,692
-=================================== ============== ============== ==============
+=================================== ================ ================ ================
+Figure                              ``top-route-2``  ``top-route-3``  ``top-route-4``
+=================================== ================ ================ ================
+Spine column means at SS            359 to 432 ps    443 to 455 ps    443 to 453 ps
+Port registers at SS                389 to 467 ps    476 to 496 ps    461 to 510 ps
+Setup slack, top                    +14.5 ps         +11.2 ps         +27.8 ps
+Hold slack, top                     +9.3 ps          +9.3 ps          +3.1 ps
+Flat setup slack (func, mbist)      -19.5 ps         +2.7 ps          +10.7 ps
+Flat hold slack                     +8.0 ps          +8.5 ps          +2.1 ps
+Skew across levels, flat            99.2 ps          19.6 to 32.2     25.9 to 47.2
+Router markers                      0                1                0
+Cells                               45,959           47,461           46,692
+=================================== ================ ================ ================
 
 Column means are taken at the clock tree stage on placement estimates,
 port-register arrivals on the routed and extracted top. The hold
