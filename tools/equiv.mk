@@ -30,7 +30,7 @@ EQUIV_MACRO_MODELS = $(foreach macro,$(EQUIV_MACROS),macros/$(macro).v)
 
 # The first job proves the RTL against the netlist of synthesis, both with
 # the scan outputs that the RTL ties low; the second proves that netlist
-# against the placed one, where they become an inner wire since the placed
+# against the routed one, where they become an inner wire since the routed
 # copy has no such port. Only exit 0 of both passes.
 define equiv_proofs
 	sed -e '1,/);/ s/, scan_out);/);/' -e 's/^  output \(\[[0-9]*:0\] \)\?scan_out;/  wire \1scan_out;/' \
@@ -53,13 +53,13 @@ equiv_libraries = $$(cd $(1) && ls in/*.lib)
 
 # SLICE
 # Two proofs: the RTL against the netlist of synthesis, then that netlist
-# against the placed one, whose scan flops, buffers, clock gates and sizes
-# the layout has changed. In one step from the RTL to the placed netlist the
-# checker gave no answer on the inferred clock gates.
-equiv-slice: place-slice
+# against the routed one, whose scan flops, buffers, clock trees, clock
+# gates and sizes the layout has changed. In one step from the RTL to a
+# placed netlist the checker gave no answer on the inferred clock gates.
+equiv-slice: final-slice
 	$(call equiv_inputs,$(EQUIV_ROOT)/slice)
 	cp $(SLICE_DIR)/1_synth.v $(EQUIV_ROOT)/slice/in/synth.v
-	EQUIV_DB=$(SLICE_DIR)/3_3_place_dp.odb EQUIV_NETLIST=$(SLICE_DIR)/3_3_place_dp.v \
+	EQUIV_DB=$(SLICE_DIR)/final.odb EQUIV_NETLIST=$(SLICE_DIR)/final_equiv.v \
 	EQUIV_COPY=$(EQUIV_ROOT)/slice/in/netlist.v EQUIV_REMOVE=scan_out \
 	$(PNR) tools/equiv_netlist.tcl > $(EQUIV_ROOT)/slice/netlist.log 2>&1 || (tail -20 $(EQUIV_ROOT)/slice/netlist.log; exit 1)
 	$(EQUIV_REF) --top scb_slice --lib $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
@@ -69,10 +69,10 @@ equiv-slice: place-slice
 
 # TOP
 # The slice is a black box on both sides and is compared at its pins.
-equiv-top: place-top
+equiv-top: final-top
 	$(call equiv_inputs,$(EQUIV_ROOT)/top)
 	cp $(TOP_DIR)/1_synth.v $(EQUIV_ROOT)/top/in/synth.v
-	EQUIV_DB=$(TOP_DIR)/3_3_place_dp.odb EQUIV_NETLIST=$(TOP_DIR)/3_3_place_dp.v \
+	EQUIV_DB=$(TOP_DIR)/final.odb EQUIV_NETLIST=$(TOP_DIR)/final_equiv.v \
 	EQUIV_COPY=$(EQUIV_ROOT)/top/in/netlist.v EQUIV_REMOVE=scan_out EQUIV_CHAINS=$(TOP_DIR)/scan_chains.txt \
 	$(PNR) tools/equiv_netlist.tcl > $(EQUIV_ROOT)/top/netlist.log 2>&1 || (tail -20 $(EQUIV_ROOT)/top/netlist.log; exit 1)
 	$(EQUIV_REF) --top scb_top --lib $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
