@@ -76,7 +76,9 @@
       "+test=reset_reg",
       "+test=bist",
       "+test=vectors",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=metrics",
+      "+test=capture"
     ],
     "files": [
       "tb/scb_tb_pkg.sv",

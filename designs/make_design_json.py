@@ -29,6 +29,8 @@ RUNS = [
     "+test=bist",
     "+test=vectors",
     "+test=sweep",
+    "+test=metrics",
+    "+test=capture",
 ]
 
 

@@ -49,7 +49,9 @@
       "+test=reset_reg",
       "+test=bist",
       "+test=vectors",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=metrics",
+      "+test=capture"
     ],
     "files": [
       "rtl/scb_sync2.sv",

@@ -9,7 +9,7 @@ to R2-6 come from a second review, in which the occasion protocol, the
 register handshake and the combine pipeline were modelled before their RTL.
 Every fix below is in *Junagadh-SCB plan* and *Junagadh-SCB interface*.
 
-Bench runs are named by their plusargs. The eleven standard runs of the
+Bench runs are named by their plusargs. The fourteen standard runs of the
 top-level testbench pass, also under the sign-off command, and so do the unit
 testbenches of the word path and the slice and both protocol models. A status
 of passes means that the named runs pass and drive the failing case. Open
@@ -220,3 +220,81 @@ yet, and planned means that the check exists but has not been run.
        ``scan_mode`` at 1 and ``scan_en`` free: setup slack 4.67 ns, hold
        slack 8.4 ps at FF (run ``slice-signoff-1``)
      - passes
+
+Mutant survivors
+================
+
+The sign-off mutant check left three faults alive in the slice run and seven in
+an earlier draw of the top run. We read each against the RTL. Where an output
+of the top can differ, the bench now drives that case, and each new check was
+seen to fail on a copy of the RTL with the fault applied by hand and to pass on
+the unchanged RTL. The others cannot reach an output and are listed with the
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 12 50
+
+   * - Run, number
+     - Fault
+     - Outcome
+     - Check or reason
+   * - slice 2
+     - ``u_metric_rf.g_row[40].row_energy[18]`` inverted on its hold path, so
+       the bit toggles on every edge without an update
+     - caught
+     - ``+test=metrics``: every row of slice 0 takes two occasions of four
+       one-word repetitions, the second with one gap a cycle longer. The
+       toggling bit is then read at odd distance in exactly one of them, so
+       one header shows it whatever the drain latency.
+   * - slice 14
+     - ``u_context.macro_addr[5]`` inverted for both the function and the
+       collar
+     - caught
+     - ``+test=bist``: a one-cycle ``scan_mode`` pulse on the write of context
+       row 127 in up(r0,w1). There the context fold equals the expected read
+       and passes, while every bank fails. With bit 5 inverted the fold
+       carries row 95 and slice 0's context table fails.
+   * - slice 104
+     - the READY match of the ``single_op`` logic turned into CLEAR
+     - equivalent
+     - ``single_op`` is 1 in CLEAR and READY at all times, from its reset
+       value and from the last element, which is single. The assignment at
+       the start therefore never changes it.
+   * - top 3
+     - ``def_bank`` of slice 2 loses its reset
+     - equivalent
+     - During reset ``wb_bank`` clears on the first edge, so ``def_bank``
+       loads zero on the second. The slice reset is held for at least 16
+       cycles.
+   * - top 15
+     - every bank enable of slice 4 stuck at 1
+     - caught
+     - ``+test=capture``: words spaced nine cycles apart pass the banks with
+       ``scan_mode`` raised, so each capture register takes the fold of the
+       idle cycle after its read. After a drain that ends at address 0 that
+       fold is zero, which equals the cleared memory, and a bank enabled
+       while idle adds its enable bit to the sums.
+   * - top 96
+     - ``bist_busy`` of slice 1 stuck at 0
+     - equivalent
+     - The top starts BIST only with the skid buffers, the spine and every
+       slice FIFO empty and holds ingress ready low until done, so the map
+       has nothing to hold. Slice registers are refused while BIST runs,
+       ``col_mode`` already covers the idle flag, and all slices start and
+       finish on the same edges.
+   * - top 98
+     - ``rp_rdata`` loaded from the core on every cycle of the wait for done
+     - caught
+     - protocol check in every run: ``rp_rdata`` may change only on the edge
+       that raises ``rp_ack``, because the core's read data is not
+       synchronized before done is seen. ``+test=regport`` fails first.
+   * - top 104
+     - the macro enable of slice 2 bank 6 stuck at 1
+     - caught
+     - ``+test=capture``, as for top 15.
+   * - top 106
+     - ``row_refuse`` of slice 0 loaded on every cycle instead of on decide
+     - equivalent
+     - The register slave reads ``row_refuse`` only with ``row_ack``, and both
+       are loaded on the same edge of a decided operation.

@@ -147,7 +147,8 @@ module scb_tb;
     .dec_ready  (dec_ready),
     .dec_data   (dec_data),
     .rp_req     (rp_req),
-    .rp_ack     (rp_ack)
+    .rp_ack     (rp_ack),
+    .rp_rdata   (rp_rdata)
   );
 
   // REGISTER ACCESS
@@ -1552,6 +1553,33 @@ module scb_tb;
     reg_check(REG_BIST_FAIL1, 0, '1, "BIST_FAIL1 after a clean run");
     reg_check(REG_BIST_FAIL2, 0, '1, "BIST_FAIL2 after a clean run");
     reg_check(REG_STATUS_CORE, 32'h0000_FF1D, 32'h0000_FF1F, "STATUS after a clean run");
+
+    // A ONE-CYCLE SCAN PULSE ON THE WRITE OF CONTEXT ROW 127
+    // In element up(r0,w1) the write of 1s to row 127 folds, in the context collar, to all zeros, which is what the read
+    // before it expects, so every context compare passes. The banks fold an 8-bit address there and all fail. The
+    // pulse is timed from the fall of ing0_ready, which is a fixed number of cycles ahead of the march.
+    fork
+      reg_write(REG_BIST_CONTROL, 1);
+      begin
+        @(posedge clk_core iff !ing_ready[0]);
+        repeat (522) @(negedge clk_core);
+        scan_mode = 1'b1;
+        @(negedge clk_core);
+        scan_mode = 1'b0;
+      end
+    join
+    bist_finish(data);
+    reg_read(REG_BIST_FAIL0, failed[0]);
+    reg_read(REG_BIST_FAIL1, failed[1]);
+    reg_read(REG_BIST_FAIL2, failed[2]);
+    note($sformatf("BIST with a one-cycle scan pulse: fail %02h_%08h_%08h", failed[2][7:0], failed[1], failed[0]));
+    begin
+      logic [71:0] banks_only;
+      for (int m = 0; m < 72; m++) banks_only[m] = (m % 9 != 8);
+      if ({failed[2][7:0], failed[1], failed[0]} != banks_only)
+        fail($sformatf("BIST with a scan pulse on context row 127: fail %02h_%08h_%08h, expected every bank and no context table",
+                       failed[2][7:0], failed[1], failed[0]));
+    end
   endtask
 
   // TEST: REFERENCE VECTORS
@@ -1728,6 +1756,106 @@ module scb_tb;
     check_quiet();
   endtask
 
+  // TEST: METRIC SUMS HELD BETWEEN WORDS
+  // Each row of slice 0 takes two occasions of four one-word repetitions, and the second waits one cycle longer
+  // before its third word. A sum bit that does not hold between updates is then read at an odd distance in one
+  // occasion only, so one of the two headers shows it whatever the drain latency.
+  task automatic metric_occasion(input int row, input int base, input int gaps [3]);
+    occasion_t occasion;
+    int waited;
+    occasion.slice = 0;
+    occasion.row = row;
+    occasion.base = base;
+    occasion.length = 1;
+    occasion.reps = 4;
+    occasion.hop_mask = 1;
+    occasion.deadline = (model.slot + 20) % SLOTS;
+    open_occasion(occasion);
+    for (int rep = 0; rep < 4; rep++) begin
+      word_t word;
+      word.tag = make_tag(0, row, 0, 0, rep, 1'b1, $urandom_range(127, 1), $urandom_range(1023));
+      word.llr = random_llr(0, base, 1'b0);
+      @(negedge clk_core);
+      offer(0, word);
+      if (rep < 3) repeat (gaps[rep] - 1) @(negedge clk_core);
+    end
+    waited = 0;
+    while ((model.pending.size() > 0 || !ingress_empty()) && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.pending.size() > 0) begin
+      fail($sformatf("packet of slice 0 row %0d never arrived", row));
+      model.pending.delete();
+    end
+  endtask
+
+  task automatic test_metrics();
+    int even [3] = '{6, 6, 6};
+    int odd [3] = '{6, 7, 6};
+    for (int r = 0; r < ROWS; r++) begin
+      metric_occasion(r, (16 * r) % WORDS, even);
+      metric_occasion(r, (16 * r + 8) % WORDS, odd);
+    end
+    check_counters();
+    check_quiet();
+  endtask
+
+  // TEST: SCAN CAPTURE DURING TRAFFIC
+  // With scan_mode raised, every bank capture register loads the fold of its collar inputs. Words spaced nine cycles
+  // apart find their bank idle in the cycle after the read, and once a drain has left the drain address at 0, that
+  // fold of an idle bank is zero, which equals the cleared memory. A bank enabled while idle shows in the sums.
+  task automatic test_capture();
+    occasion_t primers [SLICES];
+    occasion_t targets [SLICES];
+    word_list_t words;
+    word_t final_words [SLICES];
+
+    // DRAIN ADDRESS TO 0 IN EVERY SLICE
+    for (int s = 0; s < SLICES; s++) begin
+      primers[s] = allocate(s, 8, 1, 1, 20);
+      primers[s].base = WORDS - 8;
+      open_occasion(primers[s]);
+      words = occasion_words(primers[s], 1'b0);
+      send(s % PORTS, words);
+    end
+    wait_packets(4000);
+
+    // SIXTEEN WORDS PER SLICE WITH SCAN MODE RAISED
+    // The words carry no last flag, so the context table stays idle while its capture register holds folds too.
+    for (int s = 0; s < SLICES; s++) begin
+      targets[s] = allocate(s, 16, 1, 1, 20);
+      targets[s].base = 0;
+      open_occasion(targets[s]);
+    end
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    for (int offset = 0; offset < 16; offset++) begin
+      @(negedge clk_core);
+      for (int s = 0; s < SLICES; s++) begin
+        word_t word;
+        word.tag = make_tag(s, targets[s].row, offset, 0, 0, 1'b0, random_weight(), $urandom_range(1023));
+        word.llr = random_llr(s, offset, 1'b0);
+        offer(s % PORTS, word);
+      end
+      repeat (8) @(negedge clk_core);
+    end
+    wait_ingress(200);
+    core_cycles(30);
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+
+    // LAST WORDS WITH SCAN MODE LOW
+    for (int s = 0; s < SLICES; s++) begin
+      final_words[s].tag = make_tag(s, targets[s].row, 15, 0, 0, 1'b1, random_weight(), $urandom_range(1023));
+      final_words[s].llr = random_llr(s, 15, 1'b0);
+      offer(s % PORTS, final_words[s]);
+    end
+    wait_packets(4000);
+    check_counters();
+    check_quiet();
+  endtask
+
   // WATCHDOG
   initial begin
     #1;
@@ -1758,6 +1886,8 @@ module scb_tb;
       "bist": test_bist();
       "vectors": test_vectors();
       "sweep": test_sweep();
+      "metrics": test_metrics();
+      "capture": test_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_packets(20000);

@@ -14,7 +14,8 @@ module scb_tb_protocol (
   input logic [1:0]  dec_ready,
   input logic [71:0] dec_data [2],
   input logic        rp_req,
-  input logic        rp_ack
+  input logic        rp_ack,
+  input logic [31:0] rp_rdata
 );
   import scb_tb_pkg::*;
 
@@ -31,6 +32,8 @@ module scb_tb_protocol (
   logic [2:0] dec_slice [2];
   logic rp_req_last = 1'b0;
   logic rp_ack_last = 1'b0;
+  logic [31:0] rp_rdata_last = '0;
+  int reg_free_cycles = 0;      // clk_reg edges since rst_reg_n was last sampled low
   bit core_held;                // the core is in reset, or may still be running into it
 
   // One block per clock, so that the reset counters are updated before the checks that read them.
@@ -127,8 +130,16 @@ module scb_tb_protocol (
         assert (!rp_ack) else fail("rp_req raised while rp_ack was high");
       end
     end
+    // The core's read data crosses into clk_reg unsynchronized, so rp_rdata may only load with the rise of rp_ack.
+    // The synchronized reset clears it a few edges after rst_reg_n, hence the settling window.
+    if (!rst_reg_n) reg_free_cycles <= 0;
+    else if (reg_free_cycles < (1 << 20)) reg_free_cycles <= reg_free_cycles + 1;
+    if (checks_enable && reg_free_cycles > 4 && rp_rdata !== rp_rdata_last && !(rp_ack && !rp_ack_last)) begin
+      fail($sformatf("rp_rdata changed from %08h to %08h without a rise of rp_ack", rp_rdata_last, rp_rdata));
+    end
     rp_req_last <= rp_req;
     rp_ack_last <= rp_ack;
+    rp_rdata_last <= rp_rdata;
   end
 
 endmodule
