@@ -72,21 +72,25 @@ final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/route.png
 
 $(TOP_DIR)/4_cts.sha: $(TOP_DIR)/3_3_place_dp.sha flow/clock_top.tcl $(top_backend_common) FORCE
 	$(refresh_hash)
-$(TOP_DIR)/5_1_route_global.sha: $(TOP_DIR)/4_cts.sha flow/route_global.tcl $(top_backend_common) FORCE
+$(TOP_DIR)/5_1_route_global.sha: $(TOP_DIR)/4_cts.sha flow/route_global_top.tcl $(top_backend_common) FORCE
 	$(refresh_hash)
 $(TOP_DIR)/5_2_route.sha: $(TOP_DIR)/5_1_route_global.sha flow/route_detail.tcl $(top_backend_common) FORCE
 	$(refresh_hash)
-$(TOP_DIR)/6_final.sha: $(TOP_DIR)/5_2_route.sha flow/finish.tcl $(top_backend_common) FORCE
+$(TOP_DIR)/5_3_eco.sha: $(TOP_DIR)/5_2_route.sha flow/route_eco.tcl $(top_backend_common) FORCE
+	$(refresh_hash)
+$(TOP_DIR)/6_final.sha: $(TOP_DIR)/5_3_eco.sha flow/finish.tcl $(top_backend_common) FORCE
 	$(refresh_hash)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.sha $(TOP_DIR)/3_3_place_dp.odb
 	$(top_backend_env) $(PNR_BACKEND) flow/clock_top.tcl > $(TOP_DIR)/4_cts.log 2>&1 || (tail -20 $(TOP_DIR)/4_cts.log; exit 1)
 $(TOP_DIR)/5_1_route_global.odb: $(TOP_DIR)/5_1_route_global.sha $(TOP_DIR)/4_cts.odb
-	$(top_backend_env) $(PNR_BACKEND) flow/route_global.tcl > $(TOP_DIR)/5_1_route_global.log 2>&1 || (tail -20 $(TOP_DIR)/5_1_route_global.log; exit 1)
+	$(top_backend_env) $(PNR_BACKEND) flow/route_global_top.tcl > $(TOP_DIR)/5_1_route_global.log 2>&1 || (tail -20 $(TOP_DIR)/5_1_route_global.log; exit 1)
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.sha $(TOP_DIR)/5_1_route_global.odb
 	$(top_backend_env) $(PNR_BACKEND) flow/route_detail.tcl > $(TOP_DIR)/5_2_route.log 2>&1 || (tail -20 $(TOP_DIR)/5_2_route.log; exit 1)
-$(TOP_DIR)/final.odb: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_2_route.odb
-	$(top_backend_env) $(PNR_BACKEND) flow/finish.tcl > $(TOP_DIR)/6_final.log 2>&1 || (tail -20 $(TOP_DIR)/6_final.log; exit 1)
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.sha $(TOP_DIR)/5_2_route.odb
+	$(top_backend_env) $(PNR_BACKEND) flow/route_eco.tcl > $(TOP_DIR)/5_3_eco.log 2>&1 || (tail -20 $(TOP_DIR)/5_3_eco.log; exit 1)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_3_eco.odb
+	$(top_backend_env) FLOW_ROUTED_STAGE=5_3_eco $(PNR_BACKEND) flow/finish.tcl > $(TOP_DIR)/6_final.log 2>&1 || (tail -20 $(TOP_DIR)/6_final.log; exit 1)
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
 
 # The slices come from their own GDS, which holds the memories as empty cells.

@@ -96,9 +96,28 @@ set pair_x [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
 # slice clock pins are kept apart and hung on the tap itself. The lockup
 # latches pass the last top bit of a chain to its slice on the falling edge,
 # across up to 400 um of spine, so they are clocked early from a tree of
-# their own at the west end of the spine.
+# their own at the west end of the spine. The ingress skid registers get a
+# tree of their own as well (see INGRESS BALANCE).
+proc feeds_ingress {inst} {
+  global ingress_pattern
+  if {[string match $ingress_pattern [$inst getName]]} {
+    return 1
+  }
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[$gated getNet] getITerms] {
+    if {[string match $ingress_pattern [[$load getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set sinks [dict create]
 set lockups {}
+set ingress {}
 foreach pin [$port_net getITerms] {
   set inst [$pin getInst]
   $pin disconnect
@@ -112,6 +131,8 @@ foreach pin [$port_net getITerms] {
   }
   if {[string match $lockup_pattern [$inst getName]]} {
     lappend lockups $pin
+  } elseif {[feeds_ingress $inst]} {
+    lappend ingress $pin
   } else {
     dict lappend sinks $column $pin
   }
@@ -171,6 +192,12 @@ for {set c 0} {$c < 4} {incr c} {
   }
   lappend tree_nets [$net getName]
 }
+set net [add_buffer clock_ingress $spine_root_buffer [expr {[lindex $columns 0] - 9.0}] $spine_y \
+           [lindex $branch_nets 0]]
+foreach pin $ingress {
+  $pin connect $net
+}
+lappend tree_nets [$net getName]
 
 # ROUTING RULE
 set rule_layers [string map {- :} $trunk_layers]
@@ -211,7 +238,7 @@ puts "[llength $gated_nets] gated nets span over $gated_net_span um"
 detailed_placement
 set fixed_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|branch|tap|spine|lockup)(_|$)} [$inst getName]]} {
+  if {[regexp {^clock_(trunk|branch|tap|spine|lockup|ingress)(_|$)} [$inst getName]]} {
     lappend fixed_cells [$inst getName]
   }
 }
@@ -256,9 +283,44 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc column_pins {c} {
-  global sinks
-  return [lmap pin [dict get $sinks $c] {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
+proc pins_of {iterms} {
+  return [lmap pin $iterms {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
+}
+
+# Buffers ahead of a root until the mean arrival of its registers is within
+# half a buffer of the target. The root and the trunk net are held against
+# repair: they are freed for each edit and held again after it.
+proc delay_root {name pins target} {
+  global block db column_delay_buffer column_delay_step column_delay_max delay_cells_added
+  set master [$db findMaster $column_delay_buffer]
+  set root [$block findInst $name]
+  lassign [$root getLocation] root_x root_y
+  set mean [mean_arrival $pins]
+  set stages 0
+  set step $column_delay_step
+  while {$stages < $column_delay_max && $mean < $target - $step / 2} {
+    set input [[$root findITerm A] getNet]
+    unset_dont_touch [get_cells $name]
+    unset_dont_touch [get_nets [$input getName]]
+    set inst [odb::dbInst_create $block $master ${name}_delay_$stages]
+    $inst setLocation [expr {$root_x - ($stages + 1) * [$master getWidth]}] $root_y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_delay_${stages}_y]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $output
+    lappend delay_cells_added [$inst getName]
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets [$input getName]]
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_arrival $pins]
+    set step [expr {$mean - $previous}]
+    incr stages
+  }
+  return [list $stages $mean]
 }
 
 set view_latency [expr {([slice_view_latency min_clock_tree_path] + [slice_view_latency max_clock_tree_path]) / 2}]
@@ -266,46 +328,33 @@ set own_latency [expr {([slice_own_latency min] + [slice_own_latency max]) / 2}]
 set record [open $build/reports/clock_balance.rpt w]
 puts $record [format "slice_view_latency_mean_SS_ps %.1f" $view_latency]
 puts $record [format "slice_own_latency_mean_SS_ps %.1f" $own_latency]
-set delay_master [$db findMaster $column_delay_buffer]
 set delay_cells_added {}
 for {set c 0} {$c < 4} {incr c} {
-  set root [$block findInst clock_spine_$c]
+  set pins [pins_of [dict get $sinks $c]]
   set slice_pin [lindex [arrival_at [get_pins u_slice$c/clk_core] SS] 1]
-  set target [expr {$slice_pin + $own_latency}]
-  set spine [mean_arrival [column_pins $c]]
-  puts $record [format "column_%d_spine_mean_before_SS_ps %.1f" $c $spine]
-  lassign [$root getLocation] root_x root_y
-  set stages 0
-  set step $column_delay_step
-  while {$stages < $column_delay_max && $spine < $target - $step / 2} {
-    set input [[$root findITerm A] getNet]
-    # The root and the trunk net are held against repair: free them for the
-    # edit and hold them again after it.
-    unset_dont_touch [get_cells clock_spine_$c]
-    unset_dont_touch [get_nets [$input getName]]
-    set inst [odb::dbInst_create $block $delay_master clock_spine_${c}_delay_$stages]
-    $inst setLocation [expr {$root_x - ($stages + 1) * [$delay_master getWidth]}] $root_y
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clock_spine_${c}_delay_${stages}_y]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $output
-    lappend delay_cells_added [$inst getName]
-    set_dont_touch [get_cells clock_spine_$c]
-    set_dont_touch [get_nets [$input getName]]
-    estimate_parasitics -placement
-    set previous $spine
-    set spine [mean_arrival [column_pins $c]]
-    set step [expr {$spine - $previous}]
-    incr stages
-  }
+  puts $record [format "column_%d_spine_mean_before_SS_ps %.1f" $c [mean_arrival $pins]]
+  lassign [delay_root clock_spine_$c $pins [expr {$slice_pin + $own_latency}]] stages spine
   puts $record [format "column_%d_delay_stages %d" $c $stages]
   puts $record [format "column_%d_spine_mean_SS_ps %.1f" $c $spine]
   puts $record [format "column_%d_spine_minus_slice_view_ps %.1f" $c [expr {$spine - $slice_pin - $view_latency}]]
   puts $record [format "column_%d_spine_minus_slice_own_ps %.1f" $c [expr {$spine - $slice_pin - $own_latency}]]
+  if {$c == 0} {
+    set west_spine $spine
+  }
 }
+
+# INGRESS BALANCE
+# The ingress ports count from the mean register, which lies on another
+# branch of the trunk, with no minimum delay. Clocked at that mean, the
+# skid registers needed 50 to 100 ps of hold delay at SS behind their input
+# ports, and the ingress valid paths then missed setup. Their tree is held
+# ahead of the west column by ingress_lead, which the port-skew rule allows.
+set pins [pins_of $ingress]
+puts $record [format "ingress_mean_before_SS_ps %.1f" [mean_arrival $pins]]
+lassign [delay_root clock_ingress $pins [expr {$west_spine - $ingress_lead}]] stages mean
+puts $record [format "ingress_delay_stages %d" $stages]
+puts $record [format "ingress_mean_SS_ps %.1f" $mean]
+puts $record [format "ingress_minus_west_column_ps %.1f" [expr {$mean - $west_spine}]]
 close $record
 puts [exec cat $build/reports/clock_balance.rpt]
 if {[llength $delay_cells_added]} {

@@ -1,5 +1,11 @@
 source flow/setup_backend.tcl
-load_stage 5_2_route
+
+# The top finishes from its timing ECO, the slice from its detailed route.
+set routed_stage 5_2_route
+if {[info exists ::env(FLOW_ROUTED_STAGE)]} {
+  set routed_stage $::env(FLOW_ROUTED_STAGE)
+}
+load_stage $routed_stage
 read_constraints_after_tree
 file mkdir $build/reports
 

@@ -37,15 +37,17 @@ set top_route_layer M7
 
 # POWER
 # M8 and M9 carry power over the whole die, M7 joins them to the slices' M6
-# pins and to the spine grid.
+# pins and to the spine grid. With the slices' own power on their pins, M8
+# at 21.6 um and M7 at 10.8 um over the slices dropped 2.9% on VDD and 3.5%
+# on VSS at the slice pins; at half those pitches the drop is 1.7%.
 set supply_pin_layers M9
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 set strap_pitch_m7 10.8
-set strap_pitch_m8 21.6
+set strap_pitch_m8 10.8
 set strap_pitch_m9 21.6
 set macro_grids {scb_slice {{M6 M7} {M7 M8}}}
-set macro_straps {scb_slice {M7 0.544 10.8}}
+set macro_straps {scb_slice {M7 0.544 5.4}}
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_L
@@ -71,6 +73,8 @@ set column_delay_buffer BUFx8_ASAP7_75t_SL  ;# ahead of a spine root, to meet it
 set column_delay_step 20.0           ;# ps a stage, until one is measured
 set column_delay_max 12
 set lockup_pattern lockup_*
+set ingress_pattern g_skid*
+set ingress_lead 20.0              ;# ps, skid registers ahead of the west spine
 
 # CLOCK TREE
 # Under each tap the spine registers get a tree of their own, about as deep
@@ -85,16 +89,14 @@ set clock_max_slew 60
 set clock_wire_layer M5
 
 # REPAIR
-# Flat timing reads hold between the levels 4 to 6 ps worse than the slice
-# views do, and extraction took 4 to 12 ps from the hold slack of the global
-# routes, which the hold margin covers. The ingress ports count from the
-# mean register with no minimum delay, so their registers, behind clock
-# gates on the far side of the trunk, take hold delay at FF that costs about
-# 2.7 times as much setup at SS; the setup margin of 10 ps keeps repair
-# working on them and on the slice-to-spine paths, which flat timing reads
-# against a mean arrival that includes the slices' registers.
-set hold_margin 15
+# Setup is repaired after the tree, on the global routes and once more on
+# the extracted wires of the routed top, hold only there (flow/route_eco.tcl),
+# where it reads within 1 ps of the sign-off. The global routes misjudge the
+# trunk's west branch by tens of ps at FF. The setup margin of 10 ps covers
+# the slice-to-spine paths, which flat timing reads against a mean arrival
+# that includes the slices' registers.
 set setup_margin 10
+set hold_margin 5
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # FILL

@@ -1,0 +1,76 @@
+source flow/setup_backend.tcl
+load_stage 5_2_route
+read_spef $build/5_2_route.spef
+read_constraints_after_tree
+file mkdir $build/reports
+set block [ord::get_db_block]
+
+# ROUTED CELLS
+# Cells of the routed block are locked, so that legalization moves only the
+# new buffers, and their master, place and status are kept to find what
+# changed.
+set before [dict create]
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $status]
+  if {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# REPAIR ON EXTRACTED WIRES
+# The global routes misjudge the trunk's west branch by tens of ps, so setup
+# and hold of the ingress paths are settled here, on the routed wires.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+unset_dont_use $delay_cells
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+set_dont_use $delay_cells
+detailed_placement
+check_placement
+
+# CHANGED NETS
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again, since a split net keeps wires to pins that it no longer has.
+set changed [dict create]
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location status
+    $inst setPlacementStatus $status
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repair: $added cells added, [dict size $changed] nets routed again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer \
+  -output_drc $build/reports/eco_drc.rpt
+set violations [count_markers $build/reports/eco_drc.rpt]
+save_stage 5_3_eco
+
+# TIMING ON EXTRACTED WIRES
+time_extracted 5_3_eco
+report_checks -path_delay max -scenes SS -format full_clock_expanded > $build/reports/eco_setup_path.rpt
+report_checks -path_delay min -scenes FF -format full_clock_expanded > $build/reports/eco_hold_path.rpt
+write_stage_report eco [list router_violations $violations added_cells $added]
