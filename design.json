@@ -76,9 +76,7 @@
       "+test=reset_reg",
       "+test=bist",
       "+test=vectors",
-      "+test=sweep",
-      "+test=metrics",
-      "+test=capture"
+      "+test=sweep"
     ],
     "files": [
       "tb/scb_tb_pkg.sv",

@@ -29,8 +29,6 @@ RUNS = [
     "+test=bist",
     "+test=vectors",
     "+test=sweep",
-    "+test=metrics",
-    "+test=capture",
 ]
 
 

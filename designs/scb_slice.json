@@ -49,9 +49,7 @@
       "+test=reset_reg",
       "+test=bist",
       "+test=vectors",
-      "+test=sweep",
-      "+test=metrics",
-      "+test=capture"
+      "+test=sweep"
     ],
     "files": [
       "rtl/scb_sync2.sv",

@@ -9,7 +9,7 @@ to R2-6 come from a second review, in which the occasion protocol, the
 register handshake and the combine pipeline were modelled before their RTL.
 Every fix below is in *Junagadh-SCB plan* and *Junagadh-SCB interface*.
 
-Bench runs are named by their plusargs. The fourteen standard runs of the
+Bench runs are named by their plusargs. The twelve standard runs of the
 top-level testbench pass, also under the sign-off command, and so do the unit
 testbenches of the word path and the slice and both protocol models. A status
 of passes means that the named runs pass and drive the failing case. Open
@@ -243,7 +243,7 @@ reason.
      - ``u_metric_rf.g_row[40].row_energy[18]`` inverted on its hold path, so
        the bit toggles on every edge without an update
      - caught
-     - ``+test=metrics``: every row of slice 0 takes two occasions of four
+     - ``+test=sweep``, after the sweep: every row of slice 0 takes two occasions of four
        one-word repetitions, the second with one gap a cycle longer. The
        toggling bit is then read at odd distance in exactly one of them, so
        one header shows it whatever the drain latency.
@@ -270,7 +270,7 @@ reason.
    * - top 15
      - every bank enable of slice 4 stuck at 1
      - caught
-     - ``+test=capture``: words spaced nine cycles apart pass the banks with
+     - ``+test=backpressure``, after the backpressure cases: words spaced nine cycles apart pass the banks with
        ``scan_mode`` raised, so each capture register takes the fold of the
        idle cycle after its read. After a drain that ends at address 0 that
        fold is zero, which equals the cleared memory, and a bank enabled
@@ -292,7 +292,7 @@ reason.
    * - top 104
      - the macro enable of slice 2 bank 6 stuck at 1
      - caught
-     - ``+test=capture``, as for top 15.
+     - ``+test=backpressure``, after the backpressure cases, as for top 15.
    * - top 106
      - ``row_refuse`` of slice 0 loaded on every cycle instead of on decide
      - equivalent

@@ -1879,15 +1879,19 @@ module scb_tb;
       "timeout": test_timeout(1'b0);
       "slot_wrap": test_timeout(1'b1);
       "events": test_events();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_capture();
+      end
       "regport": test_regport();
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "bist": test_bist();
       "vectors": test_vectors();
-      "sweep": test_sweep();
-      "metrics": test_metrics();
-      "capture": test_capture();
+      "sweep": begin
+        test_sweep();
+        test_metrics();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_packets(20000);
