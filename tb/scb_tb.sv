@@ -1287,6 +1287,13 @@ module scb_tb;
     scan_mode <= 1'b0;
     scan_en <= 1'b0;
     scan_in <= '0;
+
+    // In the netlist the shift also fills the register port's flops, which
+    // only rst_reg_n brings back, as after any scan test.
+    @(posedge clk_reg);
+    rst_reg_n <= 1'b0;
+    repeat (4) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
     core_cycles(8);
     checks_enable = 1'b1;
     core_reset(20, 0, 1'b1, stray_word(1, 1, 0, 0));
