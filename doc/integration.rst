@@ -261,15 +261,18 @@ Power
 VDD and VSS reach the block on an M8 and M9 mesh over the whole die, joined
 through M7 to the slices' M6 supply pins and to the spine's grid.
 
-For IR analysis we assume that the SoC feeds the M9 straps through power and
-ground bumps on a regular pitch over the die, VDD and VSS alternating. The
-power-grid settings set the pitch, and the IR report lists every fed point.
-The static IR limit of 3% per rail (18.9 mV at 0.63 V) is split into 1% inside
-a slice and 2% at the top, because the drops of the two levels add. An SoC
-grid with fewer feed points than assumed takes margin from the top's share.
+For IR analysis we assume that the SoC feeds every M9 strap of the block
+along its length, through power and ground bumps on a pitch no coarser than
+the straps (21.6 um), VDD and VSS alternating. The static IR limit of 3% per
+rail (18.9 mV at 0.63 V) is split into 1% inside a slice and 2% at the top,
+because the drops of the two levels add. An SoC grid with fewer feed points
+than assumed takes margin from the top's share.
 
-The power estimate takes 3 mW per ``fakeram_256x64`` and 2 mW per
-``fakeram7_128x64``, that is 26 mW per slice and 208 mW per block for the
-macros. These figures rest on the typical-only SRAM models and are estimates.
-The power of the standard cells will be taken from the activity of the
-workload run. That analysis has not been run yet.
+The sign-off analysis takes the cell power from the activity of the
+workload run at SS, and each macro's power from its Liberty view (about
+3.9 mW each, above the specification's 3 mW per ``fakeram_256x64`` and 2 mW
+per ``fakeram7_128x64``). At the top each slice draws its own run's power
+(48.2 mW) at its supply pins. With the M8 straps at 10.8 um and the M7 straps
+over the slices at 5.4 um the top drops 0.60% at the slice pins, and a slice
+drops 0.54% inside. These figures rest on the typical-only SRAM models and
+are estimates.

@@ -11,7 +11,7 @@ macros, memory BIST and full scan.
 
 ![Routed top](doc/figures/top_route.png)
 
-*The routed top from run `top-route-4`: the south row of slices in R0, the
+*The routed top from run `top-route-5`: the south row of slices in R0, the
 north row mirrored about the spine, the clock trunk's strip of rows along the
 west edge, and the register port, slot strobe and scan pins on the south
 edge.*
@@ -46,13 +46,13 @@ typical-only SRAM models are estimates.
 | March C- on all 72 macros | under 4,000 cycles | 2,579, all 72 pass | `make check-bist` |
 | Slice setup and hold, every mode, SS and FF | 0 | +22.9 ps, +8.4 ps | `slice-signoff-2` |
 | Top setup and hold, every mode, SS and FF | 0 | 54 of 54 slack items pass | first top run, stopped |
-| Flat setup and hold across both levels | 0 | +10.7 ps setup at SS, +2.1 ps hold at FF | `make check-flat` on `top-route-4` |
-| Clock insertion, flat | at most 650 ps | 521 ps | `make check-clock` on `top-route-4` |
-| Skew within a slice | at most 60 ps | 32.8 ps | `make check-clock` on `top-route-4` |
-| Skew across levels | at most 120 ps | 47.2 ps | `make check-clock` on `top-route-4` |
+| Flat setup and hold across both levels | 0 | +2.0 ps setup at SS, +7.5 ps hold at FF | `make check-flat` on `top-route-5` |
+| Clock insertion, flat | at most 650 ps | 519 ps | `make check-clock` on `top-route-5` |
+| Skew within a slice | at most 60 ps | 32.8 ps | `make check-clock` on `top-route-5` |
+| Skew across levels | at most 120 ps | 33.4 ps | `make check-clock` on `top-route-5` |
 | Every functional macro path, 72 macros | 714 ps | worst input slack +59.5 ps (estimate) | `make check-macros` |
 | Top channels | at most 12 um | 10.31 um | `make check-layout` |
-| SLVT share | at most 28% | slice 11.9%, top 13.5% | `make check-layout` on `top-route-4` |
+| SLVT share | at most 28% | slice 11.9%, top 18.2% | `make check-layout` on `top-route-5` |
 | Slice utilization after repair | 62 to 64% | 63.0% | `slice-route-2` |
 | Static IR drop, slice share | at most 1% | 0.54% (estimate) | `slice-signoff-2` |
 | Static IR drop, top share | at most 2% | passed (estimate) | first top run, stopped |
