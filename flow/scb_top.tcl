@@ -39,7 +39,7 @@ set top_route_layer M7
 # M8 and M9 carry power over the whole die, M7 joins them to the slices' M6
 # pins and to the spine grid. With the slices' own power on their pins, M8
 # at 21.6 um and M7 at 10.8 um over the slices dropped 2.9% on VDD and 3.5%
-# on VSS at the slice pins; at half those pitches it is 0.6%.
+# on VSS at the slice pins; at half those pitches a trial read 1.7%.
 set supply_pin_layers M9
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
