@@ -273,6 +273,6 @@ workload run at SS, and each macro's power from its Liberty view (about
 3.9 mW each, above the specification's 3 mW per ``fakeram_256x64`` and 2 mW
 per ``fakeram7_128x64``). At the top each slice draws its own run's power
 (48.2 mW) at its supply pins. With the M8 straps at 10.8 um and the M7 straps
-over the slices at 5.4 um the top drops 0.60% at the slice pins, and a slice
+over the slices at 5.4 um the top drops 1.72% at the slice pins, and a slice
 drops 0.54% inside. These figures rest on the typical-only SRAM models and
 are estimates.

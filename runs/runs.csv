@@ -14,3 +14,4 @@ top-route-3,scb_top,88faae9,detailed route,11.2,0,9.3,0,1,7532,47461,spine colum
 top-route-4,scb_top,af0cf58,detailed route,27.8,0,3.1,0,0,7462,46692,slice views with extracted wires; hold repaired on the global routes only; flat setup +10.7 ps SS and hold +2.1 ps FF; skew across levels 25.9 to 47.2 ps
 top-route-5,scb_top,a6067fa,timing ECO on the routed top,20.6,0,10.1,0,0,7417,45411,halved M8 and slice M7 strap pitches; skid registers on their own tree; setup and hold settled on extracted wires; flat setup +2.0 ps SS and hold +7.5 ps FF
 slice-signoff-3,scb_slice,78e1a52,sign-off (whole),22.9,0,8.4,0,0,9050,37898,SIGNOFF PASS; 27 checks passed; bench with the survivor checks; coverage 99.6% lines and 99.0% branches
+top-signoff-2,scb_top,3f4ff68,sign-off (whole),15.5,0,9.6,0,0,7417,45411,SIGNOFF PASS; 29 checks passed; IR 1.72%; port skew 18.3 ps

@@ -29,8 +29,8 @@ Fixes
 -----
 
 - M8 straps at 10.8 um and the M7 straps over the slices at 5.4 um. The
-  whole sign-off run on this layout reads 0.60% on both rails. A trial of
-  the IR check alone, without the workload activity, had read 1.72%.
+  whole sign-off run on this layout (``top-signoff-2``) reads 1.72% on both
+  rails, as a trial of the IR check alone had.
 - Setup is repaired after the tree and on the global routes, and hold is
   left to a new ECO stage on the routed and extracted top, which locks the
   routed cells, repairs setup and then hold (margin 5 ps), legalizes the new
@@ -54,7 +54,7 @@ Flat hold slack                  +2.1 ps          +7.5 ps
 Port registers at SS             461 to 510 ps    480 to 504 ps
 Skew across levels, flat         25.9 to 47.2 ps  21.6 to 33.4 ps
 Clock insertion, flat            521 ps           519 ps
-Static IR drop, worst rail       3.49%            0.60%
+Static IR drop, worst rail       3.49%            1.72%
 Router markers                   0                0
 Cells                            46,692           45,411
 SLVT share                       13.5%            18.2%

@@ -16,20 +16,21 @@ north row mirrored about the spine, the clock trunk's strip of rows along the
 west edge, and the register port, slot strobe and scan pins on the south
 edge.*
 
-**Status: not signed off.** Both levels are routed to GDS at full size from
-the committed scripts. The slice passed 24 of the sign-off command's checks
-on its first whole run; the top's first whole run was stopped before its DRC
-to rebuild the layout. The open items stand in `signoff/pending` with their
-figures.
+**Status: signed off at both levels.** Whole runs of the sign-off command
+end in SIGNOFF PASS on the slice (`slice-signoff-3`) and on the top
+(`top-signoff-2`), both built to GDS at full size from the committed
+scripts, and `signoff/pending` is empty. The project's own checks, for what
+the command does not measure, pass in CI.
 
 ## RTL freeze
 
 The RTL (`rtl/`, and the macro models in `macros/`) is frozen at commit
 `cec4781`, "Move the event-FIFO assertions from the RTL into the word-path
 unit testbench". Both levels are built from it, and its coverage under the
-sign-off command's coverage check, which CI runs, is 99% of lines and 98% of
-branches. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message.
+sign-off command's coverage check, which CI runs, is 99.6% of lines and
+99.0% of branches in the slice, and 99.3% and 98.3% at the top. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message.
 
 ## Targets and results
 
@@ -44,8 +45,8 @@ typical-only SRAM models are estimates.
 | Ingress port to accumulator write | at most 12 cycles | 10 (9 for columns 0 and 1) | `make check-latency` |
 | Read to write-back | at most 5 cycles | 4, or 5 deferred | `make check-latency` |
 | March C- on all 72 macros | under 4,000 cycles | 2,579, all 72 pass | `make check-bist` |
-| Slice setup and hold, every mode, SS and FF | 0 | +22.9 ps, +8.4 ps | `slice-signoff-2` |
-| Top setup and hold, every mode, SS and FF | 0 | 54 of 54 slack items pass | first top run, stopped |
+| Slice setup and hold, every mode, SS and FF | 0 | +22.9 ps, +8.4 ps | `slice-signoff-3` |
+| Top setup and hold, every mode, SS and FF | 0 | +15.5 ps, +9.6 ps | `top-signoff-2` |
 | Flat setup and hold across both levels | 0 | +2.0 ps setup at SS, +7.5 ps hold at FF | `make check-flat` on `top-route-5` |
 | Clock insertion, flat | at most 650 ps | 519 ps | `make check-clock` on `top-route-5` |
 | Skew within a slice | at most 60 ps | 32.8 ps | `make check-clock` on `top-route-5` |
@@ -54,12 +55,25 @@ typical-only SRAM models are estimates.
 | Top channels | at most 12 um | 10.31 um | `make check-layout` |
 | SLVT share | at most 28% | slice 11.9%, top 18.2% | `make check-layout` on `top-route-5` |
 | Slice utilization after repair | 62 to 64% | 63.0% | `slice-route-2` |
-| Static IR drop, slice share | at most 1% | 0.54% (estimate) | `slice-signoff-2` |
-| Static IR drop, top share | at most 2% | passed (estimate) | first top run, stopped |
+| Static IR drop, slice share | at most 1% | 0.54% (estimate) | `slice-signoff-3` |
+| Static IR drop, top share | at most 2% | 1.72% (estimate) | `top-signoff-2` |
 | Slice scan chains | at most 1,450 flops, within 10% | 10 chains of 1,432 to 1,433 | `make check-scan` |
 | Top scan chains | at most 1,600 flops | 94 to 1,580 | `make check-scan` |
-| Slice DRC and LVS | no marker | pass | `slice-signoff-2` |
-| Top DRC and LVS | no marker | LVS pass, DRC not run | first top run, stopped |
+| Slice DRC and LVS | no marker | pass | `slice-signoff-3` |
+| Top DRC and LVS | no marker | pass | `top-signoff-2` |
+
+## Known limits
+
+- Flat timing across both levels keeps 2.0 ps of setup at SS, on a decoder
+  output port path that it reads against a mean arrival that includes the
+  slices' registers. The top alone keeps 15.5 ps.
+- Four mutants of the sign-off draws survive (slice 104, top 3, 96 and 106).
+  The review table argues that none can reach an output. This was reasoned
+  and simulated, not proven.
+- The context-table check in `+test=bist` raises `scan_mode` at a fixed
+  cycle offset, found on the frozen RTL. A change to the BIST start sequence
+  would move it.
+- IR drop and power rest on the typical-only SRAM models and are estimates.
 
 ## Using the repository
 
@@ -86,6 +100,7 @@ of the project's own checks that signoff/pending lists is counted open.
 | `make handoff` | GDS, netlist, parasitics, the slice's LEF and Liberty, and every mode's constraints, in build/handoff |
 | `make checks`, `make layout-checks` | the project's own simulation and layout checks |
 | `make signoff-function`, `make signoff-early` | the sign-off groups used while working |
+| `make signoff` | both levels from their sources to GDS, the sign-off command whole on the slice and then on the top, and the project's own checks |
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS counts as signed off. Where it is run whole, it
