@@ -68,8 +68,9 @@ typical-only SRAM models are estimates.
   output port path that it reads against a mean arrival that includes the
   slices' registers. The top alone keeps 15.5 ps.
 - Four mutants of the sign-off draws survive (slice 104, top 3, 96 and 106).
-  The review table argues that none can reach an output. This was reasoned
-  and simulated, not proven.
+  The review table argues that none can reach an output, and each passed the
+  bench with its fault applied by hand (top 96 only at one of its uses).
+  None is proven equivalent.
 - The context-table check in `+test=bist` raises `scan_mode` at a fixed
   cycle offset, found on the frozen RTL. A change to the BIST start sequence
   would move it.
