@@ -112,12 +112,14 @@ yet, and planned means that the check exists but has not been run.
      - Clock insertion delay, 380 ps RVT trunk plus a 250 ps slice tree with
        5% derate, reaches 662 ps against 650 ps.
      - medium
-     - Top 400 ps, slice 200 ps, LVT or SLVT trunk on M6 and M7 with a
-       non-default rule, trial trunk on the first top floorplan.
+     - Top 400 ps, slice 250 ps (200 ps until the routed top was timed
+       flat), SLVT trunk on M6 and M7 with a non-default rule, trial trunk
+       on the first top floorplan.
      - trial trunk ``top-trunk-1`` missed (531 ps to the far slice pin);
-       the routed trunk of ``top-route-1`` reaches every slice pin at 302 to
-       304 ps, and ``make check-clock`` on flat timing measures 496 ps to the
-       latest flop or macro at SS
+       the routed trunk of ``top-route-5`` reaches every slice pin at 313.1
+       to 316.5 ps, the slice tree of ``slice-route-2`` takes 201.8 ps, and
+       ``make check-clock`` on flat timing measures 519 ps to the latest
+       flop or macro at SS
      - passes
    * - DR-9
      - A credit for the farthest column is out for 8 edges, so an 8-entry FIFO
@@ -135,8 +137,8 @@ yet, and planned means that the check exists but has not been run.
        hold buffers it would sit near 67% with 9 um bank channels.
      - medium
      - The floorplan script sizes the outline from the area after repair of
-       each synthesis (203.3 x 135.5 um core, 17.28 um bank channels at the
-       first), and the die follows the slice.
+       each synthesis (189.27 x 126.36 um core and 13.82 um bank channels
+       as built), and the die follows the slice.
      - floorplan check in CI; the routed slice of ``slice-route-2`` sits at
        63.0% with no global-route overflow and no router violation, after the
        estimate was calibrated on ``slice-route-1`` (61.1%)

@@ -3,12 +3,11 @@ Junagadh-SCB integration notes
 ==============================
 
 ``scb_top`` is a hardened block in ASAP7 with one supply pair (VDD, VSS), two
-clocks and 72 SRAM macros inside. The SoC places two of them. The die follows
-the slice outline. The current top floorplan is 820.7 x 316.2 um, and the
-slice outline of the latest synthesis makes it about 860.5 x 329.1 um. The
-block's behaviour at its pins is given in *Junagadh-SCB interface*, and the
-derivation of the figures below in *Junagadh-SCB plan*, section "Sizes and
-margins".
+clocks and 72 SRAM macros inside. The SoC places two of them. The die is
+823.014 x 310.77 um (255,768 um2) and holds eight slices of
+191.43 x 128.52 um. The block's behaviour at its pins is given in
+*Junagadh-SCB interface*, and the derivation of the figures below in
+*Junagadh-SCB plan*, section "Sizes and margins".
 
 Hand-off views
 ==============
@@ -51,8 +50,9 @@ Pins
 
 Functional pins sit where the data flow meets the die edge. Ingress enters on
 the west edge and the decoder ports leave on the east edge, both within the
-45.09 um of the spine (y 135.5 to 180.6 um on the current floorplan), on the
-horizontal layers M4 and M6.
+spine less a 1 um halo (y 133.84 to 176.93 um), on the horizontal layers M4
+and M6. In the routed layout the ingress pins lie at y 140.6 to 169.7 um and
+the decoder pins at y 151.8 to 161.5 um.
 The remaining pins sit on the south edge on M7, which runs over the south row
 of slices to the spine.
 
@@ -133,11 +133,12 @@ Clocks
 
 ``clk_core`` enters at the southwest corner and reaches every flop and macro
 within 650 ps. Of that the top spends at most 400 ps on a trunk to the spine
-centre and a balanced tree to the column taps, and a slice at most 200 ps.
-Skew stays within 60 ps inside a slice and within 120 ps across levels. The
-routed trunk reaches the eight slice pins at 302 to 304 ps, and flat timing
-at SS measures 496 ps to the latest flop or macro (*Junagadh-SCB plan*,
-section "Clock insertion delay"). The Liberty view carries the block's insertion delay to its port
+centre and a balanced tree to the column taps, and a slice at most 250 ps.
+Skew, the spread of late arrivals at SS, stays within 60 ps over the flops
+and macros of a slice and within 120 ps over the registers on both sides of
+its ports. The routed trunk reaches the eight slice pins at 313.1 to
+316.5 ps, and flat timing at SS measures 519 ps to the latest flop or macro
+(*Junagadh-SCB plan*, section "Clock insertion delay"). The Liberty view carries the block's insertion delay to its port
 registers, so the SoC balances its own tree against it. ``clk_reg`` enters on the south
 edge and feeds only the register front end. The two clocks are asynchronous,
 and every crossing between them is inside the block. In ``shift`` mode the SoC

@@ -516,15 +516,136 @@ No IR analysis has been run yet.
 Sizes and margins
 =================
 
-The figures below come from the first full-size synthesis of the slice. The
-floorplan script derives the outline by the same steps from every synthesized
-netlist, so the outline follows the design as it changes.
+The sizes below are those of the routed design. Each is derived once, from
+the parameters of the floorplan scripts and the synthesized netlists, and
+each figure names the run or the script output that it comes from. The slice
+floorplan writes its figures to ``floorplan.txt`` in the slice's build
+folder, and the top floorplan to the same file in the top's. The floorplan
+derives the outline by the same steps from every synthesized netlist, so the
+outline follows the design as it changes.
+
+Cells
+-----
+
+The specification estimates 32,000 cells a slice and 25,000 at the top,
+about 281,000 for the block. The cell setting of the sign-off configuration
+(64,000 for the slice and 50,000 for the top) is a ceiling at twice the
+estimate, not a planned size. We plan the block at the counts of the design
+as built. Cells are counted without taps, fill and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Routed
+     - Source
+   * - slice
+     - 32,000
+     - 37,898
+     - 49,236
+     - ``slice-route-2``, ``slice-signoff-3``
+   * - top
+     - 25,000
+     - 24,677
+     - 45,411
+     - ``top-route-5``, ``top-signoff-2``
+   * - block, eight slices and the top
+     - 281,000
+     - 327,861
+     - 439,299
+     -
+
+The placement stage of the same builds reports 41,293 cells in the slice and
+31,099 at the top, 361,443 for the block as placed. The synthesized block is
+17% over the estimate, and all of the excess lies in the slices. The top
+is within its estimate.
+
+The slice is 5,898 cells (18%) over its estimate, and halving the lanes
+would not remove the excess, because at four lanes it still has 33,649
+cells (below). A
+synthesis with the hierarchy kept and the logic optimized across it counts
+each unit (*Slice synthesis at four lanes*, section "Cells by unit"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+   * - metric register file (128 x 48 and its update pipeline)
+     - 13,945
+     - 6,583
+   * - occasion map
+     - 5,167
+     - 3,328
+   * - timeline, with the row state vectors
+     - 3,171
+     - 795
+   * - bank wrappers: capture registers and collars, eight
+     - 3,381
+     - 560
+   * - combine pipeline
+     - 2,492
+     - 508
+   * - weight multiply
+     - 2,484
+     - 464
+   * - input FIFO (12 x 101 and pointers)
+     - 2,025
+     - 1,226
+   * - word path control and bank arbitration
+     - 1,576
+     - 74
+   * - register slave
+     - 1,073
+     - 291
+   * - drain
+     - 1,043
+     - 225
+   * - event FIFO, context table wrapper, March C- and the rest
+     - 1,601
+     - 272
+   * - total
+     - 37,958
+     - 14,326
+
+That build has 60 cells more than the flat synthesis, and the same flops.
+Half the slice lies in two units that keep per-occasion state in flops and
+hold no lane. The metric file and the occasion map have 19,112 cells. The
+metric file is 6,144 bits of flops with a 128-way read of 48 bits, and the
+map is a flip-flop copy of base, length, hop mask, open and expire bits for
+128 occasions. The first estimate of 12,300 flops in the slice was
+2,026 flops short.
+
+Routing adds 11,338 cells to the slice. By their instance names the routed
+DEF holds 5,587 hold cells, 4,890 repair buffers, 863 clock buffers and 297
+port buffers. The top grows from 24,677 to 45,411, mostly by buffers:
+9,174 slew buffers, 5,199 hold cells and 5,031 repair buffers.
+
+Lanes per slice is the sizing parameter, accepted from 4 to 8. We keep 8.
+The block sustains four words per cycle when each of four slices takes one
+word per cycle. At four lanes a slice takes half a word (four LLRs) per
+cycle, so four slices give two words per cycle, and four words per cycle
+would need occasions spread over all eight slices at once. Run ``slice-lanes-4``
+synthesized the slice at four lanes with ``fakeram7_256x32`` banks. It has
+33,649 cells and 6,356.8 um2 of cells, 4,249 cells (11%) and 666 um2 fewer
+than at eight lanes. The saving lies in the weight multipliers, the adders,
+the capture registers and the LLR bits of the input FIFO. The metric file
+and the occasion map stay, so the slice stays above the estimate even at
+four lanes, and half the throughput is too high a price for 11% of its
+cells.
 
 Slice outline
 -------------
 
 The outline is sized from the area after repair, not from synthesis, because
-scan flops, the clock tree, repair and hold buffers add a large share.
+scan flops, the clock tree, repair and hold delay cells add a large share.
+The growth figures are those measured on ``slice-route-1`` (see *Slice back
+end: pin access and outline*).
 
 .. list-table::
    :header-rows: 1
@@ -541,69 +662,70 @@ scan flops, the clock tree, repair and hold buffers add a large share.
      - 361.2
    * - cells as synthesized
      - 37,898 cells, 14,326 flops
-     - 8,641.0
+     - 7,023.1
    * - scan flops
      - 14,326 x 0.0729 (SDFHx1 over DFFHQNx1)
      - 1,044.4
    * - clock tree, resizing and repair
-     - 15% of the two rows above
-     - 1,452.8
-   * - hold buffers
-     - 3,300 x 0.0729 (BUFx2), about five per macro input pin (665 pins)
-     - 240.6
+     - 9% of the two rows above
+     - 726.1
+   * - hold delay cells
+     - 4,700 x 0.0583 (HB1xp67)
+     - 274.1
    * - cells after repair
      -
-     - 11,378.8
+     - 9,067.6
    * - cells and macros
      -
-     - 17,357.8
+     - 15,046.7
 
-At 63% utilization the core needs 17,357.8 / 0.63 = 27,552 um2. A 3:2
-rectangle of that area is 203.3 x 135.5 um, long edge horizontal. Snapped to
-3,765 sites of 0.054 um and 502 rows of 0.27 um it is 203.31 x 135.54 um
-(27,557 um2, 63.0%). A core margin of 1.08 um on each side makes the slice
-outline 205.47 x 137.70 um.
-
-The first estimate was 12,300 flops and a core of 178.5 x 119.1 um. The
-synthesized slice has 14,326 flops, and three units hold most of them:
+At 63% utilization the core needs 15,046.7 / 0.63 = 23,884 um2. A 3:2
+rectangle of that area is 189.28 x 126.18 um, long edge horizontal. Snapped
+to 3,505 sites of 0.054 um and an even number of rows, 468 of 0.27 um, it is
+189.27 x 126.36 um (23,916 um2, 62.9%). A core margin of 1.08 um (four rows)
+on each side makes the slice outline 191.43 x 128.52 um, 24,602.6 um2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 40 20 20 20
 
-   * - Unit
-     - Flops
-   * - metric register file (128 x 48 and its update pipeline)
-     - 6,583
-   * - occasion map
-     - 3,328
-   * - input FIFO (12 x 101 and pointers)
-     - 1,226
-   * - timeline, with the row state vectors
-     - 795
-   * - bank capture registers and collars
-     - 560
-   * - combine pipeline and weight multiply
-     - 972
-   * - register slave, drain, event FIFO, March C- and the rest
-     - 862
+   * - Figure
+     - Derived
+     - Routed
+     - Source of the routed figure
+   * - core
+     - 189.27 x 126.36 um
+     - 189.27 x 126.36 um
+     - ``make check-layout``
+   * - outline
+     - 191.43 x 128.52 um
+     - 191.43 x 128.52 um (24,602.6 um2)
+     - DEF of ``slice-route-2``, ``slice-signoff-3``
+   * - cells after repair
+     - 9,067.6 um2
+     - 9,050.1 um2
+     - ``slice-route-2``
+   * - utilization
+     - 62.9%
+     - 63.0%
+     - ``slice-route-2``
 
-Lanes per slice stay at 8. The slice has 37,907 cells with its macros, below
-the planned size of 64,000 cells that its sign-off limits fix, and fewer
-lanes would save little. The
-metric file and the occasion map, 9,911 of the 14,326 flops, do not depend on
-the lane count, and the input FIFO keeps its 37 tag bits per entry.
+The specification's outline limit for the slice, a sign-off goal fixed at
+the RTL freeze, is 25,000 um2 (``die_area_um2``), which leaves 397 um2.
+
+The first estimate was a core of 178.5 x 119.1 um.
 
 Bank row channels
 -----------------
 
-The core is 203.31 um wide and the eight banks take 8 x 16.72 = 133.76 um, so
-each of the four channels gets (203.31 - 133.76) / 4 = 17.39 um, rounded
-down to the two-site grid, 17.28 um. Each channel carries the 278 signal
-nets of its two banks (per bank 8 address, 64 write data, 64 read data, chip
-enable, write enable and clock). Across 17.28 um there are about 480 vertical
-M3 tracks and 360 M5 tracks, so the nets use about a third of them before the
-M5 straps, and the channel mouths have room for the hold buffers.
+The core is 189.27 um wide and the eight banks take 8 x 16.72 = 133.76 um, so
+each of the four channels gets (189.27 - 133.76) / 4 = 13.88 um, rounded
+down to the two-site grid, 13.82 um (``floorplan.txt``, and the bank
+positions of the routed DEF). Each channel carries the 278 signal nets of
+its two banks (per bank 8 address, 64 write data, 64 read data, chip enable,
+write enable and clock). Across 13.82 um there are 384 vertical M3 tracks
+and 288 M5 tracks, so the nets use about two fifths of them before the M5
+straps, and the channel mouths have room for the hold delay cells.
 
 Spine height
 ------------
@@ -639,23 +761,34 @@ and the spine cells' own wiring, and M6 carries straps, so we count 25% of M2,
 60% of M4 and 60% of M6 for through wires, which gives 28.8 tracks per um.
 The wires then need 1,181 / 28.8 = 41 um. We plan 45 um, which the floorplan
 rounds up to 167 rows (45.09 um) and which leaves about 9% of the through
-tracks free. The spine cells (32,160 and about 5,800 um2 as synthesized)
-fill about a sixth of the band, so the wires, not the cells, set the height.
+tracks free. The spine cells (24,677 cells and 4,808 um2 as synthesized,
+7,417 um2 as routed in ``top-route-5``) fill a fifth of the band of
+814.37 x 45.09 um, so the wires, not the cells, set the height.
 
 Die
 ---
 
-The top floorplan reads the slice outline from the slice abstract. Channels
-between slices are 185 sites (9.99 um, limit 12 um), and a margin of 16 rows
-(4.32 um) keeps the slices clear of the die edge and the pins. With slice
-width ``W`` and height ``H``:
+The top floorplan reads the slice outline from the slice abstract. Every
+slice must stand on the site grid (0.054 um) and on the M5 tracks of its pins
+(0.048 um), so the column pitch and the trunk strip are whole multiples of
+0.432 um, the least common multiple of the two. With the slice outline
+``W`` x ``H`` = 191.43 x 128.52 um:
 
-* width 4 W + 3 x 9.99 + 2 x 4.32
-* height 2 H + 45.09 + 2 x 4.32
+* column pitch: W plus the 10 um minimum channel, rounded up to the grid,
+  467 x 0.432 = 201.744 um, which leaves a channel of 10.314 um (limit
+  12 um)
+* trunk strip: the 4.32 um die margin and 17.28 um of rows, rounded up to
+  the grid, less the margin. The ceiling is taken in floating point, which
+  makes the exact 50 steps into 51, so the strip is 17.712 um.
+* width: 4.32 + 17.712 + 4 W + 3 x 10.314 + 4.32 = 823.014 um
+* height: 4.32 + 2 H + 45.09 + 4.32 = 310.77 um
 
-The current top floorplan was made from the earlier slice abstract of
-195.53 x 131.22 um, which gives a die of 820.75 x 316.17 um. With the outline
-of the latest synthesis (205.47 x 137.70 um) the die becomes 860.5 x 329.1 um.
+The die is 823.014 x 310.77 um, 255,768 um2, as the top floorplan writes it
+(``floorplan.txt``) and as the DEF of ``top-route-5`` gives it. Sign-off
+(``top-signoff-2``) reads the same area, and ``make check-layout`` measures
+channels of 10.31 um. The specification's outline limit for the top, a
+sign-off goal fixed at the RTL freeze, is 261,000 um2, which leaves
+5,232 um2.
 
 .. list-table::
    :header-rows: 1
@@ -665,44 +798,91 @@ of the latest synthesis (205.47 x 137.70 um) the die becomes 860.5 x 329.1 um.
      - Lower left y (um)
      - Orientation
    * - slice ``c`` (south row, ``c`` 0 to 3)
-     - 4.32 + (W + 9.99) c
+     - 22.032 + 201.744 c
      - 4.32
      - R0
    * - slice ``c + 4`` (north row)
-     - 4.32 + (W + 9.99) c
-     - 4.32 + H + 45.09
+     - 22.032 + 201.744 c
+     - 177.93
      - MX
    * - spine
      - 0
-     - 4.32 + H (to 4.32 + H + 45.09)
+     - 132.84 (to 177.93)
      -
+
+The ingress and decoder pins are held to the spine less a 1 um halo, y 133.84
+to 176.93 um. In the routed DEF the ingress pins lie at y 140.6 to 169.7 um
+and the decoder pins at y 151.8 to 161.5 um.
 
 Clock insertion delay
 ---------------------
 
+The limit of 650 ps holds the flat arrival of ``clk_core`` at any flop or
+macro, late at SS with the 5% derate. We split it at the slice clock pin:
+
+* top share, from the corner pin to each slice clock pin: at most 400 ps
+* slice share, from the slice clock pin to its latest flop or macro: at most
+  250 ps
+
+The shares add to 650 ps. Both are late arrivals with the derate included,
+so no further derate is added to their sum. The spine registers are balanced
+to the slice registers beside them, so the top's own flops land among the
+slice registers (478.3 to 519.0 ps in the final stage report of
+``top-route-5``) and need no share of their own.
+
 The first estimate put the farthest slice clock pin about 800 um of trunk
 from the southwest corner, about 380 ps with RVT buffers and 330 ps with LVT
-on M6 and M7 under a non-default rule. With a 250 ps slice tree and the 5%
-late derate of sign-off the RVT case came to (380 + 250) x 1.05 = 662 ps
-against the limit of 650 ps. We therefore hold the top to at most 400 ps and
-each slice to at most 200 ps, with LVT or SLVT buffers on the trunk. With both
-budgets spent in full, (400 + 200) x 1.05 = 630 ps, which leaves 20 ps.
+on M6 and M7 under a non-default rule. A trial trunk on the first top
+floorplan ran 897 um from the corner pin to the clock pin of ``u_slice3``
+and reached it at 531 ps, 131 ps over the top's share. The first 158 um, from
+the pin north to the spine, had no rows to hold a buffer and alone cost
+108 ps (*Trial clock trunk on the first top floorplan*).
 
-A trial trunk on the first top floorplan ran 897 um from the corner pin to
-the clock pin of ``u_slice3`` and reached it at 531 ps, 131 ps over the top's
-share. The first 158 um, from the pin north to the spine, had no rows to hold
-a buffer and alone cost 108 ps (*Trial clock trunk on the first top
-floorplan*).
+The top now keeps the trunk strip of rows west of the first column. The
+trunk runs from a buffer at the pin north through the strip to the spine,
+east to the middle of the die, and splits there into an H over the four
+column taps, so every tap sits behind the same eight SLVT buffers and the
+same wire. It is routed on M6 and M7 under a rule of 0.16 um width and
+0.072 um spacing, because a double-width rule is not legal on those layers.
+Each 136 um hop costs about 38 ps, 29 ps of it in the buffer (*Routed clock
+trunk at the top*).
 
-The top now keeps a 17.7 um strip of rows west of the first column for the
-trunk. The trunk runs from a buffer at the pin north through the strip to the
-spine, east to the middle of the die, and splits there into an H over the four
-column taps, so every tap sits behind the same eight SLVT buffers and the same
-wire. It is routed on M6 and M7 under a rule of 0.16 um width and 0.072 um
-spacing, because a double-width rule is not legal on those layers. Each
-136 um hop costs about 38 ps, 29 ps of it in the buffer. The eight slice pins
-arrive at 302 to 304 ps, and flat timing at SS measures 496 ps to the latest
-flop or macro, against 650 ps (*Routed clock trunk at the top*).
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12 24
+
+   * - Figure, late at SS
+     - Measured
+     - Budget
+     - Source
+   * - top share, eight slice clock pins
+     - 313.1 to 316.5 ps
+     - 400 ps
+     - ``top-route-5``
+   * - slice share, slice alone
+     - 201.8 ps
+     - 250 ps
+     - ``slice-route-2``
+   * - sum of the shares
+     - 518.3 ps
+     - 650 ps
+     -
+   * - flat, latest slice flop
+     - 504.9 ps
+     - 650 ps
+     - ``make check-clock``
+   * - flat, latest flop (a drain buffer register of the spine)
+     - 519.0 ps
+     - 650 ps
+     - ``make check-clock``
+
+The slice alone is timed with the driving cell of its constraints
+(``BUFx4``) on its clock pin. In flat timing the slice pins are reached at
+315.7 to 319.1 ps, and behind a column tap the same tree takes 185.6 to
+185.8 ps, so the flat figures stay below the sum of the shares. The slice
+tree is six buffer stages and a clock gate deep, and the 200 ps share of the
+first plan was too tight for it by 1.8 ps. The flat total leaves 131 ps to
+the limit, so the slice share is set to 250 ps.
 
 Slice port budgets
 ------------------
@@ -760,10 +940,10 @@ Budgets
      - Plan
      - Limit
    * - clock insertion delay
-     - top 400 ps, slice 200 ps, 5% derate included
+     - top 400 ps to the slice clock pins, slice 250 ps from its clock pin, late at SS with the 5% derate
      - 650 ps
    * - skew
-     - within a slice, across levels
+     - spread of late arrivals at SS, over the flops and macros of a slice, and over the registers on both sides of its ports
      - 60 ps, 120 ps
    * - slice ports
      - 357 ps outside, 357 ps inside, from the mean clock arrival
@@ -777,18 +957,21 @@ Budgets
    * - static IR drop per rail
      - slice 1%, top 2%
      - 3%
+   * - outline
+     - slice 191.43 x 128.52 um (24,602.6 um2), die 823.014 x 310.77 um (255,768 um2)
+     - 25,000 um2, 261,000 um2
    * - channels between slices
-     - 9.99 um
+     - 10.314 um
      - 12 um
    * - bank row channels
-     - 17.28 um
+     - 13.824 um
      - at least 10 um
    * - SLVT share of cells
      - at each level
      - 28%
    * - cells
-     - slice 37,907 and top 32,168 as synthesized
-     - planned size 64,000, 50,000
+     - slice 37,898 and top 24,677 as synthesized, 49,236 and 45,411 as routed
+     - estimate 32,000, 25,000
    * - scan chains
      - slice chains 1,450 at most, top chains 1,600 at most, within 10% in a slice
      - 1,600
@@ -801,5 +984,5 @@ At detailed placement with ideal clocks at SS the slice misses 714 ps by
 typical-only SRAM models and are estimates.
 
 Lanes per slice is the sizing parameter, accepted from 4 to 8. We keep 8
-(see "Slice outline"). At 4 the banks would become ``fakeram7_256x32`` and
-slice throughput would halve.
+(see "Cells"). At 4 the banks would become ``fakeram7_256x32`` and slice
+throughput would halve.

@@ -4,7 +4,7 @@ top-place-1,scb_top,f26f3d8,detailed placement,32.1,0,39.9,,,,32105,slice views 
 top-trunk-1,scb_top,f26f3d8,trial clock trunk,,,,,,,,531 ps from the corner pin to the far slice pin against a 400 ps budget; superseded by top-route-1
 slice-place-2,scb_slice,ad37e9a,detailed placement,-27.9,-259.7,-7.2,,,,37907,clock gates inferred by synthesis; utilization 58.5%
 slice-route-1,scb_slice,c562d65,detailed route,10.2,0,8.0,0,0,8991,47815,macros moved onto the M4 pin tracks in a patched floorplan; utilization 61.1%; insertion 206 ps
-slice-route-2,scb_slice,5e68c08,detailed route,18.3,0,8.5,0,0,9050,49236,clean rebuild from synthesis; utilization 63.0%; insertion 201.8 ps; register skew 58.8 ps
+slice-route-2,scb_slice,5e68c08,detailed route,18.3,0,8.5,0,0,9050,49236,clean rebuild from synthesis; utilization 63.0%; insertion 201.8 ps; clock latency spread 58.8 ps (earliest early to latest late arrival; 32.8 ps late to late)
 slice-signoff-1,scb_slice,5e68c08,sign-off (whole),22.9,0,8.4,0,0,9050,37898,24 checks passed; failed mutants gatesim structure record
 top-route-1,scb_top,537cead,detailed route,7.3,0,9.5,0,0,7410,46788,trunk from the southwest corner; top share 304 ps; flat insertion 496 ps; cross-level skew 110 ps flat
 top-route-2,scb_top,2fa5fb2,detailed route,14.5,0,9.3,0,0,7373,45959,rebuilt with the constraint changes and the scan-out net names; flat insertion 507 ps; cross-level skew 79 ps by the views
@@ -15,3 +15,4 @@ top-route-4,scb_top,af0cf58,detailed route,27.8,0,3.1,0,0,7462,46692,slice views
 top-route-5,scb_top,a6067fa,timing ECO on the routed top,20.6,0,10.1,0,0,7417,45411,halved M8 and slice M7 strap pitches; skid registers on their own tree; setup and hold settled on extracted wires; flat setup +2.0 ps SS and hold +7.5 ps FF
 slice-signoff-3,scb_slice,78e1a52,sign-off (whole),22.9,0,8.4,0,0,9050,37898,SIGNOFF PASS; 27 checks passed; bench with the survivor checks; coverage 99.6% lines and 99.0% branches
 top-signoff-2,scb_top,3f4ff68,sign-off (whole),15.5,0,9.6,0,0,7417,45411,SIGNOFF PASS; 29 checks passed; IR 1.72%; port skew 18.3 ps
+slice-lanes-4,scb_slice,1ff563e,synthesis (four-lane copy of the RTL),,,,,,6356.8,33649,fakeram7_256x32 banks; 13294 flops; 4249 cells and 666 um2 fewer than 37898 and 7023.1 at eight lanes; not placed

@@ -49,8 +49,8 @@ typical-only SRAM models are estimates.
 | Top setup and hold, every mode, SS and FF | 0 | +15.5 ps, +9.6 ps | `top-signoff-2` |
 | Flat setup and hold across both levels | 0 | +2.0 ps setup at SS, +7.5 ps hold at FF | `make check-flat` on `top-route-5` |
 | Clock insertion, flat | at most 650 ps | 519 ps | `make check-clock` on `top-route-5` |
-| Skew within a slice | at most 60 ps | 32.8 ps | `make check-clock` on `top-route-5` |
-| Skew across levels | at most 120 ps | 33.4 ps | `make check-clock` on `top-route-5` |
+| Skew within a slice | at most 60 ps | 32.8 ps [^skew] | `make check-clock` on `top-route-5` |
+| Skew across levels | at most 120 ps | 33.4 ps [^skew] | `make check-clock` on `top-route-5` |
 | Every functional macro path, 72 macros | 714 ps | worst input slack +59.5 ps (estimate) | `make check-macros` |
 | Top channels | at most 12 um | 10.31 um | `make check-layout` |
 | SLVT share | at most 28% | slice 11.9%, top 18.2% | `make check-layout` on `top-route-5` |
@@ -61,6 +61,14 @@ typical-only SRAM models are estimates.
 | Top scan chains | at most 1,600 flops | 94 to 1,580 | `make check-scan` |
 | Slice DRC and LVS | no marker | pass | `slice-signoff-3` |
 | Top DRC and LVS | no marker | pass | `top-signoff-2` |
+
+[^skew]: Skew is the spread of the late arrivals of the rising `clk_core`
+edge at SS, with the 5% derate, in flat timing of the routed design: within
+a slice over its flops and nine macros, across levels over the top and slice
+registers on both sides of its functional ports (worst of the eight slices).
+The 58.8 ps of `slice-route-2` is another figure, the latest late arrival
+less the earliest early arrival in the slice alone, which also holds the gap
+between the two derates.
 
 ## Known limits
 
