@@ -136,7 +136,9 @@ CLOCK_INSERTION_LIMIT ?= 650
 CLOCK_SLICE_SKEW_LIMIT ?= 60
 CLOCK_LEVEL_SKEW_LIMIT ?= 120
 MACRO_SLACK_LIMIT ?= 0
+MACRO_HOLD_LIMIT ?= 0
 MACRO_TABLE ?= $(CHECKS_DIR)/macro_paths.txt
+MACRO_RST ?= $(CHECKS_DIR)/macro_paths.rst
 CHANNEL_LIMIT ?= 12
 SLVT_LIMIT ?= 0.28
 SLICE_UTILIZATION ?= 0.62 0.64
@@ -173,9 +175,32 @@ check-clock:
 	  $(PNR) checks/flat_clock.tcl)
 
 # MACRO PATHS
+# Setup at SS and hold at FF, each in func and mbist, are four sessions that
+# run two at a time. The merge runs after all of them, also after a failed
+# one, and fails on any missing session, row or figure.
+MACRO_DIR = $(LAYOUT_DIR)/macros
+MACRO_SESSIONS = func_SS_max mbist_SS_max func_FF_min mbist_FF_min
+MACRO_JOBS ?= 2
+macro_field = $(word $(2),$(subst _, ,$(1)))
+
+.PHONY: $(addprefix macro-session-,$(MACRO_SESSIONS)) macro-table
+
+$(addprefix macro-session-,$(MACRO_SESSIONS)): macro-session-%:
+	$(call check_run,$(MACRO_DIR)/$*.log,$(call flat_env,$(call macro_field,$*,1),$(call macro_field,$*,2)) \
+	  CHECK_DELAY=$(call macro_field,$*,3) CHECK_TABLE=$(MACRO_DIR)/$*.txt $(PNR) checks/flat_macros.tcl)
+
 check-macros:
-	$(call check_run,$(LAYOUT_DIR)/macros.log,$(call flat_env,func,SS) CHECK_SLACK_LIMIT=$(MACRO_SLACK_LIMIT) \
-	  CHECK_TABLE=$(MACRO_TABLE) $(PNR) checks/flat_macros.tcl)
+	@rm -rf $(MACRO_DIR) && mkdir -p $(MACRO_DIR)
+	@$(MAKE) --no-print-directory -k -O -j $(MACRO_JOBS) $(addprefix macro-session-,$(MACRO_SESSIONS)); \
+	  echo $$? > $(MACRO_DIR)/sessions.status
+	$(call check_run,$(MACRO_DIR)/merge.log,python3 checks/macro_merge.py --status $(MACRO_DIR)/sessions.status \
+	  $(foreach session,$(MACRO_SESSIONS),--session $(subst _, ,$(session)) $(MACRO_DIR)/$(session).txt \
+	  $(MACRO_DIR)/$(session).log) --setup-limit $(MACRO_SLACK_LIMIT) --hold-limit $(MACRO_HOLD_LIMIT) \
+	  --out $(MACRO_TABLE))
+
+# The merged table as a list for a run record.
+macro-table:
+	python3 checks/macro_table_rst.py --table $(MACRO_TABLE) --out $(MACRO_RST)
 
 # CHANNELS, THRESHOLDS AND UTILIZATION
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
