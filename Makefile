@@ -16,6 +16,7 @@ include tb/unit/wordpath.mk
 include tb/unit/slice.mk
 include model/model.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 .PHONY: help ci handoff design-check docs vectors-check unit signoff-function signoff-early signoff clean
 
@@ -84,19 +85,15 @@ signoff-early: place-slice place-top
 	signoff run signoff/scb_top.toml --early $(BUILD)/top/3_3_place_dp.def --out $(BUILD)/signoff/early_top
 
 # HAND-OFF VIEWS
-# GDS, netlist and parasitics of both levels, the slice's LEF and Liberty per
-# corner, and the constraints of every mode, gathered for chip integration.
-HANDOFF := $(BUILD)/handoff
-
-handoff: final-slice views-slice final-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/scb_slice $(HANDOFF)/scb_top
-	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(HANDOFF)/scb_slice/
-	cp $(SLICE_DIR)/scb_slice.lef $(SLICE_DIR)/scb_slice_SS.lib $(SLICE_DIR)/scb_slice_TT.lib $(SLICE_DIR)/scb_slice_FF.lib $(HANDOFF)/scb_slice/
-	cp sdc/scb_slice_common.sdc sdc/scb_slice_func.sdc sdc/scb_slice_mbist.sdc sdc/scb_slice_shift.sdc $(HANDOFF)/scb_slice/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF)/scb_top/
-	cp sdc/scb_top_common.sdc sdc/scb_top_func.sdc sdc/scb_top_mbist.sdc sdc/scb_top_shift.sdc $(HANDOFF)/scb_top/
-	ls -l $(HANDOFF)/scb_slice $(HANDOFF)/scb_top
+# The rules are in flow/handoff.mk. A view that is missing, or that a step
+# left empty, fails the target before the README lists the files.
+handoff: $(HANDOFF_VIEWS) flow/handoff_readme.py
+	@status=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s $$view ]; then echo "handoff: $$view is missing or empty"; status=1; fi; \
+	done; \
+	exit $$status
+	python3 flow/handoff_readme.py --folder $(HANDOFF) --tt-note "$(TT_NOTE)" --out $(HANDOFF)/README.rst $(HANDOFF_VIEWS)
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, then the command on each level, slice

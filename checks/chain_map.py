@@ -84,6 +84,42 @@ def read_def(path):
     return components, nets
 
 
+def read_verilog(path):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", read_text(path), flags=re.S)
+    module = re.search(r"\bmodule\s+\S+\s*\(.*?\);(.*?)\bendmodule", text, re.S)
+    if not module:
+        fail(f"{path} has no module")
+    components = {}
+    nets = {}
+    for statement in module.group(1).split(";"):
+        statement = statement.strip()
+        declaration = re.match(r"(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)$", statement)
+        if declaration:
+            _, high, low, name = declaration.groups()
+            bits = [name] if high is None else [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
+            for bit in bits:
+                nets.setdefault(bit, []).append(("PIN", bit))
+            continue
+        instance = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
+        if not instance or instance.group(1) in ("wire", "assign"):
+            continue
+        master, name, connections = instance.groups()
+        name = name.lstrip("\\")
+        components[name] = master
+        for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections):
+            expression = expression.strip()
+            if expression.startswith("{"):
+                bits = [bit.strip() for bit in expression.strip("{}").split(",")]
+                pins = [f"{pin}[{len(bits) - 1 - index}]" for index in range(len(bits))]
+            else:
+                bits = [expression]
+                pins = [pin]
+            for pin_name, bit in zip(pins, bits):
+                if bit and not re.match(r"\d+'", bit):
+                    nets.setdefault(bit.lstrip("\\").strip(), []).append((name, pin_name))
+    return components, nets
+
+
 # NETLIST WALKS
 class Layout:
     def __init__(self, components, nets):
@@ -96,6 +132,9 @@ class Layout:
 
     def is_buffer(self, instance):
         return re.match(r"(BUF|HB)", self.components.get(instance, "")) is not None
+
+    def is_inverter(self, instance):
+        return self.components.get(instance, "").startswith("INV")
 
     # The flop or slice pin that a scan input reaches through buffers.
     def first_load(self, net):
@@ -123,9 +162,51 @@ class Layout:
             return instance, pin
         fail(f"no end to the buffers before net {net}")
 
+    # The scan loads that a net reaches through buffers and inverters, each
+    # with the number of inverters on the way. Functional loads of the same
+    # nets are passed over.
+    def scan_loads(self, net, is_end):
+        found = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, inversions = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.nets.get(net, []):
+                if instance == "PIN" or pin in OUTPUT_PINS:
+                    continue
+                if pin == "SI" or is_end(instance, pin):
+                    found.append((instance, pin, inversions))
+                elif self.is_buffer(instance) or self.is_inverter(instance):
+                    pending.append((self.net_of[(instance, "Y")], inversions + self.is_inverter(instance)))
+        return found
 
-def read_macros(path, banks):
-    components, _ = read_def(path)
+    # Flops of a chain from a scan input port to the pin that ends it:
+    # their count, the first and the last.
+    def trace(self, port, is_end):
+        net = self.net_of.get(("PIN", port))
+        if net is None:
+            fail(f"no net on port {port}")
+        flops = []
+        for _ in range(100000):
+            loads = self.scan_loads(net, is_end)
+            if len(loads) != 1:
+                fail(f"chain from {port} reaches {len(loads)} scan loads after {flops[-1] if flops else port}")
+            instance, pin, inversions = loads[0]
+            if inversions % 2:
+                fail(f"chain from {port} inverts the bit before {instance} {pin} ({inversions} inverters)")
+            if pin != "SI":
+                return len(flops), flops[0], flops[-1]
+            flops.append(instance)
+            net = self.net_of.get((instance, "QN"))
+            if net is None:
+                fail(f"scan flop {instance} has no QN net")
+        fail(f"no end to the chain from {port}")
+
+
+def read_macros(components, path, banks):
     macros = {}
     for name, master in components.items():
         if not master.startswith("fakeram"):
@@ -159,17 +240,46 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice-chains", required=True)
     parser.add_argument("--top-chains", required=True)
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--slice-def", required=True)
+    top_source = parser.add_mutually_exclusive_group(required=True)
+    top_source.add_argument("--top-def")
+    top_source.add_argument("--top-netlist")
+    slice_source = parser.add_mutually_exclusive_group(required=True)
+    slice_source.add_argument("--slice-def")
+    slice_source.add_argument("--slice-netlist")
     parser.add_argument("--package", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if bool(args.top_netlist) != bool(args.slice_netlist):
+        fail("give both levels as DEF or both as netlists")
 
     sizes = read_package(args.package)
     slice_chains = read_slice_chains(args.slice_chains, sizes["SLICE_CHAINS"])
     top_chains = read_top_chains(args.top_chains, sizes["TOP_CHAINS"])
-    layout = Layout(*read_def(args.top_def))
-    macros = read_macros(args.slice_def, sizes["BANKS"])
+    top_file = args.top_def or args.top_netlist
+    slice_file = args.slice_def or args.slice_netlist
+    if args.top_netlist:
+        layout = Layout(*read_verilog(top_file))
+        slice_layout = Layout(*read_verilog(slice_file))
+        source = "the release netlists of the slice and top"
+    else:
+        layout = Layout(*read_def(top_file))
+        slice_layout = Layout(*read_def(slice_file))
+        source = "the placed and stitched slice and top"
+    macros = read_macros(slice_layout.components, slice_file, sizes["BANKS"])
+
+    # The layouts must hold the chains as stitched.
+    for chain, (length, first, last) in sorted(slice_chains.items()):
+        traced, traced_first, traced_last = slice_layout.trace(
+            f"scan_in[{chain}]", lambda instance, pin: instance.startswith("scan_out_gate_"))
+        if (traced, unescape(traced_first), unescape(traced_last)) != (length, first, last):
+            fail(f"slice chain {chain} in {slice_file} has {traced} flops from {unescape(traced_first)} "
+                 f"to {unescape(traced_last)}, stitched as {length} from {first} to {last}")
+    for chain, (top_flops, instance, slice_chain) in sorted(top_chains.items()):
+        if instance is None:
+            continue
+        traced, _, _ = layout.trace(f"scan_in[{chain}]", lambda name, pin: name.startswith("lockup_"))
+        if traced != top_flops:
+            fail(f"top chain {chain} in {top_file} has {traced} top flops, stitched with {top_flops}")
 
     # SLICE CHAINS
     slice_rows = []
@@ -182,19 +292,19 @@ def main():
     for chain, (top_flops, instance, slice_chain) in sorted(top_chains.items()):
         port_net = layout.net_of.get(("PIN", f"scan_in[{chain}]"))
         if port_net is None:
-            fail(f"{args.top_def} has no net on port scan_in[{chain}]")
+            fail(f"{top_file} has no net on port scan_in[{chain}]")
         first, _ = layout.first_load(port_net)
         if instance is None:
             gate_net = layout.net_of.get((f"scan_out_gate_{chain}", "A"))
             if gate_net is None:
-                fail(f"{args.top_def} has no scan output gate for chain {chain}")
+                fail(f"{top_file} has no scan output gate for chain {chain}")
             last, _ = layout.driver(gate_net)
             top_rows.append([chain, top_flops, top_flops, "none", "none", literal(unescape(first)),
                              literal(unescape(last))])
             continue
         latch = f"lockup_{chain}"
         if latch not in layout.components:
-            fail(f"{args.top_def} has no lockup latch {latch}")
+            fail(f"{top_file} has no lockup latch {latch}")
         slice_pin = layout.first_load(layout.net_of[(latch, "Q")])
         if slice_pin != (instance, f"scan_in[{slice_chain}]"):
             fail(f"lockup latch {latch} reaches {slice_pin}, expected {instance} scan_in[{slice_chain}]")
@@ -217,7 +327,7 @@ def main():
     shortest_slice = min(length for length, _, _ in slice_chains.values())
     longest_top = max(row[1] for row in top_rows)
     lines = [
-        ".. Generated by checks/chain_map.py from the placed and stitched slice and top. Do not edit.",
+        f".. Generated by checks/chain_map.py from {source}. Do not edit.",
         "",
         "Scan chain and BIST map",
         "=======================",

@@ -12,8 +12,9 @@ clocks and 72 SRAM macros inside. The SoC places two of them. The die is
 Hand-off views
 ==============
 
-Make builds every view from the routed databases of the top and the slices.
-None of them is kept in the repository.
+``make handoff`` builds every view from the routed databases of the top and
+the slices into ``build/handoff``, with a README that lists the files. None of
+them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -23,27 +24,41 @@ None of them is kept in the repository.
      - Content
      - Per
    * - GDS
-     - the top merged with the eight slices
-     - one
+     - the top merged with the eight slices, and the slice alone; the SRAM
+       macros are empty cells
+     - level
    * - LEF
-     - abstract of ``scb_top``: pins, routing obstructions up to M7, supply
-       pins on M9
-     - one
+     - abstract of ``scb_top``: pins, routing obstructions up to M7 and over
+       the M8 straps, supply pins on M9; the slice's abstract as the top reads it
+     - level
    * - Liberty
-     - timing view of ``scb_top``
-     - corner: SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - timing view with the clock insertion to the port registers
+     - level and corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT, whose
+       times through the SRAMs are estimates
    * - Verilog netlist
-     - ``scb_top`` with the slice netlists
-     - one
+     - ``scb_top``, with the slice netlist alongside
+     - level
    * - SPEF
-     - parasitics of the top and of each slice
-     - corner
+     - parasitics of the top and of the slice
+     - level and corner
    * - SDC
-     - constraints of ``scb_top``
-     - mode: ``func``, ``mbist``, ``shift``
-   * - scan and BIST map
-     - stitched order of every chain, and the macro numbering below
+     - constraints with every port budget as a number against its clock
+     - level, mode (``func``, ``mbist``, ``shift``) and corner
+   * - pin order
+     - edge, layer, position and order of every pin of ``scb_top``
      - one
+   * - scan and BIST map
+     - stitched order of every chain, traced in the netlists, and the macro
+       numbering below
+     - one
+
+The project's constraints count each port budget from the mean clock arrival
+at the registers of the level, through a reference pin inside the layout. The
+hand-off SDC adds that mean, taken at the file's corner from the routed level
+with extracted wires, to every input delay and takes it off every output
+delay. The delays then count from the clock edge at the clock port, which is
+why there is one file a corner. At SS the mean arrival of ``clk_core`` is
+about 471 ps at the top's registers and 172 ps at the slice's.
 
 Pins
 ====

@@ -106,7 +106,7 @@ of the project's own checks that signoff/pending lists is counted open.
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make final-slice`, `make views-slice` | the slice to GDS, and its views for the top |
 | `make final-top` | the top to GDS |
-| `make handoff` | GDS, netlist, parasitics, the slice's LEF and Liberty, and every mode's constraints, in build/handoff |
+| `make handoff` | GDS, netlists, LEF, Liberty, parasitics and constraints of both levels, the top's pin order and the scan and BIST map, in build/handoff |
 | `make checks`, `make layout-checks` | the project's own simulation and layout checks |
 | `make signoff-function`, `make signoff-early` | the sign-off groups used while working |
 | `make signoff` | both levels from their sources to GDS, the sign-off command whole on the slice and then on the top, and the project's own checks |
