@@ -114,6 +114,26 @@ set strip_ux [expr {$core_lx + $strip}]
 create_blockage -soft -region [list $core_lx $core_ly $strip_ux [expr {$core_ly + $slice_height + $row_halo}]]
 create_blockage -soft -region [list $core_lx [expr {$north_y - $row_halo}] $strip_ux [expr {$north_y + $slice_height}]]
 
+# EGRESS
+# The decoder port FIFOs drive their ports through one read mux. Left to the
+# placer they sat 120 um west of the east pins, behind four buffers, and the
+# decoder outputs kept 2 ps in flat timing. A region at the east end of the
+# spine holds their registers near the pins.
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set egress_lx [expr {$core_ux - $egress_width}]
+set egress_region [odb::dbRegion_create $block egress]
+odb::dbBox_create $egress_region [expr {int($egress_lx * $dbu)}] [expr {int(($core_ly + $slice_height + $row_halo) * $dbu)}] \
+  [$core xMax] [expr {int(($north_y - $row_halo) * $dbu)}]
+set egress_group [odb::dbGroup_create $egress_region egress]
+set egress_count 0
+foreach inst [$block getInsts] {
+  if {[string match $egress_pattern [$inst getName]]} {
+    $egress_group addInst $inst
+    incr egress_count
+  }
+}
+puts "egress region [format %.2f $egress_lx] to [format %.2f $core_ux] um, $egress_count registers"
+
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -20,6 +20,8 @@ set edge_space 4.32                 ;# die edge to the slices, 16 rows
 set row_halo 1.0
 set core_space $edge_space
 set trunk_strip 17.28               ;# rows west of column 0, wide enough for taps
+set egress_pattern {u_drain_arbiter.u_out*}
+set egress_width 20.0              ;# um, decoder FIFOs at the east end of the spine
 
 # PINS
 set west_pins {ing*}

@@ -60,13 +60,20 @@ set reg_clock [at_mean_arrival clk_reg]
 set ingress_inputs [get_ports {ing*_valid ing*_llr* ing*_tag*}]
 set_input_delay {*}$core_clock -max 290 $ingress_inputs
 set_input_delay {*}$core_clock -min 0 $ingress_inputs
-set_output_delay {*}$core_clock -max 290 [get_ports ing*_ready]
+# The flow holds the core outputs to budgets 15 ps tighter than these. Flat
+# timing counts them from the mean arrival over the slices' registers as
+# well, which lies 13 ps before the top's own mean at SS.
+set output_margin 0
+if {$scb_mode eq "flow"} {
+  set output_margin 15
+}
+set_output_delay {*}$core_clock -max [expr {290 + $output_margin}] [get_ports ing*_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports ing*_ready]
 
 set_input_delay {*}$core_clock -max 360 [get_ports dec*_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports dec*_ready]
 set decoder_outputs [get_ports {dec*_valid dec*_data*}]
-set_output_delay {*}$core_clock -max 360 $decoder_outputs
+set_output_delay {*}$core_clock -max [expr {360 + $output_margin}] $decoder_outputs
 set_output_delay {*}$core_clock -min 0 $decoder_outputs
 
 set_input_delay {*}$core_clock -max 390 [get_ports slot_strobe]
