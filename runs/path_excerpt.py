@@ -98,9 +98,13 @@ def main():
     parser.add_argument("--stages", type=int, default=4)
     parser.add_argument("--unit", choices=["ns", "ps"], default="ns",
                         help="time unit of the report")
+    parser.add_argument("--type", choices=["max", "min"],
+                        help="only paths of this type, for a report that holds both")
     args = parser.parse_args()
     with open(args.report) as handle:
         paths = split_paths(handle.read())
+    if args.type:
+        paths = [path for path in paths if f"Path Type: {args.type}" in path]
     if not paths:
         sys.exit(f"{args.report}: no path found")
     scored = [(slack_of(path), path) for path in paths]

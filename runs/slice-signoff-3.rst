@@ -47,3 +47,117 @@ Open points
 - Four lines and four branches stay uncovered: the default arm of the drain
   state machine, the saturation of the energy and noise sums, and the
   carry into the upper half of a 32-bit event counter.
+
+Worst paths
+-----------
+
+Excerpts of the sign-off command's timing reports (``timing/MODE/CORNER``),
+cut by ``runs/path_excerpt.py``: start, end, the clock arrivals, the three
+slowest data stages and the slack. Times are in ns, slack in ps.
+
+Mode func, setup at SS:
+
+::
+
+   Startpoint: u_wordpath.u_weight.rounded[7][1]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_wordpath.u_weight.square_pairs[61]$_DFF_P_
+   Path Group: clk_core
+   Path Type: max
+     launch clock, 6 clock stages:
+                       0.0466    0.0020    0.1842 ^ u_wordpath.u_weight.rounded[7][1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     data, 19 stages; the 3 slowest and the endpoint:
+        1    0.6281    0.0230    0.0642    0.2484 v u_wordpath.u_weight.rounded[7][1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     ...
+        2    2.2889    0.0327    0.0553    0.3875 v _50635_/Y (AO332x1_ASAP7_75t_L)
+     ...
+        1    1.4771    0.0583    0.0657    0.5334 v _50652_/SN (FAx1_ASAP7_75t_L)
+     ...
+                       0.0247    0.0000    0.8294 v u_wordpath.u_weight.square_pairs[61]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     0.8294   data arrival time
+     capture clock, 7 clock stages:
+                       0.0396    0.0008    0.8677 ^ u_wordpath.u_weight.square_pairs[61]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0200    0.8477   clock uncertainty
+                                 0.0193    0.8670   clock reconvergence pessimism
+                                -0.0147    0.8523   library setup time
+                                           0.8523   data required time
+     slack 22.9 ps
+
+Mode func, hold at FF:
+
+::
+
+   Startpoint: u_wordpath.u_metric_rf.g_row[90].row_energy[10]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_wordpath.u_metric_rf.g_row[75].row_energy[7]$_DFFE_PP_
+   Path Group: clk_core
+   Path Type: min
+     launch clock, 6 clock stages:
+                       0.0172    0.0038    0.0983 ^ u_wordpath.u_metric_rf.g_row[90].row_energy[10]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     data, 2 stages; the 3 slowest and the endpoint:
+        5    2.8125    0.0217    0.0348    0.1331 v u_wordpath.u_metric_rf.g_row[90].row_energy[10]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                       0.0217    0.0001    0.1332 v u_wordpath.u_metric_rf.g_row[75].row_energy[7]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+     0.1332   data arrival time
+     capture clock, 8 clock stages:
+                       0.0171    0.0034    0.1177 ^ u_wordpath.u_metric_rf.g_row[75].row_energy[7]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.1257   clock uncertainty
+                                -0.0069    0.1188   clock reconvergence pessimism
+                                 0.0061    0.1248   library hold time
+                                           0.1248   data required time
+     slack 8.4 ps
+
+Mode mbist has the same worst setup path at SS (22.9 ps) and the same worst
+hold path at FF (8.4 ps). Its constraints repeat those of func, where
+the March engines' paths through the collars are timed as well.
+
+Mode shift, setup at SS:
+
+::
+
+   Startpoint: in_llr[56] (input port clocked by clk_core)
+   Endpoint: u_wordpath.u_input_fifo.head_data[56]$_DFFE_PP_
+   Path Group: clk_core
+   Path Type: max
+     launch clock, 8 clock stages:
+        1    0.7390    0.0152    0.0016    5.1887 v in_llr[56] (in)
+     data, 8 stages; the 3 slowest and the endpoint:
+     ...
+       12   13.1867    0.0525    0.0602    5.3184 v input7365/Y (BUFx4_ASAP7_75t_R)
+     ...
+        1    0.6521    0.0225    0.0499    5.3955 ^ _58957_/Y (OA332x1_ASAP7_75t_R)
+        1    1.0462    0.0272    0.0486    5.4441 ^ _58961_/Y (AND4x1_ASAP7_75t_R)
+     ...
+                       0.0139    0.0001    5.4559 v u_wordpath.u_input_fifo.head_data[56]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+     5.4559   data arrival time
+     capture clock, 8 clock stages:
+                       0.0154    0.0016   10.1612 ^ u_wordpath.u_input_fifo.head_data[56]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                 5.0000    5.1872 v input external delay
+                                -0.0200   10.1412   clock uncertainty
+                                 0.0000   10.1412   clock reconvergence pessimism
+                                -0.0191   10.1222   library setup time
+                                          10.1222   data required time
+     slack 4666.3 ps
+
+Mode shift, hold at FF:
+
+::
+
+   Startpoint: u_wordpath.u_metric_rf.g_row[90].row_energy[10]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_wordpath.u_metric_rf.g_row[75].row_energy[7]$_DFFE_PP_
+   Path Group: clk_core
+   Path Type: min
+     launch clock, 6 clock stages:
+                       0.0172    0.0038    0.0983 ^ u_wordpath.u_metric_rf.g_row[90].row_energy[10]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     data, 2 stages; the 3 slowest and the endpoint:
+        5    2.8125    0.0217    0.0348    0.1331 v u_wordpath.u_metric_rf.g_row[90].row_energy[10]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                       0.0217    0.0001    0.1332 v u_wordpath.u_metric_rf.g_row[75].row_energy[7]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+     0.1332   data arrival time
+     capture clock, 8 clock stages:
+                       0.0171    0.0034    0.1177 ^ u_wordpath.u_metric_rf.g_row[75].row_energy[7]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.1257   clock uncertainty
+                                -0.0069    0.1188   clock reconvergence pessimism
+                                 0.0061    0.1248   library hold time
+                                           0.1248   data required time
+     slack 8.4 ps
+
