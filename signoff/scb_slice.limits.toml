@@ -23,3 +23,8 @@ uncertainty_ns = [0.008, 0.020]
 
 [power]
 corner = "SS"
+
+# Outline of a 3:2 slice at 62 to 63% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 25000

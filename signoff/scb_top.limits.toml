@@ -60,5 +60,10 @@ output_ns = [0.0, 4.0]
 figure = "bench_ingress_words_per_cycle"
 min = 4.0
 
+# Outline of eight slices, 12 um channels at most and the spine, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 261000
+
 [power]
 corner = "SS"
