@@ -227,10 +227,11 @@ Mutant survivors
 ================
 
 The sign-off mutant check left three faults alive in the slice run and seven in
-an earlier draw of the top run. We read each against the RTL. Where an output
-of the top can differ, the bench now drives that case, and each new check was
-seen to fail on a copy of the RTL with the fault applied by hand and to pass on
-the unchanged RTL. The others cannot reach an output and are listed with the
+an earlier draw of the top run, and counted slice 27 as hung, neither caught
+nor survived. We read each against the RTL. Where an output of the top can
+differ, the bench now drives that case, and each new check was seen to fail on
+a copy of the RTL with the fault applied by hand and to pass on the unchanged
+RTL. The others cannot reach an output and are listed with the
 reason.
 
 .. list-table::
@@ -253,10 +254,35 @@ reason.
      - ``u_context.macro_addr[5]`` inverted for both the function and the
        collar
      - caught
-     - ``+test=bist``: a one-cycle ``scan_mode`` pulse on the write of context
-       row 127 in up(r0,w1). There the context fold equals the expected read
-       and passes, while every bank fails. With bit 5 inverted the fold
-       carries row 95 and slice 0's context table fails.
+     - ``+test=bist``: one-cycle ``scan_mode`` pulses on the writes of
+       context row 127 in up(r0,w1) and in down(r0,w1). There the context
+       fold equals the expected read and passes, while every bank fails. With
+       bit 5 inverted the fold carries row 95 and the context tables fail.
+       The register port shows neither the March element nor the
+       address, and a poll is placed only to within a ``clk_reg`` period, so
+       the pulses are timed from the fall of ``ing0_ready`` at the start, with
+       a launch delay of 11 cycles found on the RTL. A change in that delay
+       moves one pulse onto a lower row, where the context table fails, or
+       both off every compare, where no bank fails, so the run fails. On a
+       copy of the bench with the delay moved in steps of seven cycles, from
+       259 earlier to 894 later, every moved run failed. A move of one whole
+       element (512 cycles) passes, with both pulses on row 127 again. Spot
+       moves of 260 and 300 cycles earlier and of 895, 896, 1,024 and 1,500
+       cycles later also passed, because both pulses then miss every compare.
+       A change of the start sequence by such an amount would leave this
+       fault uncaught, and this is a known weakness of the check.
+   * - slice 27
+     - ``u_march.address_last`` stuck at 1, so every element of March C-
+       ends after its first address
+     - caught
+     - ``+test=bist`` reported the short run and then hung. The block no
+       longer showed idle, so a later start was refused, and the wait for
+       ``ing0_ready`` to fall had no bound. Only the 200 us watchdog could end
+       the run, which took 25 s in the command's mutant build against its
+       limit of 14 s for this run. Every wait of the run is now bounded (BIST
+       done within 4,200 cycles of its start), and a run that shows no
+       progress at any port for 8,000 core cycles ends as failed. With the
+       fault applied by hand the run ends at 10 us of simulation, in 0.5 s.
    * - slice 104
      - the READY match of the ``single_op`` logic turned into CLEAR
      - equivalent

@@ -38,6 +38,15 @@ module scb_tb;
   string case_name = "dr12_fullscale";
   int seed = 1;
   real watchdog_us = 200.0;
+
+  // A run that shows no progress at the ports for this long is ended as failed. Passing runs stay quiet for at most
+  // 1,553 cycles (+test=bist, waiting for its second scan pulse), and 8,000 is five times that. The 5.7 us take under
+  // a second to simulate, while the sign-off command stops a mutant run after at least 12 s.
+  localparam int QUIET_CYCLES = 8000;
+
+  // BIST has 4,000 cycles from its start to done. A poll sees done up to one register round trip late (about 40 core
+  // cycles), and 200 cycles more cover that at every clk_reg phase.
+  localparam int BIST_DONE_CYCLES = 4000 + 200;
   longint last_strobe_cycle = -100000;
   int next_row [SLICES] = '{0, 0, 0, 0, 0, 0, 0, 0};
   int next_base [SLICES] = '{0, 0, 0, 0, 0, 0, 0, 0};
@@ -1429,17 +1438,42 @@ module scb_tb;
 
   // TEST: MEMORY BIST
   // Polls BIST_CONTROL until done. March C- is 2,560 operations at one a cycle, so a shorter count skipped some.
-  task automatic bist_finish(output logic [31:0] data);
-    int polls;
-    polls = 0;
+  task automatic bist_finish(input longint started, output logic [31:0] data);
     do begin
       reg_read(REG_BIST_CONTROL, data);
       if (!data[1] && !data[0]) fail($sformatf("BIST_CONTROL reads %08h, neither busy nor done", data));
-      polls++;
-    end while (!data[1] && polls < 400);
-    if (!data[1]) fail("BIST did not finish");
+    end while (!data[1] && cycle - started < BIST_DONE_CYCLES);
+    if (!data[1]) abandon($sformatf("watchdog: BIST not done %0d core cycles after its start was acknowledged",
+                                    cycle - started));
     if (data[0]) fail($sformatf("BIST_CONTROL reads %08h, busy and done", data));
     if (data[31:16] >= 4000 || data[31:16] < 2560) fail($sformatf("BIST took %0d cycles", data[31:16]));
+  endtask
+
+  // Row 127 is the one row whose write folds, in the context collar, to exactly what the read before it expects, so
+  // a scan pulse there passes every context compare and fails every bank, which folds an 8-bit address. The register
+  // port shows neither the March element nor the address, and places a poll only to within a clk_reg period, so the
+  // pulses are timed from the fall of ing0_ready. With one pulse in up(r0,w1) and one in down(r0,w1), a shift of the
+  // sequence either way moves one of them onto a lower row or both off every compare, and the run fails.
+  localparam int MARCH_LAUNCH = 11;    // ing0_ready low to operation 0, found on the RTL
+  localparam int ROW127_UP = 511;      // operation that writes row 127 in up(r0,w1)
+  localparam int ROW127_DOWN = 1537;   // and in down(r0,w1)
+
+  task automatic context_scan_pulses();
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+    end while (ing_ready[0] && waited < BIST_DONE_CYCLES);
+    if (ing_ready[0]) abandon($sformatf("watchdog: ing0_ready still high %0d core cycles after a BIST start", waited));
+    repeat (MARCH_LAUNCH + ROW127_UP) @(negedge clk_core);
+    scan_mode = 1'b1;
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    repeat (ROW127_DOWN - ROW127_UP - 1) @(negedge clk_core);
+    scan_mode = 1'b1;
+    @(negedge clk_core);
+    scan_mode = 1'b0;
   endtask
 
   task automatic test_bist();
@@ -1491,7 +1525,7 @@ module scb_tb;
     for (int p = 0; p < PORTS; p++) if (ingress_accepted[p] != held_words[p]) fail($sformatf("ing%0d accepted a word during BIST", p));
 
     // COMPLETION
-    bist_finish(data);
+    bist_finish(started, data);
     $display("FIGURE bist_cycles %0d", data[31:16]);
     note($sformatf("BIST done seen %0d core cycles after the start was acknowledged", cycle - started));
     if (!data[2]) fail("BIST_CONTROL pass bit low");
@@ -1533,12 +1567,13 @@ module scb_tb;
     // Scan mode turns every capture register to its collar inputs, so the compares in that window cannot match.
     reg_check(REG_STATUS_CORE, 32'h0000_FF1D, 32'h0000_FF1F, "STATUS before a second BIST");
     reg_write(REG_BIST_CONTROL, 1);
+    started = cycle;
     reg_check(REG_BIST_CONTROL, 1, 32'h7, "BIST_CONTROL busy in a second run");
     @(posedge clk_core);
     scan_mode <= 1'b1;
     core_cycles(300);
     scan_mode <= 1'b0;
-    bist_finish(data);
+    bist_finish(started, data);
     if (data[2]) fail("BIST passed with scan mode raised during the run");
     reg_read(REG_BIST_FAIL0, failed[0]);
     reg_read(REG_BIST_FAIL1, failed[1]);
@@ -1552,39 +1587,34 @@ module scb_tb;
 
     // A CLEAN RUN CLEARS THE RESULT OF THE FAILED ONE
     reg_write(REG_BIST_CONTROL, 1);
+    started = cycle;
     reg_check(REG_BIST_CONTROL, 1, 32'h7, "BIST_CONTROL busy after a failed run");
     reg_check(REG_STATUS_CORE, 32'h0000_0002, 32'h0000_000E, "STATUS in a run after a failed one");
-    bist_finish(data);
+    bist_finish(started, data);
     if (!data[2]) fail("BIST_CONTROL pass bit low after a clean run");
     reg_check(REG_BIST_FAIL0, 0, '1, "BIST_FAIL0 after a clean run");
     reg_check(REG_BIST_FAIL1, 0, '1, "BIST_FAIL1 after a clean run");
     reg_check(REG_BIST_FAIL2, 0, '1, "BIST_FAIL2 after a clean run");
     reg_check(REG_STATUS_CORE, 32'h0000_FF1D, 32'h0000_FF1F, "STATUS after a clean run");
 
-    // A ONE-CYCLE SCAN PULSE ON THE WRITE OF CONTEXT ROW 127
-    // In element up(r0,w1) the write of 1s to row 127 folds, in the context collar, to all zeros, which is what the read
-    // before it expects, so every context compare passes. The banks fold an 8-bit address there and all fail. The
-    // pulse is timed from the fall of ing0_ready, which is a fixed number of cycles ahead of the march.
+    // ONE-CYCLE SCAN PULSES ON THE WRITES OF CONTEXT ROW 127
     fork
-      reg_write(REG_BIST_CONTROL, 1);
       begin
-        @(posedge clk_core iff !ing_ready[0]);
-        repeat (522) @(negedge clk_core);
-        scan_mode = 1'b1;
-        @(negedge clk_core);
-        scan_mode = 1'b0;
+        reg_write(REG_BIST_CONTROL, 1);
+        started = cycle;
       end
+      context_scan_pulses();
     join
-    bist_finish(data);
+    bist_finish(started, data);
     reg_read(REG_BIST_FAIL0, failed[0]);
     reg_read(REG_BIST_FAIL1, failed[1]);
     reg_read(REG_BIST_FAIL2, failed[2]);
-    note($sformatf("BIST with a one-cycle scan pulse: fail %02h_%08h_%08h", failed[2][7:0], failed[1], failed[0]));
+    note($sformatf("BIST with two one-cycle scan pulses: fail %02h_%08h_%08h", failed[2][7:0], failed[1], failed[0]));
     begin
       logic [71:0] banks_only;
       for (int m = 0; m < 72; m++) banks_only[m] = (m % 9 != 8);
       if ({failed[2][7:0], failed[1], failed[0]} != banks_only)
-        fail($sformatf("BIST with a scan pulse on context row 127: fail %02h_%08h_%08h, expected every bank and no context table",
+        fail($sformatf("BIST with scan pulses on context row 127: fail %02h_%08h_%08h, expected every bank and no context table",
                        failed[2][7:0], failed[1], failed[0]));
     end
   endtask
@@ -1863,15 +1893,34 @@ module scb_tb;
     check_quiet();
   endtask
 
-  // WATCHDOG
+  // WATCHDOGS
+  task automatic abandon(input string text);
+    fail(text);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
   initial begin
     #1;
     if (test_name == "slot_wrap") watchdog_us = 400.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: %s still running after %0.1f us", test_name, watchdog_us));
-    $display("BENCH FAIL");
-    $finish;
+    abandon($sformatf("watchdog: %s still running after %0.1f us", test_name, watchdog_us));
+  end
+
+  // Progress is a word taken at ingress, a beat taken at a decoder, an edge of rp_ack, a slot strobe or a reset.
+  longint quiet_since = 0;
+  longint quiet_longest = 0;
+  logic rp_ack_last = 1'b0;
+
+  always @(posedge clk_core) begin
+    if ((ing_valid & ing_ready) != 0 || (dec_valid & dec_ready) != 0 || rp_ack !== rp_ack_last || slot_strobe ||
+        !rst_core_n || !rst_reg_n)
+      quiet_since = cycle;
+    rp_ack_last = rp_ack;
+    if (cycle - quiet_since > quiet_longest) quiet_longest = cycle - quiet_since;
+    if (cycle - quiet_since > QUIET_CYCLES)
+      abandon($sformatf("watchdog: no progress at any port for %0d core cycles in %s", QUIET_CYCLES, test_name));
   end
 
   // RUN
@@ -1904,6 +1953,7 @@ module scb_tb;
     wait_packets(20000);
     $display("%s: %0d packets checked, %0d words accepted, %0d core cycles", test_name, model.matched,
              ingress_accepted[0] + ingress_accepted[1] + ingress_accepted[2] + ingress_accepted[3], cycle);
+    note($sformatf("longest stretch without progress at the ports: %0d core cycles", quiet_longest));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

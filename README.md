@@ -79,9 +79,10 @@ between the two derates.
   The review table argues that none can reach an output, and each passed the
   bench with its fault applied by hand (top 96 only at one of its uses).
   None is proven equivalent.
-- The context-table check in `+test=bist` raises `scan_mode` at a fixed
-  cycle offset, found on the frozen RTL. A change to the BIST start sequence
-  would move it.
+- The context-table check in `+test=bist` times its `scan_mode` pulses from
+  the fall of `ing0_ready`, with a launch delay found on the frozen RTL,
+  because the register port shows no March element. A change to the BIST
+  start sequence fails the run, and the delay must then be found again.
 - IR drop and power rest on the typical-only SRAM models and are estimates.
 
 ## Using the repository
