@@ -79,3 +79,36 @@ equiv-top: final-top
 	  --blackbox scb_slice --findings $(EQUIV_ROOT)/top/ref.findings -o $(EQUIV_ROOT)/top/in/ref.v \
 	  $(call equiv_sources,$(TOP_FILES)) > $(EQUIV_ROOT)/top/ref.log 2>&1 || (tail -20 $(EQUIV_ROOT)/top/ref.log; exit 1)
 	$(call equiv_proofs,$(EQUIV_ROOT)/top,scb_top,clk_core clk_reg)
+
+# MUTANT PROOFS
+# Each surviving mutant of the sign-off draw is a patch in tests/mutants/,
+# applied to a copy of the RTL under build/mutants and proved equal to the
+# RTL from a reset of MUTANT_RESET ticks. A mutant is proved on the smallest
+# module that holds all it can reach up to that module's outputs.
+MUTANT_ROOT = $(realpath build)/mutants
+MUTANT_WALL ?= 600
+MUTANT_RESET ?= 16
+MUTANTS ?= slice_104 top_3 top_96 top_106
+MUTANT_PATCHES ?= tests/mutants
+
+mutant_module_slice_104 = scb_march
+mutant_clock_slice_104 = clk
+mutant_module_top_3 = scb_slice_reset_hold
+mutant_clock_top_3 = clk_core
+mutant_sources_top_3 = tests/mutants/scb_slice_reset_hold.sv
+mutant_module_top_96 = scb_top
+mutant_clock_top_96 = clk_core clk_reg
+mutant_reset_top_96 = rst_core_n rst_reg_n
+mutant_module_top_106 = scb_timeline_regs
+mutant_sources_top_106 = tests/mutants/scb_timeline_regs.sv
+mutant_clock_top_106 = clk
+
+.PHONY: equiv-mutants
+
+equiv-mutants:
+	@mkdir -p $(MUTANT_ROOT)
+	@failed=0; \
+	export MUTANT_ROOT=$(MUTANT_ROOT) MUTANT_WALL=$(MUTANT_WALL) MUTANT_THREADS=$(FLOW_THREADS) MUTANT_NLDM=$(EQUIV_NLDM); \
+	$(foreach name,$(MUTANTS),tools/equiv_mutant.sh $(name) $(MUTANT_PATCHES)/$(name).patch $(mutant_module_$(name)) "$(mutant_clock_$(name))" "$(or $(mutant_reset_$(name)),rst_n)" $(MUTANT_RESET) $(mutant_sources_$(name)) || failed=$$((failed + 1));) \
+	echo "equiv-mutants: $$failed of $(words $(MUTANTS)) not proved, limit 0"; \
+	[ $$failed -eq 0 ]
