@@ -232,7 +232,13 @@ nor survived. We read each against the RTL. Where an output of the top can
 differ, the bench now drives that case, and each new check was seen to fail on
 a copy of the RTL with the fault applied by hand and to pass on the unchanged
 RTL. The others cannot reach an output and are listed with the
-reason.
+reason. ``make equiv-mutants`` applies each of them as a patch from
+tests/mutants/ to a copy of the RTL and proves the copy equal to the RTL from
+a reset of 16 cycles, with every input free after it, resets included. The
+proof runs on the smallest module that holds everything the fault can reach
+before an output, because the checker gave no answer on a whole slice within
+600 s. The reset length is the one the top's reset stretcher gives every
+slice, and a proof that passes covers any later reset too.
 
 .. list-table::
    :header-rows: 1

@@ -76,9 +76,11 @@ between the two derates.
   output port path that it reads against a mean arrival that includes the
   slices' registers. The top alone keeps 15.5 ps.
 - Four mutants of the sign-off draws survive (slice 104, top 3, 96 and 106).
-  The review table argues that none can reach an output, and each passed the
-  bench with its fault applied by hand (top 96 only at one of its uses).
-  None is proven equivalent.
+  Slice 104 and top 106 are proven equivalent to the RTL by the equivalence
+  checker (`make equiv-mutants`). Top 3 and 96 are argued in the review table
+  and passed the bench with the fault applied by hand (top 96 only at one of
+  its uses), but the checker gave no answer on a whole slice within 600 s,
+  so `make equiv-mutants` fails on them and they stay unproven.
 - The context-table check in `+test=bist` times its `scan_mode` pulses from
   the fall of `ing0_ready`, with a launch delay found on the frozen RTL,
   because the register port shows no March element. A change to the BIST
