@@ -93,9 +93,9 @@ MUTANT_PATCHES ?= tests/mutants
 
 mutant_module_slice_104 = scb_march
 mutant_clock_slice_104 = clk
-mutant_module_top_3 = scb_slice_reset_hold
+mutant_module_top_3 = scb_combine_banks
 mutant_clock_top_3 = clk_core
-mutant_sources_top_3 = tests/mutants/scb_slice_reset_hold.sv
+mutant_sources_top_3 = tests/mutants/scb_combine_banks.sv
 mutant_module_top_96 = scb_top
 mutant_clock_top_96 = clk_core clk_reg
 mutant_reset_top_96 = rst_core_n rst_reg_n
