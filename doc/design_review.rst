@@ -300,7 +300,15 @@ slice, and a proof that passes covers any later reset too.
      - equivalent
      - During reset ``wb_bank`` clears on the first edge, so ``def_bank``
        loads zero on the second. The slice reset is held for at least 16
-       cycles.
+       cycles. On the first edge of a later reset ``def_bank`` can load a
+       stale bank while ``wb_defer`` is high, but the same edge sets
+       ``col_mode``, so the collars drive the macro pins, and clears the
+       drain request, so no grant reads it. The checker was run on the
+       combine unit joined with the arbiter, the bank collars and the March
+       engine behind a held reset, with every other slice signal free. It
+       found no output that differs, but it found no relation between the
+       registers either and ended without an answer after 987 s, so this
+       mutant is not proved.
    * - top 15
      - every bank enable of slice 4 stuck at 1
      - caught

@@ -79,8 +79,12 @@ between the two derates.
   Slice 104 and top 106 are proven equivalent to the RTL by the equivalence
   checker (`make equiv-mutants`). Top 3 and 96 are argued in the review table
   and passed the bench with the fault applied by hand (top 96 only at one of
-  its uses), but the checker gave no answer on a whole slice within 600 s,
-  so `make equiv-mutants` fails on them and they stay unproven.
+  its uses), but `make equiv-mutants` fails on them and they stay unproven.
+  Top 96 needs the whole top, and its proof was not run, because the checker
+  gave no answer on a whole slice within 600 s. Top 3
+  runs on the combine unit joined with the bank collars and the March
+  engine, where the checker found no differing output but no relation
+  between the registers either, and gave no answer within 1,800 s.
 - The context-table check in `+test=bist` times its `scan_mode` pulses from
   the fall of `ing0_ready`, with a launch delay found on the frozen RTL,
   because the register port shows no March element. A change to the BIST
