@@ -17,6 +17,7 @@ include tb/unit/slice.mk
 include model/model.mk
 include checks/checks.mk
 include flow/handoff.mk
+include tests/mutants/mutants.mk
 
 .PHONY: help ci handoff design-check docs vectors-check unit signoff-function signoff-early signoff clean
 

@@ -302,13 +302,22 @@ slice, and a proof that passes covers any later reset too.
        loads zero on the second. The slice reset is held for at least 16
        cycles. On the first edge of a later reset ``def_bank`` can load a
        stale bank while ``wb_defer`` is high, but the same edge sets
-       ``col_mode``, so the collars drive the macro pins, and clears the
-       drain request, so no grant reads it. The checker was run on the
-       combine unit joined with the arbiter, the bank collars and the March
-       engine behind a held reset, with every other slice signal free. It
-       found no output that differs, but it found no relation between the
-       registers either and ended without an answer after 987 s, so this
-       mutant is not proved.
+       ``col_mode``, so the collars drive the macro pins, and clears the drain
+       request, so no grant reads it. The equivalence checker found no
+       differing output on the combine unit joined with the arbiter, the bank
+       collars and the March engine, but no relation between the registers
+       either, and gave no answer within 1,800 s. The mutant is proven
+       equivalent by a miter in SymbiYosys on the same boundary (``make
+       prove-top-3``, k-induction of depth 4 in about 12 s, and ``abc pdr`` on
+       the same miter in 616 s and 796 s). The assumptions are that both
+       copies power up in the same arbitrary state, that ``rst_n`` is low in
+       the first cycle and every later low sample is held for 16 cycles by the
+       boundary's reset hold, and that both copies of each macro return the
+       same free read data. Every output and every macro pin is asserted equal
+       in every cycle, as are all registers but ``def_bank``, which is
+       asserted equal unless ``col_mode`` is set with ``wb_bank`` and the
+       drain request clear. The job was seen to fail (a counterexample at step
+       1) with the reset of ``def_valid`` removed instead.
    * - top 15
      - every bank enable of slice 4 stuck at 1
      - caught

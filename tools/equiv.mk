@@ -88,7 +88,9 @@ equiv-top: final-top
 MUTANT_ROOT = $(realpath build)/mutants
 MUTANT_WALL ?= 600
 MUTANT_RESET ?= 16
-MUTANTS ?= slice_104 top_3 top_96 top_106
+# Top 3 gave no answer here within 1,800 s on the boundary below and is
+# proved by a miter instead (make prove-top-3); name it to try it again.
+MUTANTS ?= slice_104 top_96 top_106
 MUTANT_PATCHES ?= tests/mutants
 
 mutant_module_slice_104 = scb_march

@@ -77,14 +77,16 @@ between the two derates.
   slices' registers. The top alone keeps 15.5 ps.
 - Four mutants of the sign-off draws survive (slice 104, top 3, 96 and 106).
   Slice 104 and top 106 are proven equivalent to the RTL by the equivalence
-  checker (`make equiv-mutants`). Top 3 and 96 are argued in the review table
-  and passed the bench with the fault applied by hand (top 96 only at one of
-  its uses), but `make equiv-mutants` fails on them and they stay unproven.
-  Top 96 needs the whole top, and its proof was not run, because the checker
-  gave no answer on a whole slice within 600 s. Top 3
-  runs on the combine unit joined with the bank collars and the March
-  engine, where the checker found no differing output but no relation
-  between the registers either, and gave no answer within 1,800 s.
+  checker (`make equiv-mutants`). Top 3 is proven equivalent by a miter in
+  SymbiYosys (`make prove-top-3`) on the combine unit joined with the bank
+  collars and the March engine, from a common power-up state, a reset in the
+  first cycle and resets held for 16 cycles, with the macros as black boxes
+  that return the same data to both copies. The equivalence checker gave no
+  answer on it within 1,800 s, so `make equiv-mutants` still fails on top 3.
+  Top 96 is argued in the review table and passed the bench with the fault
+  applied by hand at one of its uses, but it stays unproven. It needs the
+  whole top, and its proof was not run, because the checker gave no answer
+  on a whole slice within 600 s.
 - The context-table check in `+test=bist` times its `scan_mode` pulses from
   the fall of `ing0_ready`, with a launch delay found on the frozen RTL,
   because the register port shows no March element. A change to the BIST
@@ -114,6 +116,7 @@ of the project's own checks that signoff/pending lists is counted open.
 | `make final-slice`, `make views-slice` | the slice to GDS, and its views for the top |
 | `make final-top` | the top to GDS |
 | `make handoff` | GDS, netlists, LEF, Liberty, parasitics and constraints of both levels, the top's pin order and the scan and BIST map, in build/handoff |
+| `make prove-top-3` | the miter proof of top mutant 3 in SymbiYosys (outside CI) |
 | `make checks`, `make layout-checks` | the project's own simulation and layout checks |
 | `make signoff-function`, `make signoff-early` | the sign-off groups used while working |
 | `make signoff` | both levels from their sources to GDS, the sign-off command whole on the slice and then on the top, and the project's own checks |
