@@ -38,7 +38,7 @@ help:
 # A failing step of the project's own checks is open, not failed, while
 # signoff/pending lists it under its own name with the figure that misses,
 # and only if the step printed a failing figure and no error.
-CI_STEPS := design-check docs model-test vectors-check unit signoff-function place-slice final-slice views-slice place-top final-top check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top check-flat check-clock check-macros check-layout signoff-early
+CI_STEPS := design-check docs model-test vectors-check unit prove-top-3 signoff-function place-slice final-slice views-slice place-top final-top check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top check-flat check-clock check-macros check-layout signoff-early
 
 ci:
 	@passed=0; failed=0; open=0; \

@@ -82,7 +82,7 @@ between the two derates.
   collars and the March engine, from a common power-up state, a reset in the
   first cycle and resets held for 16 cycles, with the macros as black boxes
   that return the same data to both copies. The equivalence checker gave no
-  answer on it within 1,800 s, so `make equiv-mutants` still fails on top 3.
+  answer on it within 1,800 s, so `make equiv-mutants` leaves it out.
   Top 96 is argued in the review table and passed the bench with the fault
   applied by hand at one of its uses, but it stays unproven. It needs the
   whole top, and its proof was not run, because the checker gave no answer
@@ -116,7 +116,7 @@ of the project's own checks that signoff/pending lists is counted open.
 | `make final-slice`, `make views-slice` | the slice to GDS, and its views for the top |
 | `make final-top` | the top to GDS |
 | `make handoff` | GDS, netlists, LEF, Liberty, parasitics and constraints of both levels, the top's pin order and the scan and BIST map, in build/handoff |
-| `make prove-top-3` | the miter proof of top mutant 3 in SymbiYosys (outside CI) |
+| `make prove-top-3` | the miter proof of top mutant 3 in SymbiYosys |
 | `make checks`, `make layout-checks` | the project's own simulation and layout checks |
 | `make signoff-function`, `make signoff-early` | the sign-off groups used while working |
 | `make signoff` | both levels from their sources to GDS, the sign-off command whole on the slice and then on the top, and the project's own checks |
