@@ -16,3 +16,6 @@ top-route-5,scb_top,a6067fa,timing ECO on the routed top,20.6,0,10.1,0,0,7417,45
 slice-signoff-3,scb_slice,78e1a52,sign-off (whole),22.9,0,8.4,0,0,9050,37898,SIGNOFF PASS; 27 checks passed; bench with the survivor checks; coverage 99.6% lines and 99.0% branches
 top-signoff-2,scb_top,3f4ff68,sign-off (whole),15.5,0,9.6,0,0,7417,45411,SIGNOFF PASS; 29 checks passed; IR 1.72%; port skew 18.3 ps
 slice-lanes-4,scb_slice,1ff563e,synthesis (four-lane copy of the RTL),,,,,,6356.8,33649,fakeram7_256x32 banks; 13294 flops; 4249 cells and 666 um2 fewer than 37898 and 7023.1 at eight lanes; not placed
+top-route-6,scb_top,e193253,timing ECO on the routed top,29.7,0,10.1,0,0,7303.0,44021,decoder FIFOs in a region at the east end of the spine; flow output budgets 15 ps tighter; flat setup +18.3 ps SS and hold +8.5 ps FF; SLVT 14.5%
+slice-signoff-4,scb_slice,bac3555,sign-off (whole; make signoff from a clean checkout),22.9,0,8.4,0,0,9050.1,49236,SIGNOFF PASS; 28 checks passed; die 24602.6 um2 against 25000; mutant 27 caught
+top-signoff-3,scb_top,bac3555,sign-off (whole; make signoff from a clean checkout),29.0,0,7.0,0,0,7303.0,44021,SIGNOFF PASS; 29 checks passed; die 255768 um2 against 261000; IR 1.72%; port skew 17.1 ps; every own check passed
