@@ -111,7 +111,7 @@ check-scan-top: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_DIR)/cells.v
 # CHAIN AND BIST MAP
 chain-map:
 	python3 checks/chain_map.py --slice-chains $(SLICE_DIR)/scan_chains.txt --top-chains $(TOP_DIR)/scan_chains.txt \
-	  --top-def $(TOP_DIR)/3_3_place_dp.def --slice-def $(SLICE_DIR)/3_3_place_dp.def --package rtl/scb_pkg.sv \
+	  --top-netlist $(TOP_DIR)/final.v --slice-netlist $(SLICE_DIR)/final.v --package rtl/scb_pkg.sv \
 	  --out doc/chain_map.rst
 
 # LAYOUT CHECKS

@@ -4,8 +4,8 @@ Junagadh-SCB integration notes
 
 ``scb_top`` is a hardened block in ASAP7 with one supply pair (VDD, VSS), two
 clocks and 72 SRAM macros inside. The SoC places two of them. The die is
-823.014 x 310.77 um (255,768 um2) and holds eight slices of
-191.43 x 128.52 um. The block's behaviour at its pins is given in
+823.014 x 310.77 um (255,768 um2, run ``top-signoff-3``) and holds eight
+slices of 191.43 x 128.52 um (24,602.6 um2, run ``slice-signoff-4``). The block's behaviour at its pins is given in
 *Junagadh-SCB interface*, and the derivation of the figures below in
 *Junagadh-SCB plan*, section "Sizes and margins".
 
@@ -57,8 +57,10 @@ at the registers of the level, through a reference pin inside the layout. The
 hand-off SDC adds that mean, taken at the file's corner from the routed level
 with extracted wires, to every input delay and takes it off every output
 delay. The delays then count from the clock edge at the clock port, which is
-why there is one file a corner. At SS the mean arrival of ``clk_core`` is
-about 471 ps at the top's registers and 172 ps at the slice's.
+why there is one file a corner. In the release layout (``top-route-6``,
+``slice-signoff-4``) the mean arrival of ``clk_core`` over the top's
+registers is 465.3 ps at SS and 296.7 ps at FF, and over the slice's
+172.0 ps at SS.
 
 Pins
 ====
@@ -66,98 +68,178 @@ Pins
 Functional pins sit where the data flow meets the die edge. Ingress enters on
 the west edge and the decoder ports leave on the east edge, both within the
 spine less a 1 um halo (y 133.84 to 176.93 um), on the horizontal layers M4
-and M6. In the routed layout the ingress pins lie at y 140.6 to 169.7 um and
-the decoder pins at y 151.8 to 161.5 um.
-The remaining pins sit on the south edge on M7, which runs over the south row
-of slices to the spine.
+and M6. The remaining pins sit on the south edge on M7, which runs over the
+south row of slices to the spine. Within each group the pin placer orders
+the pins to shorten the wires, so bits of one bus are interleaved with those
+of its neighbours. The pin order file of the hand-off (``scb_top_pins.txt``)
+gives every pin's edge, layer, position and order, and the table below
+summarizes it for the release layout (``top-route-6``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 12 40 14 34
 
    * - Edge
+     - Pins
+     - Layers
      - Place
-     - Pins, in order
    * - west
-     - spine, south to north
-     - ``ing0_``, ``ing1_``, ``ing2_``, ``ing3_``, each as ``valid``,
-       ``ready``, ``tag[0]`` to ``tag[39]``, ``llr[0]`` to ``llr[63]``
-       (424 pins)
+     - ``ing0_`` to ``ing3_``: ``valid``, ``ready``, ``tag[39:0]``,
+       ``llr[63:0]`` (424 pins)
+     - M4, M6
+     - y 140.7 to 169.7 um
    * - east
-     - spine, south to north
-     - ``dec0_``, ``dec1_``, each as ``valid``, ``ready``, ``data[0]`` to
-       ``data[71]`` (148 pins)
+     - ``dec0_``, ``dec1_``: ``valid``, ``ready``, ``data[71:0]`` (148 pins)
+     - M4, M6
+     - y 148.9 to 165.5 um
    * - south
-     - southwest corner
-     - ``clk_core``, then ``rst_core_n`` and ``slot_strobe``
+     - ``clk_core``
+     - M7
+     - x 13.2 um, below the trunk strip
    * - south
-     - under column c (c 0 to 3), west to east
-     - ``scan_in`` and ``scan_out`` of chains 10c to 10c + 9 (slice c) and
-       10c + 40 to 10c + 49 (slice c + 4), in and out of each chain side by
-       side
+     - ``rp_``, ``clk_reg``, ``rst_reg_n``, ``rst_core_n``, ``slot_strobe``
+     - M7
+     - x 401.8 to 425.9 um
    * - south
-     - centre, between columns 1 and 2
-     - ``scan_en``, ``scan_mode``, ``clk_reg``, ``rst_reg_n``, ``rp_req``,
-       ``rp_write``, ``rp_addr``, ``rp_wdata``, ``rp_ack``, ``rp_rdata``,
-       ``scan_in[80]``, ``scan_out[80]``
+     - ``scan_en``, ``scan_mode``
+     - M7
+     - x 433.9 to 434.1 um
+   * - south
+     - ``scan_in[79:0]``, ``scan_out[79:0]``, each chain's pins under the
+       column of its slice
+     - M7
+     - x 129.9 to 740.1 um
+   * - south
+     - ``scan_in[80]``, ``scan_out[80]`` (the ``clk_reg`` chain)
+     - M7
+     - x 42.1 um and 406.7 um
 
 Port budgets
 ============
 
 The external delays below belong to the SoC, and the rest of each period,
-less the 20 ps setup uncertainty, belongs to the block. The minimum external
-delay is 0 for every port, with a hold uncertainty of 8 ps.
+less the 20 ps setup uncertainty, belongs to the block. They count from the
+mean clock arrival at the block's registers, and the hand-off constraints
+give them as numbers from the clock port (see "Hand-off views"). The minimum
+external delay is 0 for every port, with a hold uncertainty of 8 ps.
+``mbist`` has the same constraints as ``func``, because BIST is started over
+the register port and no pin selects it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 14 16 16 18
+   :widths: 34 14 14 16 22
 
    * - Ports
      - Clock
      - Period
      - External delay
-     - Inside the block
+     - Modes
    * - ``ingN_valid``, ``ingN_llr``, ``ingN_tag``, ``ingN_ready``
      - ``clk_core``
      - 714 ps
      - 290 ps
-     - 404 ps
+     - ``func``, ``mbist``
    * - ``decN_valid``, ``decN_data``, ``decN_ready``
      - ``clk_core``
      - 714 ps
      - 360 ps
-     - 334 ps
+     - ``func``, ``mbist``
    * - ``slot_strobe``
      - ``clk_core``
      - 714 ps
      - 390 ps
-     - 304 ps
+     - ``func``, ``mbist``
    * - ``rp_``
      - ``clk_reg``
      - 5 ns
      - 2.25 ns
-     - 2.73 ns
-   * - ``scan_`` (``shift`` mode)
+     - ``func``, ``mbist``
+   * - ``scan_in``, ``scan_en``, ``scan_mode``
+     - both
+     - 714 ps, 5 ns
+     - a fifth of the period
+     - ``func``, ``mbist``
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - both
      - 10 ns
      - 4 ns
-     - 5.98 ns
+     - ``shift``
+   * - every functional port
+     - both
+     - 10 ns
+     - as in ``func``
+     - ``shift``
+
+In ``func`` and ``mbist`` the scan outputs are held low by ``scan_mode`` and
+carry no budget. The chain inputs and the test pins get a fifth of the period
+there, because they stand still in those modes and only their trees need
+building for the core clock.
 
 Clocks
 ======
 
-``clk_core`` enters at the southwest corner and reaches every flop and macro
-within 650 ps. Of that the top spends at most 400 ps on a trunk to the spine
-centre and a balanced tree to the column taps, and a slice at most 250 ps.
-Skew, the spread of late arrivals at SS, stays within 60 ps over the flops
-and macros of a slice and within 120 ps over the registers on both sides of
-its ports. The routed trunk reaches the eight slice pins at 313.1 to
-316.5 ps, and flat timing at SS measures 519 ps to the latest flop or macro
-(*Junagadh-SCB plan*, section "Clock insertion delay"). The Liberty view carries the block's insertion delay to its port
-registers, so the SoC balances its own tree against it. ``clk_reg`` enters on the south
-edge and feeds only the register front end. The two clocks are asynchronous,
-and every crossing between them is inside the block. In ``shift`` mode the SoC
-drives both clock pins at 100 MHz.
+``clk_core`` enters at the southwest corner on M7 and reaches every flop and
+macro within 650 ps. Of that the top spends at most 400 ps on a trunk to the
+spine centre and a balanced tree to the column taps, and a slice at most
+250 ps. ``clk_reg`` enters on the south edge and feeds only the register
+front end. The two clocks are asynchronous, and every crossing between them
+is inside the block. In ``shift`` mode the SoC drives both clock pins at
+100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure (run ``top-signoff-3``, its hand-off constraints and ``make check-clock``)
+     - SS
+     - FF
+     - Limit
+   * - mean ``clk_core`` arrival over the top's registers, from which
+       the port budgets count
+     - 465.3 ps
+     - 296.7 ps
+     -
+   * - mean ``clk_core`` arrival at the port registers
+     - 493.7 ps
+     - 351.0 ps
+     -
+   * - port registers, farthest from that mean
+     - 17.1 ps
+     - 12.4 ps
+     - 35.7 ps
+   * - mean ``clk_reg`` arrival at the port registers
+     - 120.4 ps
+     - 73.3 ps
+     -
+   * - trunk to the eight slice pins
+     - 311.9 to 321.9 ps
+     -
+     - 400 ps
+   * - latest flop or macro, flat
+     - 513.8 ps
+     -
+     - 650 ps
+   * - skew within a slice, flat
+     - 32.8 ps
+     -
+     - 60 ps
+   * - skew across levels, flat, worst slice
+     - 30.9 ps
+     -
+     - 120 ps
+
+Skew here is the spread of the late arrivals of the rising edge at SS, with
+the 5% derate, over the flops and macros of a slice, or over the top and
+slice registers on both sides of a slice's ports.
+
+The Liberty views give every port arc from the clock pin, so they carry the
+insertion delay to the port registers. The port budgets count from the mean
+arrival over the top's registers, so the SoC clocks its own registers that
+face the block at the block's clock pin arrival plus that mean (465.3 ps at
+SS), or checks its paths against the Liberty view, which needs no such
+assumption. The two instances are identical and have no path
+between them, so their clock pins only need the SoC's usual balance: with
+equal arrival at both clock pins, both see the same budgets.
 
 Resets
 ======
@@ -181,9 +263,9 @@ over two rising edges of its own running clock.
 BIST
 ====
 
-March C- runs on all 72 macros at once and at speed, well inside the limit of
-4,000 ``clk_core`` cycles (*Junagadh-SCB plan*, section "March C- cycle
-count"). The procedure on the register port:
+March C- runs on all 72 macros at once and at speed, in 2,579 ``clk_core``
+cycles against the limit of 4,000, and all 72 pass (``make check-bist`` in
+the release run, and *Junagadh-SCB plan*, section "March C- cycle count"). The procedure on the register port:
 
 #. Stop ingress traffic, let every occasion drain or time out, and wait for
    STATUS[4] (idle) to read 1.
@@ -234,7 +316,9 @@ Banks are ``fakeram_256x64`` and context tables ``fakeram7_128x64``.
 Scan
 ====
 
-The block has 81 full-scan chains of mux-D flops. Every chain stays within one
+The block has 81 full-scan chains of mux-D flops (lengths from ``make
+check-scan`` in the release run, which shifts a pattern through every chain
+of the routed netlists). Every chain stays within one
 clock domain.
 
 .. list-table::
@@ -288,7 +372,8 @@ The sign-off analysis takes the cell power from the activity of the
 workload run at SS, and each macro's power from its Liberty view (about
 3.9 mW each, above the specification's 3 mW per ``fakeram_256x64`` and 2 mW
 per ``fakeram7_128x64``). At the top each slice draws its own run's power
-(48.2 mW) at its supply pins. With the M8 straps at 10.8 um and the M7 straps
+(48.2 mW, ``slice-signoff-4``) at its supply pins, and the block draws
+404.4 mW in all (``top-signoff-3``). With the M8 straps at 10.8 um and the M7 straps
 over the slices at 5.4 um the top drops 1.72% at the slice pins, and a slice
 drops 0.54% inside. These figures rest on the typical-only SRAM models and
 are estimates.
