@@ -17,16 +17,16 @@ scb_slice,wire_length_um,402655
 scb_top,bench_bist_cycles,2579
 scb_top,bench_ingress_words_per_cycle,4
 scb_top,bench_ingress_words_per_cycle_random,3.246
-scb_top,cell_area_um2,7416.9
+scb_top,cell_area_um2,7302.96
 scb_top,core_area_um2,246047
 scb_top,die_area_um2,255768
 scb_top,excepted_endpoints,25054
 scb_top,exceptions,21
-scb_top,hold_slack_ns,0.009559
+scb_top,hold_slack_ns,0.007041
 scb_top,max_delays_ns,10.714
 scb_top,period_ns,0.714
-scb_top,power_mw,405.477
-scb_top,setup_slack_ns,0.015491
-scb_top,synth_cells,24677
+scb_top,power_mw,404.412
+scb_top,setup_slack_ns,0.029002
+scb_top,synth_cells,24627
 scb_top,timed_endpoints,89258
-scb_top,wire_length_um,791352
+scb_top,wire_length_um,791377
