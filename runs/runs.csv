@@ -19,3 +19,5 @@ slice-lanes-4,scb_slice,1ff563e,synthesis (four-lane copy of the RTL),,,,,,6356.
 top-route-6,scb_top,e193253,timing ECO on the routed top,29.7,0,10.1,0,0,7303.0,44021,decoder FIFOs in a region at the east end of the spine; flow output budgets 15 ps tighter; flat setup +18.3 ps SS and hold +8.5 ps FF; SLVT 14.5%
 slice-signoff-4,scb_slice,bac3555,sign-off (whole; make signoff from a clean checkout),22.9,0,8.4,0,0,9050.1,49236,SIGNOFF PASS; 28 checks passed; die 24602.6 um2 against 25000; mutant 27 caught
 top-signoff-3,scb_top,bac3555,sign-off (whole; make signoff from a clean checkout),29.0,0,7.0,0,0,7303.0,44021,SIGNOFF PASS; 29 checks passed; die 255768 um2 against 261000; IR 1.72%; port skew 17.1 ps; every own check passed
+release-slice-1,scb_slice,bac3555,sign-off with the release bars,22.9,0,8.4,0,0,9050.1,49236,SIGNOFF PASS with --release on the build of make signoff; record unchanged
+release-top-1,scb_top,bac3555,sign-off with the release bars,29.0,0,7.0,0,0,7303.0,44021,SIGNOFF PASS with --release after a --record run on the same build; make handoff built every view

@@ -1,0 +1,107 @@
+==========================
+Junagadh-SCB release notes
+==========================
+
+Release 1.0
+===========
+
+Release 1.0 is the first hand-over of ``scb_top`` to chip integration. The
+RTL is the one frozen at commit cec4781, and both levels are built from it
+by the committed scripts, from an empty build folder, at full size.
+
+Delivered
+---------
+
+* RTL of the slice and the top in ``rtl/``, with behavioural models of the
+  two SRAM macros in ``macros/``.
+* The self-checking top-level testbench (``tb/``), its reference model and
+  vectors, the unit testbenches, and the two protocol models (``model/``).
+* Constraints by mode (``func``, ``mbist``, ``shift``) and for the flow, in
+  ``sdc/``.
+* Synthesis, scan, floorplan, power grid, placement, clock tree, routing,
+  timing ECO and finishing scripts for both levels (``flow/``, with the tool
+  settings in ``tools/``).
+* The sign-off configurations and the specification's limits in
+  ``signoff/``.
+* Hand-off views built by ``make handoff`` into ``build/handoff``: GDS of
+  the top with its slices and of the slice, LEF abstracts, Liberty at SS, TT
+  and FF, netlists, SPEF per corner, self-contained constraints per mode and
+  corner, the top's pin order, and the scan chain and BIST map. They are
+  described in *Junagadh-SCB integration notes*, section "Hand-off views".
+  None of them is kept in the repository.
+
+Sign-off
+--------
+
+``make signoff`` ran on a fresh clone of commit bac3555 with an empty build
+folder. It built both levels from their sources to GDS, ran the sign-off
+command whole on the slice and then on the top, and ran the project's own
+checks. Both levels ended in SIGNOFF PASS (runs ``slice-signoff-4`` and
+``top-signoff-3``), the own checks all passed, and ``signoff/pending`` is
+empty. The command's release bars (``signoff run ... --release``) then passed on
+the same build at both levels, with the figures recorded in
+``runs/signoff.csv``, and ``make handoff`` built every view (*Release 1.0
+run* in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Result
+     - Limit
+   * - slice setup and hold, every mode
+     - +22.9 ps at SS, +8.4 ps at FF
+     - 0
+   * - top setup and hold, every mode
+     - +29.0 ps at SS, +7.0 ps at FF
+     - 0
+   * - flat setup and hold across both levels
+     - +18.3 ps at SS, +8.5 ps at FF
+     - 0
+   * - clock insertion, flat
+     - 513.8 ps
+     - 650 ps
+   * - skew within a slice, across levels
+     - 32.8 ps, 30.9 ps
+     - 60 ps, 120 ps
+   * - macro paths, 72 macros (estimates)
+     - setup +59.5 ps, hold +15.5 ps
+     - 0
+   * - outline of the slice, die of the top
+     - 24,602.6 um2, 255,768 um2
+     - 25,000 um2, 261,000 um2
+   * - static IR drop, slice and top (estimates)
+     - 0.54%, 1.72%
+     - 1%, 2%
+   * - March C- on all 72 macros
+     - 2,579 cycles, all pass
+     - 4,000 cycles
+   * - sustained ingress
+     - 4.000 words per cycle
+     - 4
+
+The records of these runs are in ``runs/``, with the worst paths of every
+mode, and the per-macro table in ``runs/macro-paths.rst``.
+
+Known limits
+------------
+
+* Survivor 96 of the top's mutant draw (``bist_busy`` of slice 1 stuck at
+  0) is argued equivalent but not proven. The other three survivors are
+  proven equivalent on bounded modules, by the equivalence checker (slice
+  104, top 106) and by a miter in SymbiYosys (top 3).
+* The context-table check of the BIST run times its ``scan_mode`` pulses
+  from a port event with a launch delay found on the RTL. A few moves of the
+  BIST start sequence would leave it blind (*Junagadh-SCB design review*,
+  section "Mutant survivors").
+* The SRAM macros have typical-only timing models and no layout in the kit.
+  Macro path figures, IR drop, power and the TT views are estimates, and the
+  macros are empty cells in the GDS.
+* The top's hold slack at FF is 7.0 ps, on an ingress input whose skid
+  register is clocked 20 ps ahead of the west column by design.
+* The hand-off Liberty views carry the derate in their setup and hold arcs
+  but not in their clock-to-output arcs, and leave out the exceptions given
+  with ``-through`` or ``-to``.
+* ASAP7 has one set of extraction rules, so the SPEF of every corner holds
+  the same wires.
