@@ -21,8 +21,10 @@ HANDOFF_VIEWS := \
   $(foreach level,$(HANDOFF_LEVELS), \
     $(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc))) \
-  $(handoff_top)/scb_top_pins.txt $(HANDOFF)/chain_map.rst
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc \
+      $(HANDOFF)/$(level)/integration/$(level)_$(mode)_$(corner).sdc)) \
+    $(HANDOFF)/$(level)/$(level)_pins.txt) \
+  $(HANDOFF)/chain_map.rst
 
 # LAYOUT AND NETLISTS
 $(handoff_slice)/scb_slice.gds: $(SLICE_DIR)/final.gds
@@ -54,16 +56,20 @@ $(handoff_top)/scb_top_%.spef: $(TOP_DIR)/final.odb flow/handoff_extract.tcl
 # CONSTRAINTS
 # One file a mode and corner (func_SS and so on), with the port budgets
 # written as numbers from the mean clock arrival of the routed level there.
-$(handoff_slice)/scb_slice_%.sdc: $(SLICE_DIR)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(handoff_slice)/scb_slice_$(corner).spef) \
+$(handoff_slice)/scb_slice_%.sdc $(handoff_slice)/integration/scb_slice_%.sdc: $(SLICE_DIR)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(handoff_slice)/scb_slice_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),sdc/scb_slice_$(mode).sdc) sdc/scb_slice_common.sdc flow/handoff_sdc.tcl
+	@mkdir -p $(handoff_slice)/integration
 	$(slice_env) FLOW_SDC=sdc/scb_slice_$(call mode_of,$*).sdc FLOW_CORNER=$(call corner_of,$*) \
-	HANDOFF_SPEF=$(handoff_slice)/scb_slice_$(call corner_of,$*).spef HANDOFF_SDC=$@ \
+	HANDOFF_SPEF=$(handoff_slice)/scb_slice_$(call corner_of,$*).spef HANDOFF_SDC=$(handoff_slice)/scb_slice_$*.sdc \
+	HANDOFF_INTEGRATION=$(handoff_slice)/integration/scb_slice_$*.sdc \
 	$(PNR) flow/handoff_sdc.tcl > $(handoff_log) 2>&1 || (tail -20 $(handoff_log); exit 1)
 
-$(handoff_top)/scb_top_%.sdc: $(TOP_DIR)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(handoff_top)/scb_top_$(corner).spef) \
+$(handoff_top)/scb_top_%.sdc $(handoff_top)/integration/scb_top_%.sdc: $(TOP_DIR)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(handoff_top)/scb_top_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),sdc/scb_top_$(mode).sdc) sdc/scb_top_common.sdc flow/handoff_sdc.tcl
+	@mkdir -p $(handoff_top)/integration
 	$(top_env) FLOW_SDC=sdc/scb_top_$(call mode_of,$*).sdc FLOW_CORNER=$(call corner_of,$*) \
-	HANDOFF_SPEF=$(handoff_top)/scb_top_$(call corner_of,$*).spef HANDOFF_SDC=$@ \
+	HANDOFF_SPEF=$(handoff_top)/scb_top_$(call corner_of,$*).spef HANDOFF_SDC=$(handoff_top)/scb_top_$*.sdc \
+	HANDOFF_INTEGRATION=$(handoff_top)/integration/scb_top_$*.sdc \
 	$(PNR) flow/handoff_sdc.tcl > $(handoff_log) 2>&1 || (tail -20 $(handoff_log); exit 1)
 
 # TIMING VIEWS AND ABSTRACTS
@@ -92,15 +98,25 @@ $(handoff_slice)/scb_slice.lef: $(SLICE_DIR)/scb_slice.lef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(handoff_top)/scb_top_%.lib: $(HANDOFF_WORK)/scb_top_%.lib
+# The writer leaves the delay arcs underated while the check arcs carry the
+# derate, so the delay arcs are derated here with the factors of the corner's
+# constraints, and every arc of a hand-off view carries the derate.
+$(handoff_top)/scb_top_%.lib: $(HANDOFF_WORK)/scb_top_%.lib $(handoff_top)/scb_top_func_%.sdc flow/view_derate.py
 	@mkdir -p $(dir $@)
-	if [ $* = TT ]; then sed '1a /* $(TT_NOTE) */' $< > $@; else cp $< $@; fi
-$(handoff_slice)/scb_slice_%.lib: $(SLICE_DIR)/scb_slice_%.lib
+	python3 flow/view_derate.py --lib $< --sdc $(handoff_top)/scb_top_func_$*.sdc --out $@.derated
+	if [ $* = TT ]; then sed '1a /* $(TT_NOTE) */' $@.derated > $@; else cp $@.derated $@; fi
+	rm $@.derated
+$(handoff_slice)/scb_slice_%.lib: $(SLICE_DIR)/scb_slice_%.lib $(handoff_slice)/scb_slice_func_%.sdc flow/view_derate.py
 	@mkdir -p $(dir $@)
-	if [ $* = TT ]; then sed '1a /* $(TT_NOTE) */' $< > $@; else cp $< $@; fi
+	python3 flow/view_derate.py --lib $< --sdc $(handoff_slice)/scb_slice_func_$*.sdc --out $@.derated
+	if [ $* = TT ]; then sed '1a /* $(TT_NOTE) */' $@.derated > $@; else cp $@.derated $@; fi
+	rm $@.derated
 
 # PIN ORDER AND TEST MAP
 $(handoff_top)/scb_top_pins.txt: $(TOP_DIR)/final.def flow/pin_order.py
+	@mkdir -p $(dir $@)
+	python3 flow/pin_order.py --def $< --out $@
+$(handoff_slice)/scb_slice_pins.txt: $(SLICE_DIR)/final.def flow/pin_order.py
 	@mkdir -p $(dir $@)
 	python3 flow/pin_order.py --def $< --out $@
 

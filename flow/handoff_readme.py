@@ -16,8 +16,10 @@ CONTENTS = [
     (r"scb_slice\.lef", "Abstract of the slice as the top reads it, with VDD and VSS pins on M6"),
     (r"\w+_(SS|TT|FF)\.lib", "Timing view at {corner}, with the clock insertion to the port registers in its arcs"),
     (r"\w+_(SS|TT|FF)\.spef", "Parasitics of the routed level at {corner}"),
+    (r"integration/\w+_(func|mbist|shift)_(SS|TT|FF)\.sdc", "What the SoC applies to each instance beside the "
+                                                              "timing view in {mode} at {corner}"),
     (r"\w+_(func|mbist|shift)_(SS|TT|FF)\.sdc", "Constraints of {mode} at {corner}, with the port budgets as numbers"),
-    (r"scb_top_pins\.txt", "Pin order of the top: edge, layer, position and order along the edge of every port"),
+    (r"\w+_pins\.txt", "Pin order: edge, layer, position and order along the edge of every port"),
     (r"chain_map\.rst", "Scan chains and BIST map, traced in the netlists above"),
 ]
 
@@ -56,7 +58,8 @@ def main():
         path = pathlib.Path(view)
         if not path.is_file():
             sys.exit(f"handoff_readme: {view} is missing")
-        rows.append((str(path.relative_to(folder)), size(path), describe(path.name)))
+        name = f"integration/{path.name}" if path.parent.name == "integration" else path.name
+        rows.append((str(path.relative_to(folder)), size(path), describe(name)))
 
     widths = [max(len(row[column]) for row in rows + [("File", "Size", "Content")]) for column in range(3)]
     rule = "  ".join("=" * width for width in widths)
@@ -83,14 +86,19 @@ def main():
         "------------",
         "",
         "Each Liberty file was written in a session of its own corner from the flow constraints of its level,",
-        "with the scan pins free and without driving cells. Clocks are propagated, so clock-to-output and",
-        "setup arcs include the insertion delay to the port registers, against which the SoC balances its",
-        "clock. Note the following:",
+        "with the scan pins free and without driving cells. The flow's setup relaxation of the top's test pins",
+        "was left out, so their setup arcs stand for shift mode. Clocks are propagated, so clock-to-output and",
+        "setup arcs include the insertion delay to the port registers. Note the following:",
         "",
-        "* Setup and hold arcs include the 5% derates of the constraints. Clock-to-output arcs do not, so",
-        "  the SoC applies its own derate to them.",
-        "* The writer leaves out exceptions given with ``-through`` or ``-to`` (the reset and crossing",
-        "  bounds of the top), so paths under them are timed as plain paths in the views.",
+        "* Every arc carries the 5% derate of the block's constraints. Setup and hold arcs are written with it,",
+        "  and the clock-to-output and clock tree arcs are derated afterwards (early times by 0.95 in the groups",
+        "  with an ``sdf_cond``, late times by 1.05). The SoC must not derate the cell a second time.",
+        "* The files under ``integration/`` hold what the SoC applies to each instance beside the view, one file",
+        "  a mode and corner: the cell's derate set to 1.0, the bound of each asynchronous reset in place of its",
+        "  check arcs, and the scan outputs held low in the modes where ``scan_mode`` is low. Each file loops over",
+        "  the Tcl list ``scb_instances``, which the SoC sets to the instance names before reading it.",
+        "* ``make check-views`` timed every port arc of both levels on the routed layout and on these views,",
+        "  in every mode and corner, and the differences that stand are listed in the integration notes.",
         "* The SRAM macros have a typical model only, which every corner reads.",
         f"* {args.tt_note}",
         "",
