@@ -17,6 +17,7 @@ include tb/unit/slice.mk
 include model/model.mk
 include checks/checks.mk
 include flow/handoff.mk
+include checks/views.mk
 include tests/mutants/mutants.mk
 
 .PHONY: help ci handoff design-check docs vectors-check unit signoff-function signoff-early signoff clean
@@ -30,7 +31,8 @@ help:
 	@echo "make final-slice      the slice through clock tree, routing, fill and GDS"
 	@echo "make views-slice      the routed slice's LEF and Liberty for the top"
 	@echo "make place-top        the top flow through detailed placement"
-	@echo "make handoff          the hand-off views of both levels"
+	@echo "make handoff          the hand-off views of both levels, checked by check-views"
+	@echo "make check-views      the hand-off timing views against the routed levels, and their pin sets"
 	@echo "make signoff          both levels through sign-off"
 
 # CONTINUOUS INTEGRATION
@@ -38,7 +40,7 @@ help:
 # A failing step of the project's own checks is open, not failed, while
 # signoff/pending lists it under its own name with the figure that misses,
 # and only if the step printed a failing figure and no error.
-CI_STEPS := design-check docs model-test vectors-check unit prove-top-3 signoff-function place-slice final-slice views-slice place-top final-top check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top check-flat check-clock check-macros check-layout signoff-early
+CI_STEPS := design-check docs model-test vectors-check unit prove-top-3 signoff-function place-slice final-slice views-slice place-top final-top check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top check-flat check-clock check-macros check-layout check-views signoff-early
 
 ci:
 	@passed=0; failed=0; open=0; \
@@ -94,6 +96,7 @@ handoff: $(HANDOFF_VIEWS) flow/handoff_readme.py
 	  if [ ! -s $$view ]; then echo "handoff: $$view is missing or empty"; status=1; fi; \
 	done; \
 	exit $$status
+	$(MAKE) --no-print-directory check-views
 	python3 flow/handoff_readme.py --folder $(HANDOFF) --tt-note "$(TT_NOTE)" --out $(HANDOFF)/README.rst $(HANDOFF_VIEWS)
 
 # WHOLE SIGN-OFF
@@ -104,7 +107,7 @@ signoff: final-slice views-slice final-top
 	status=0; \
 	signoff run signoff/scb_slice.toml -j 8 || status=1; \
 	signoff run signoff/scb_top.toml -j 8 || status=1; \
-	$(MAKE) --no-print-directory -k checks layout-checks || status=1; \
+	$(MAKE) --no-print-directory -k checks layout-checks check-views || status=1; \
 	exit $$status
 
 clean:
