@@ -49,6 +49,10 @@ close $stream
 read_sdc $sdc
 if {[info exists ::env(VIEW_INTEGRATION)] && $::env(VIEW_INTEGRATION) ne ""} {
   set ::scb_instances u_block
+  set ::scb_clocks {}
+  foreach clock [all_clocks] {
+    dict set ::scb_clocks [get_name $clock] [get_name $clock]
+  }
   read_sdc $::env(VIEW_INTEGRATION)
 }
 
