@@ -32,7 +32,8 @@ them is kept in the repository.
        the M8 straps, supply pins on M9; the slice's abstract as the top reads it
      - level
    * - Liberty
-     - timing view with the clock insertion to the port registers
+     - timing view with the clock insertion to the port registers, every
+       arc with the 5% derate
      - level and corner: SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT, whose
        times through the SRAMs are estimates
    * - Verilog netlist
@@ -44,9 +45,13 @@ them is kept in the repository.
    * - SDC
      - constraints with every port budget as a number against its clock
      - level, mode (``func``, ``mbist``, ``shift``) and corner
+   * - integration SDC
+     - what the SoC applies to each instance beside the Liberty view
+       (``integration/``, below)
+     - level, mode and corner
    * - pin order
-     - edge, layer, position and order of every pin of ``scb_top``
-     - one
+     - edge, layer, position and order of every pin
+     - level
    * - scan and BIST map
      - stitched order of every chain, traced in the netlists, and the macro
        numbering below
@@ -175,6 +180,108 @@ carry no budget. The chain inputs and the test pins get a fifth of the period
 there, because they stand still in those modes and only their trees need
 building for the core clock.
 
+Timing views
+------------
+
+Each Liberty view is written from the routed level in a session of its own
+corner. Every arc carries the block's 5% derate: the setup and hold arcs
+hold the derated data and clock paths, and the clock-to-output and clock
+tree arcs are derated after the writer, early times by 0.95 and late times
+by 1.05. The SoC therefore does not derate the cell again. Its own OCV
+applies to its own cells and wires, and the integration SDC sets the derate
+of each instance of the block to 1.0.
+
+The integration SDC of a mode and corner is read at the SoC's level after
+the SoC's own constraints. It loops over the Tcl list ``scb_instances``,
+which holds the hierarchical names of the instances, and names clocks
+through the dict ``scb_clocks``, from each clock pin of the block
+(``clk_core``, ``clk_reg``) to the SoC's clock at that pin. For example::
+
+    set scb_instances {u_soc/u_scb0 u_soc/u_scb1}
+    set scb_clocks {clk_core soc_core_clk clk_reg soc_cfg_clk}
+    read_sdc scb_top/integration/scb_top_func_SS.sdc
+
+Exceptions at the ports
+-----------------------
+
+Every exception of the block's constraints that reaches a port arc is
+listed below, with what the view alone gives and what is handed over. The
+crossings of the register port (request, held words, done and status
+levels) start and end on registers inside the block and reach no port arc.
+The flow's setup relaxation of ``scan_en`` and ``scan_mode`` belongs to no
+sign-off mode and is left out of the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Pins
+     - Modes
+     - Block constraints
+     - View alone
+     - Integration SDC
+   * - ``rst_core_n``, ``rst_reg_n``
+     - all
+     - 714 ps from the pin's own edge to the first stage of its
+       synchronizer, clock latency ignored, no hold check
+     - setup and hold arcs against the pin's clock, which hold the clock
+       insertion
+     - check arcs disabled, and a bound at the pin of 714 ps less the path
+       inside: 629.66 and 632.17 ps at SS, 666.57 and 667.68 ps at FF
+   * - ``scan_en``, ``scan_mode``
+     - shift
+     - each clock's launch timed into its own registers; the other clock's
+       launch bounded at 10 ns without clock latency, no hold check
+     - arcs against both clocks, which hold each clock's insertion
+     - the other clock's launch bounded at the pins by 10 ns less the
+       capturing clock's latest arrival behind them (9,486.21 ps into
+       ``clk_core`` and 9,865.62 ps into ``clk_reg`` at SS), no hold check
+   * - ``scan_out[*]``
+     - func, mbist
+     - held low by the AND with ``scan_mode``
+     - arcs from the clock
+     - held low by case analysis
+
+Correlation with the layout
+---------------------------
+
+``make check-views`` times every port arc of both levels on the routed
+level and on its Liberty view with the integration SDC, under the same
+hand-off constraints, in every mode at SS, FF and TT (an estimate). From the
+pins, every arc of both levels agrees within 0.21 ps, and the view is
+never optimistic by more than the 1 ps tolerance (*Junagadh-SCB plan*,
+section "Timing view tolerance"). With the driving cells of the
+constraints, some port nets of the top run far inside before their first
+cell, and a driver into the view's lumped pin load is slower than into the
+wires themselves. The view then reads these hold arcs optimistic by up to
+the figures below, and the SoC keeps that much hold margin on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Pins
+     - View optimistic by at most
+     - Cause
+   * - ``scan_in[*]``
+     - 9.5 ps hold, 2.8 ps setup
+     - up to 160 um of wire to the first flop of the chain
+   * - ``scan_en``
+     - 5.4 ps hold
+     - wire to the root of its tree
+   * - ``slot_strobe``
+     - 5.1 ps hold
+     - wire from the south edge to the spine
+   * - ``rp_*``, ``scan_out[80]``
+     - 4.3 ps hold
+     - the ``clk_reg`` port net (17 fF), which delays the clock at the pin
+   * - ``ing*_tag[*]``
+     - 3.3 ps hold
+     - long wires of some tag bits from the west edge
+
+The figures are at SS with a BUFx4 driving the pin. The record of the check
+is *View correlation on the release layout* in ``runs/``.
+
 Clocks
 ======
 
@@ -211,6 +318,24 @@ is inside the block. In ``shift`` mode the SoC drives both clock pins at
      - 120.4 ps
      - 73.3 ps
      -
+   * - ``clk_core`` from the clock pin to the registers behind the data
+       ports, earliest to latest (mean), ``make check-views``
+     - 416.4 to 503.1 ps (458.7 ps)
+     - 264.9 to 321.2 ps (292.7 ps)
+     -
+   * - the same in the view's clock tree arcs
+     - 292.7 to 518.4 ps
+     - 205.3 to 341.5 ps
+     -
+   * - ``clk_reg`` from the clock pin to the registers behind the data
+       ports (mean), ``make check-views``
+     - 76.6 to 97.7 ps (86.1 ps)
+     - 54.1 to 67.1 ps (59.9 ps)
+     -
+   * - the same in the view's clock tree arcs
+     - 76.6 to 100.8 ps
+     - 54.1 to 68.9 ps
+     -
    * - trunk to the eight slice pins
      - 311.9 to 321.9 ps
      -
@@ -231,6 +356,14 @@ is inside the block. In ``shift`` mode the SoC drives both clock pins at
 Skew here is the spread of the late arrivals of the rising edge at SS, with
 the 5% derate, over the flops and macros of a slice, or over the top and
 slice registers on both sides of a slice's ports.
+
+The sign-off figures count from the driving cell that the constraints put
+on each clock port, over the registers that sign-off takes as port
+registers. The figures of ``make check-views`` count from the clock pin, as
+the Liberty view does, over every register that a data port reaches. The
+view's clock tree arcs span the earliest early and the latest late arrival
+over all registers of the level, and the check holds them to cover the
+port registers at every corner.
 
 The Liberty views give every port arc from the clock pin, so they carry the
 insertion delay to the port registers. The port budgets count from the mean

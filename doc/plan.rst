@@ -546,20 +546,21 @@ as built. Cells are counted without taps, fill and macros.
      - 32,000
      - 37,898
      - 49,236
-     - ``slice-route-2``, ``slice-signoff-3``
+     - ``slice-signoff-4``
    * - top
      - 25,000
-     - 24,677
-     - 45,411
-     - ``top-route-5``, ``top-signoff-2``
+     - 24,627
+     - 44,021
+     - ``top-signoff-3``
    * - block, eight slices and the top
      - 281,000
-     - 327,861
-     - 439,299
+     - 327,811
+     - 437,909
      -
 
-The placement stage of the same builds reports 41,293 cells in the slice and
-31,099 at the top, 361,443 for the block as placed. The synthesized block is
+These are the release layouts, built from a clean checkout in the sign-off
+runs named. The placement stage of the same builds reports 41,293 cells in
+the slice and 31,026 at the top, 361,370 for the block as placed. The synthesized block is
 17% over the estimate, and all of the excess lies in the slices. The top
 is within its estimate.
 
@@ -623,8 +624,8 @@ map is a flip-flop copy of base, length, hop mask, open and expire bits for
 
 Routing adds 11,338 cells to the slice. By their instance names the routed
 DEF holds 5,587 hold cells, 4,890 repair buffers, 863 clock buffers and 297
-port buffers. The top grows from 24,677 to 45,411, mostly by buffers:
-9,174 slew buffers, 5,199 hold cells and 5,031 repair buffers.
+port buffers. The top grows from 24,627 to 44,021, mostly by buffers:
+7,767 slew buffers, 5,808 hold cells and 4,558 repair buffers.
 
 Lanes per slice is the sizing parameter, accepted from 4 to 8. We keep 8.
 The block sustains four words per cycle when each of four slices takes one
@@ -761,8 +762,8 @@ and the spine cells' own wiring, and M6 carries straps, so we count 25% of M2,
 60% of M4 and 60% of M6 for through wires, which gives 28.8 tracks per um.
 The wires then need 1,181 / 28.8 = 41 um. We plan 45 um, which the floorplan
 rounds up to 167 rows (45.09 um) and which leaves about 9% of the through
-tracks free. The spine cells (24,677 cells and 4,808 um2 as synthesized,
-7,417 um2 as routed in ``top-route-5``) fill a fifth of the band of
+tracks free. The spine cells (24,627 cells and 4,816 um2 as synthesized,
+7,303 um2 as routed in ``top-signoff-3``) fill a fifth of the band of
 814.37 x 45.09 um, so the wires, not the cells, set the height.
 
 Die
@@ -893,6 +894,25 @@ counted from the mean clock arrival at the slice's registers. The slice
 constraints give every input an input delay and every output an output delay
 of 357 ps against that arrival, and the top is held to the mirror image.
 
+Timing view tolerance
+---------------------
+
+The hand-off views are checked against the routed levels (``make
+check-views``), and a view may be optimistic by at most 1 ps on any port
+arc. Both sides take their delays from the same extracted parasitics and
+the same cell tables, so they can differ only where the view's tables are
+read between or beyond their index points, and by rounding. The tables hold
+0.01 ps, and an arc adds at most two of them. Between index points the timer
+interpolates linearly, and at the port transitions of this design (20 to
+90 ps) and the port loads (3 fF at the slice, 5 fF at the top) a table bends
+by a few tenths of a picosecond over one span. That is what the release
+layout shows: 0.21 ps from the pins and 0.63 ps with the driving cells of
+the constraints, on every arc that no exception and no long port net
+reaches. We allow 1 ps, an eighth of the 8 ps hold uncertainty, and treat a
+larger difference as a fault of the view or of the constraints handed over
+with it. A difference that has a known cause and cannot be removed in the
+view stands in ``checks/view_limits.txt`` with its own bound.
+
 Scan chains
 -----------
 
@@ -970,7 +990,7 @@ Budgets
      - at each level
      - 28%
    * - cells
-     - slice 37,898 and top 24,677 as synthesized, 49,236 and 45,411 as routed
+     - slice 37,898 and top 24,627 as synthesized, 49,236 and 44,021 as routed
      - estimate 32,000, 25,000
    * - scan chains
      - slice chains 1,450 at most, top chains 1,600 at most, within 10% in a slice

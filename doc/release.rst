@@ -2,10 +2,90 @@
 Junagadh-SCB release notes
 ==========================
 
+Releases are named by their commit, because a clone of the repository
+carries no tags.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 gives the SoC timing views that it can time against, and
+shows that they agree with the routed layouts. The RTL, the constraints, the
+layout scripts and the sign-off configurations are those of release 1.0, and
+so are both layouts.
+
+Changes in the views
+--------------------
+
+* Every arc of the hand-off Liberty views of both levels carries the 5% OCV
+  derate of the block's constraints. In release 1.0 the setup and hold arcs
+  held it and the clock-to-output and clock tree arcs did not.
+* Each level hands over integration constraints for every mode and corner
+  (``integration/`` in the hand-off folder), which the SoC reads for each
+  instance: the cell's derate at 1.0, a bound at each reset pin in place of
+  its check arcs, a bound on the other clock's launch of ``scan_en`` and
+  ``scan_mode`` in shift, and the scan outputs held low where ``scan_mode``
+  is low. In release 1.0 these exceptions were missing from the views, so
+  the reset arcs read up to 4,375 ps optimistic in setup and showed hold
+  checks that the block does not make.
+* The top's views keep the setup arcs of ``scan_en`` and ``scan_mode``,
+  which release 1.0 had dropped with the flow's setup relaxation of those
+  pins.
+* The slice gets a pin order file like the top.
+* ``make check-views`` times every port arc of both levels on the routed
+  layout and on the view, in every mode at SS, FF and TT, and compares the
+  pins of the LEF, Liberty, netlist, constraints and pin order files. It
+  runs in ``make handoff``, in ``make signoff`` and in CI (*View correlation
+  on the release layout* in ``runs/``).
+
+What the SoC does differently
+-----------------------------
+
+* It does not apply its OCV derate to the instances of ``scb_top``, whose
+  arcs already carry the block's. The integration SDC sets the derate of
+  each instance to 1.0.
+* It reads the integration SDC of the mode and corner after its own
+  constraints, with ``scb_instances`` and ``scb_clocks`` set (*Junagadh-SCB
+  integration notes*, section "Timing views").
+* It keeps the hold margin of the integration notes on the port nets that
+  run far inside the top (section "Correlation with the layout").
+
+Sign-off
+--------
+
+No file that a layout stage or a sign-off check reads has changed since
+release 1.0, so the sign-off of release 1.0 stands for 1.0.1. The release
+record (*Release 1.0.1 run* in ``runs/``) lists the files that changed and
+the clean-checkout build, hand-off and view check of this release.
+
+Known limits
+------------
+
+* Survivor 96 of the top's mutant draw (``bist_busy`` of slice 1 stuck at
+  0) is argued equivalent but not proven. The other three survivors are
+  proven equivalent on bounded modules, by the equivalence checker (slice
+  104, top 106) and by a miter in SymbiYosys (top 3).
+* The context-table check of the BIST run times its ``scan_mode`` pulses
+  from a port event with a launch delay found on the RTL. A few moves of the
+  BIST start sequence would leave it blind (*Junagadh-SCB design review*,
+  section "Mutant survivors").
+* The SRAM macros have typical-only timing models and no layout in the kit.
+  Macro path figures, IR drop, power and the TT views are estimates, and the
+  macros are empty cells in the GDS.
+* The top's hold slack at FF is 7.0 ps, on an ingress input whose skid
+  register is clocked 20 ps ahead of the west column by design.
+* With a driving cell at the pin, the views read some hold arcs of the top
+  optimistic by up to 9.5 ps (``scan_in``, ``scan_en``, ``slot_strobe``,
+  the register port, some ``ing*_tag`` bits), because the view gives their
+  long port nets as lumped loads. From the pins they agree within 0.21 ps.
+  Buffering these ports at the pin is a layout change for a later release.
+* ASAP7 has one set of extraction rules, so the SPEF of every corner holds
+  the same wires.
+
 Release 1.0
 ===========
 
-Release 1.0 is the first hand-over of ``scb_top`` to chip integration. The
+Release 1.0 is commit 5e6c098, the first hand-over of ``scb_top`` to chip
+integration. The
 RTL is the one frozen at commit cec4781, and both levels are built from it
 by the committed scripts, from an empty build folder, at full size.
 
@@ -87,21 +167,7 @@ mode, and the per-macro table in ``runs/macro-paths.rst``.
 Known limits
 ------------
 
-* Survivor 96 of the top's mutant draw (``bist_busy`` of slice 1 stuck at
-  0) is argued equivalent but not proven. The other three survivors are
-  proven equivalent on bounded modules, by the equivalence checker (slice
-  104, top 106) and by a miter in SymbiYosys (top 3).
-* The context-table check of the BIST run times its ``scan_mode`` pulses
-  from a port event with a launch delay found on the RTL. A few moves of the
-  BIST start sequence would leave it blind (*Junagadh-SCB design review*,
-  section "Mutant survivors").
-* The SRAM macros have typical-only timing models and no layout in the kit.
-  Macro path figures, IR drop, power and the TT views are estimates, and the
-  macros are empty cells in the GDS.
-* The top's hold slack at FF is 7.0 ps, on an ingress input whose skid
-  register is clocked 20 ps ahead of the west column by design.
-* The hand-off Liberty views carry the derate in their setup and hold arcs
-  but not in their clock-to-output arcs, and leave out the exceptions given
-  with ``-through`` or ``-to``.
-* ASAP7 has one set of extraction rules, so the SPEF of every corner holds
-  the same wires.
+The known limits of release 1.0 are those of release 1.0.1 above, together
+with the two faults of the timing views that release 1.0.1 fixes: the
+clock-to-output arcs carried no derate, and the exceptions given with
+``-through`` or ``-to`` were left out.

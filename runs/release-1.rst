@@ -35,7 +35,8 @@ The lock check is not applicable in the clone, which has no locked limits
 beside it. ``signoff run --only lock`` passes at both levels in the working
 checkout, whose limits equal the lock.
 
-Release 1.0 is the commit tagged ``v1.0``. It differs from bac3555 in
+Release 1.0 is commit 5e6c098, which was tagged ``v1.0`` where it was made
+(a clone carries no tags). It differs from bac3555 in
 documents, run records, the renewed ``runs/signoff.csv`` (the file that the
 release runs compared with), the chain map traced in the release netlists,
 the proofs of the surviving mutants (``tests/mutants``, ``tools/equiv.mk``),

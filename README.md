@@ -16,17 +16,20 @@ north row mirrored about the spine, the clock trunk's strip of rows along the
 west edge, the decoder FIFOs' region at the east end of the spine, and the
 register port, slot strobe and scan pins on the south edge.*
 
-**Status: release 1.0, signed off at both levels.** `make signoff` on a
-fresh clone of commit `bac3555`, from an empty build folder, built both
-levels to GDS and ended in SIGNOFF PASS on the slice (`slice-signoff-4`) and
-on the top (`top-signoff-3`), and every one of the project's own checks
-passed. On the same build the command's release bars
-(`signoff run ... --release`) pass at both levels, and `make handoff`
-builds every view (`runs/release-1.rst`). `signoff/pending` is empty.
-Release 1.0 is the commit tagged `v1.0`. It differs from `bac3555` in
-documents, run records, the figures of `runs/signoff.csv`, the mutant
-proofs and two make targets, none of which a layout stage reads. The
-release notes are in `doc/release.rst`.
+**Status: release 1.0.1, signed off at both levels.** Releases are named
+by their commit, since a clone carries no tags. Release 1.0 is commit
+`5e6c098`, and release 1.0.1 is the commit that the release notes name.
+`make signoff` on a fresh clone of commit `bac3555`, from an empty build
+folder, built both levels to GDS and ended in SIGNOFF PASS on the slice
+(`slice-signoff-4`) and on the top (`top-signoff-3`), and every one of the
+project's own checks passed. On the same build the command's release bars
+(`signoff run ... --release`) pass at both levels (`runs/release-1.rst`).
+`signoff/pending` is empty. Release 1.0.1 changes the hand-off timing views
+and adds their check, `make check-views`, which passes at both levels. No
+file that a layout stage or a sign-off check reads has changed since
+release 1.0, so its sign-off stands for 1.0.1 (`runs/release-1-0-1.rst`,
+with the list of changed files). The release notes are in
+`doc/release.rst`.
 
 ## RTL freeze
 
@@ -84,7 +87,12 @@ between the two derates.
 Closed in release 1.0: both levels sign off from a clean checkout with the
 outline goals, flat timing closes in every mode at SS and FF, BIST passes on
 all 72 macros, and the hand-off views build with `make handoff`
-(`doc/integration.rst`, section "Hand-off views").
+(`doc/integration.rst`, section "Hand-off views"). Closed in release 1.0.1:
+every arc of the hand-off Liberty views carries the 5% derate, every
+exception that reaches a port arc is handed over in the integration
+constraints, and `make check-views` shows that the views agree with the
+routed levels in every mode and corner and that their pin sets match
+(`runs/view-correlation-1.rst`).
 
 Known limits:
 
@@ -105,10 +113,13 @@ Known limits:
 - The macro path figures, IR drop, power and the TT views rest on the
   typical-only SRAM models and are estimates. The SRAMs have no layout in the
   kit and are empty cells in the GDS.
-- The hand-off Liberty views carry the 5% derate in their setup and hold
-  arcs but not in their clock-to-output arcs, and the view writer leaves out
-  the exceptions given with `-through` or `-to` (reset and crossing bounds),
-  so those paths are timed as plain paths in the views.
+- Some port nets of the top (`scan_in`, `scan_en`, `slot_strobe`, the
+  register port and its clock, a few `ing*_tag` bits) run far inside before
+  their first cell. A driver into the view's lumped pin load is slower than
+  into those wires, so the views read these hold arcs optimistic by up to
+  9.5 ps with a BUFx4 driving the pin. The bounds stand in
+  `checks/view_limits.txt`, and the integration notes ask the SoC to keep
+  that margin. From the pins the views agree within 0.21 ps.
 
 ## Using the repository
 
@@ -122,7 +133,8 @@ command's lock, design, bench, coverage and mutant groups at both levels,
 the flow at full size through detailed routing at both levels, the
 floorplan and scan check, the simulation checks (unknown outputs after
 reset, latencies, BIST, scan shift), the equivalence proofs, the flat timing
-and layout checks, and the early sign-off run on each placed level. Its last line counts the steps that passed and failed; a step
+and layout checks, the check of the hand-off timing views against the
+routed levels, and the early sign-off run on each placed level. Its last line counts the steps that passed and failed; a step
 of the project's own checks that signoff/pending lists is counted open.
 
 | Target | What it does |
@@ -132,12 +144,13 @@ of the project's own checks that signoff/pending lists is counted open.
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make final-slice`, `make views-slice` | the slice to GDS, and its views for the top |
 | `make final-top` | the top to GDS |
-| `make handoff` | GDS, netlists, LEF, Liberty, parasitics and constraints of both levels, the top's pin order and the scan and BIST map, in build/handoff, from the routed levels (built first if missing) |
+| `make handoff` | GDS, netlists, LEF, Liberty, parasitics and constraints of both levels, their integration constraints and pin order, and the scan and BIST map, in build/handoff, from the routed levels (built first if missing), then `make check-views` |
+| `make check-views` | every port arc of both levels timed on the routed level and on its Liberty view, and the pin sets of all views compared |
 | `make equiv-mutants` | the equivalence proofs of the surviving mutants (outside CI; fails while top 96 is unproven) |
 | `make prove-top-3` | the miter proof of top mutant 3 in SymbiYosys |
 | `make checks`, `make layout-checks` | the project's own simulation and layout checks |
 | `make signoff-function`, `make signoff-early` | the sign-off groups used while working |
-| `make signoff` | both levels from their sources to GDS, the sign-off command whole on the slice and then on the top, and the project's own checks |
+| `make signoff` | both levels from their sources to GDS, the sign-off command whole on the slice and then on the top, and the project's own checks, `make check-views` among them |
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS counts as signed off. Where it is run whole, it
