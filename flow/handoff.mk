@@ -113,6 +113,10 @@ $(handoff_slice)/scb_slice_%.lib: $(SLICE_DIR)/scb_slice_%.lib $(handoff_slice)/
 	rm $@.derated
 
 # PIN ORDER AND TEST MAP
+# The chain lists come from the scan stitching stage of each level.
+$(SLICE_DIR)/scan_chains.txt: $(SLICE_DIR)/3_2_scan_stitch.odb ;
+$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/3_2_scan_stitch.odb ;
+
 $(handoff_top)/scb_top_pins.txt: $(TOP_DIR)/final.def flow/pin_order.py
 	@mkdir -p $(dir $@)
 	python3 flow/pin_order.py --def $< --out $@
