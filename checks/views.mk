@@ -18,7 +18,7 @@ VIEW_LIMITS := checks/view_limits.txt
 view_build = $(if $(filter scb_slice,$(1)),$(SLICE_DIR),$(TOP_DIR))
 view_drivers = $(if $(filter driven,$(1)),1,0)
 view_case = $(VIEWS_DIR)/$(1)/$(2)_$(3)_$(4)
-view_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(call view_build,$(1)) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+view_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(call view_build,$(1)) FLOW_THREADS=$$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_CORNER=$(3) VIEW_MODE=$(2) VIEW_DRIVERS=$(call view_drivers,$(4)) \
   VIEW_SDC=$(VIEWS_HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc VIEW_SPEF=$(VIEWS_HANDOFF)/$(1)/$(1)_$(3).spef \
   VIEW_LIB=$(VIEWS_HANDOFF)/$(1)/$(1)_$(3).lib VIEW_LEF=$(VIEWS_HANDOFF)/$(1)/$(1).lef \
@@ -47,14 +47,14 @@ $(call view_case,$(1),$(2),$(3),$(4)).layout: $(call view_build,$(1))/final.odb 
     $(VIEWS_HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc checks/view_timing.tcl
 	@mkdir -p $$(dir $$@)
 	$(call view_env,$(1),$(2),$(3),$(4)) VIEW_SIDE=layout VIEW_OUT=$$@ \
-	$(PNR) checks/view_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	$$(PNR) checks/view_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
 
 $(call view_case,$(1),$(2),$(3),$(4)).view: $(VIEWS_HANDOFF)/$(1)/$(1)_$(3).lib $(VIEWS_HANDOFF)/$(1)/$(1).lef \
     $(VIEWS_DIR)/$(1)/wrapper.v $(VIEWS_HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
     $(VIEWS_HANDOFF)/$(1)/integration/$(1)_$(2)_$(3).sdc checks/view_timing.tcl
 	@mkdir -p $$(dir $$@)
 	$(call view_env,$(1),$(2),$(3),$(4)) VIEW_SIDE=view VIEW_OUT=$$@ \
-	$(PNR) checks/view_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	$$(PNR) checks/view_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
 
 $(call view_case,$(1),$(2),$(3),$(4)).rpt: $(call view_case,$(1),$(2),$(3),$(4)).layout \
     $(call view_case,$(1),$(2),$(3),$(4)).view $(VIEWS_HANDOFF)/$(1)/$(1)_$(3).lib checks/view_check.py $(VIEW_LIMITS)
