@@ -21,3 +21,6 @@ slice-signoff-4,scb_slice,bac3555,sign-off (whole; make signoff from a clean che
 top-signoff-3,scb_top,bac3555,sign-off (whole; make signoff from a clean checkout),29.0,0,7.0,0,0,7303.0,44021,SIGNOFF PASS; 29 checks passed; die 255768 um2 against 261000; IR 1.72%; port skew 17.1 ps; every own check passed
 release-slice-1,scb_slice,bac3555,sign-off with the release bars,22.9,0,8.4,0,0,9050.1,49236,SIGNOFF PASS with --release on the build of make signoff; record unchanged
 release-top-1,scb_top,bac3555,sign-off with the release bars,29.0,0,7.0,0,0,7303.0,44021,SIGNOFF PASS with --release after a --record run on the same build; make handoff built every view
+view-correlation-1,scb_slice,e804156,hand-off views against the routed slice,,,,,,,49236,check-views PASS; view optimistic by at most 0.61 ps with driving cells and 0.01 ps from the pins; release 1.0 views timed 20 arcs to held scan outputs and read 18.1 ps optimistic without the SoC's derate
+view-correlation-1,scb_top,e804156,hand-off views against the routed top,,,,,,,44021,check-views PASS; at most 0.94 ps with driving cells outside the listed lumped port loads (up to 9.47 ps) and 0.21 ps from the pins; release 1.0 views read reset setup 4374.7 ps optimistic and lacked the scan_en setup arcs
+release-1.0.1,scb_top,e804156,make handoff from a clean checkout,,,,,,,44021,both levels to GDS and every view in 579 s on four jobs; check-views PASS; layouts equal to release 1.0
