@@ -206,10 +206,14 @@ Exceptions at the ports
 
 Every exception of the block's constraints that reaches a port arc is
 listed below, with what the view alone gives and what is handed over. The
-crossings of the register port (request, held words, done and status
-levels) start and end on registers inside the block and reach no port arc.
-The flow's setup relaxation of ``scan_en`` and ``scan_mode`` belongs to no
-sign-off mode and is left out of the views.
+figures are slacks at SS in ``func`` (``shift`` for the test pins), on the
+layout and on the views of release 1.0, which had no integration SDC. The
+crossing bounds of the register port end on registers inside the block and
+start on the other clock. ``rp_addr`` and ``rp_req`` reach the read data
+registers, which one of those bounds names, but from ``clk_reg`` while the
+bound is on the launch by ``clk_core``, so no port path falls under a
+crossing bound. The flow's setup relaxation of ``scan_en`` and
+``scan_mode`` belongs to no sign-off mode and is left out of the views.
 
 .. list-table::
    :header-rows: 1
@@ -225,21 +229,27 @@ sign-off mode and is left out of the views.
      - 714 ps from the pin's own edge to the first stage of its
        synchronizer, clock latency ignored, no hold check
      - setup and hold arcs against the pin's clock, which hold the clock
-       insertion
+       insertion: setup +1,006.9 and +4,983.7 ps against +605.3 and
+       +608.9 ps on the layout, and hold -425.0 and -68.8 ps where the
+       layout checks none
      - check arcs disabled, and a bound at the pin of 714 ps less the path
        inside: 629.66 and 632.17 ps at SS, 666.57 and 667.68 ps at FF
    * - ``scan_en``, ``scan_mode``
      - shift
      - each clock's launch timed into its own registers; the other clock's
        launch bounded at 10 ns without clock latency, no hold check
-     - arcs against both clocks, which hold each clock's insertion
+     - no setup arcs (3,871.4 ps of slack on the layout), as the flow's
+       relaxation removed them; with them, the other clock's launch reads
+       up to 56.1 ps optimistic
      - the other clock's launch bounded at the pins by 10 ns less the
        capturing clock's latest arrival behind them (9,486.21 ps into
        ``clk_core`` and 9,865.62 ps into ``clk_reg`` at SS), no hold check
    * - ``scan_out[*]``
      - func, mbist
      - held low by the AND with ``scan_mode``
-     - arcs from the clock
+     - arcs from the clock, which the slice's output delays time (ten
+       setup arcs with 129.0 to 162.6 ps of slack and ten hold arcs with
+       112.9 to 140.9 ps), where the layout has none
      - held low by case analysis
 
 Correlation with the layout
@@ -248,13 +258,16 @@ Correlation with the layout
 ``make check-views`` times every port arc of both levels on the routed
 level and on its Liberty view with the integration SDC, under the same
 hand-off constraints, in every mode at SS, FF and TT (an estimate). From the
-pins, every arc of both levels agrees within 0.21 ps, and the view is
-never optimistic by more than the 1 ps tolerance (*Junagadh-SCB plan*,
-section "Timing view tolerance"). With the driving cells of the
-constraints, some port nets of the top run far inside before their first
-cell, and a driver into the view's lumped pin load is slower than into the
-wires themselves. The view then reads these hold arcs optimistic by up to
-the figures below, and the SoC keeps that much hold margin on them.
+pins, no arc of either level reads more than 0.21 ps optimistic on the view,
+within the 1 ps tolerance (*Junagadh-SCB plan*, section "Timing view
+tolerance"). The bounds of the integration SDC make the view pessimistic
+on the resets (up to 17.6 ps) and on the other clock's launch of
+``scan_en`` (up to 96.3 ps). With the driving cells of the constraints,
+some port nets of the top run far inside before their first cell, and a
+driver into the view's lumped pin load is slower than into the wires
+themselves. The view then reads these hold arcs optimistic by up to the
+figures below, and the SoC keeps that much hold margin on them. Every other
+arc reads at most 0.94 ps optimistic with the driving cells.
 
 .. list-table::
    :header-rows: 1

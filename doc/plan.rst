@@ -998,6 +998,10 @@ Budgets
    * - March C-
      - all 72 macros in parallel, 2,579 cycles
      - 4,000
+   * - hand-off timing views
+     - every port arc within 1 ps of the routed level, or within its listed
+       bound (see "Timing view tolerance")
+     - none
 
 At detailed placement with ideal clocks at SS the slice misses 714 ps by
 27.9 ps and the top meets it with 32.1 ps to spare. Both figures rest on the

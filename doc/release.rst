@@ -78,7 +78,8 @@ Known limits
 * With a driving cell at the pin, the views read some hold arcs of the top
   optimistic by up to 9.5 ps (``scan_in``, ``scan_en``, ``slot_strobe``,
   the register port, some ``ing*_tag`` bits), because the view gives their
-  long port nets as lumped loads. From the pins they agree within 0.21 ps.
+  long port nets as lumped loads. From the pins they read at most 0.21 ps
+  optimistic.
   Buffering these ports at the pin is a layout change for a later release.
 * ASAP7 has one set of extraction rules, so the SPEF of every corner holds
   the same wires.

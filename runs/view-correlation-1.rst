@@ -22,8 +22,8 @@ Before the fix
 
 The release 1.0 integration notes let the SoC apply its own 5% derate to
 the clock-to-output arcs. With that derate on the cell, the slice's views
-agreed within 0.61 ps, and the top's within 0.21 ps from the pins, on
-every arc that no exception reaches. Four faults stood:
+read at most 0.61 ps optimistic, and the top's at most 0.21 ps from the
+pins, on every arc that no exception reaches. Four faults stood:
 
 * The clock-to-output and clock tree arcs carried no derate while the setup
   and hold arcs did. An SoC that takes the view as signed off and derates
@@ -134,7 +134,7 @@ Differences that stand
 
 With the driving cells, 125 to 150 arcs of the top are optimistic by more
 than 1 ps, all of them hold but for three ``scan_in`` setup arcs. Without
-the driving cells the same arcs agree within 0.21 ps. The view gives each
+the driving cells the same arcs read at most 0.21 ps optimistic. The view gives each
 port net as one lumped load on the pin, and these nets run far inside the
 top before their first cell, so the driving cell is slower into the lumped
 load than into the wires with their resistance, and the data or the clock

@@ -119,7 +119,8 @@ Known limits:
   into those wires, so the views read these hold arcs optimistic by up to
   9.5 ps with a BUFx4 driving the pin. The bounds stand in
   `checks/view_limits.txt`, and the integration notes ask the SoC to keep
-  that margin. From the pins the views agree within 0.21 ps.
+  that margin. From the pins the views read them at most 0.21 ps
+  optimistic.
 
 ## Using the repository
 
