@@ -189,7 +189,10 @@ hold the derated data and clock paths, and the clock-to-output and clock
 tree arcs are derated after the writer, early times by 0.95 and late times
 by 1.05. The SoC therefore does not derate the cell again. Its own OCV
 applies to its own cells and wires, and the integration SDC sets the derate
-of each instance of the block to 1.0.
+of each instance of the block to 1.0. The slice views that the top's own
+flow and sign-off read are the writer's output, in which the top's
+constraints derate the slice cells like any other cell. Only the hand-off
+copies carry the derate in their delay arcs.
 
 The integration SDC of a mode and corner is read at the SoC's level after
 the SoC's own constraints. It loops over the Tcl list ``scb_instances``,
