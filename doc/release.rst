@@ -8,7 +8,7 @@ carries no tags.
 Release 1.0.1
 =============
 
-Release 1.0.1 is commit 992e924. The commit after it names the release in
+Release 1.0.1 is commit ae6c844. The commit after it names the release in
 the README and in these notes, and changes nothing else. The release gives
 the SoC timing views that it can time against, and shows that they agree
 with the routed layouts. The RTL, the constraints, the

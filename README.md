@@ -18,7 +18,7 @@ register port, slot strobe and scan pins on the south edge.*
 
 **Status: release 1.0.1, signed off at both levels.** Releases are named
 by their commit, since a clone carries no tags. Release 1.0 is commit
-`5e6c098`, and release 1.0.1 is commit `992e924`.
+`5e6c098`, and release 1.0.1 is commit `ae6c844`.
 `make signoff` on a fresh clone of commit `bac3555`, from an empty build
 folder, built both levels to GDS and ended in SIGNOFF PASS on the slice
 (`slice-signoff-4`) and on the top (`top-signoff-3`), and every one of the
