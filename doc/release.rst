@@ -57,7 +57,12 @@ Sign-off
 No file that a layout stage or a sign-off check reads has changed since
 release 1.0, so the sign-off of release 1.0 stands for 1.0.1. The release
 record (*Release 1.0.1 run* in ``runs/``) lists the files that changed and
-the clean-checkout build, hand-off and view check of this release.
+the clean-checkout build, hand-off and view check of this release. A
+further ``make signoff`` on the release commit passed every check but the
+gate-level sweep test of the slice, which had no verdict within the
+command's 20 minutes while the machine was shared. The slice therefore
+ended in SIGNOFF FAIL and the top, whose level check reads the slice's
+verdict, as well. The record gives the figures, which equal release 1.0's.
 
 Known limits
 ------------

@@ -57,9 +57,47 @@ and view equals the working build's byte for byte. The views hold no path
 of the machine. The later commits of the release change the thread count
 of the view sessions, which was meant to be one, and documents.
 
+Confirmation sign-off run
+-------------------------
+
+``make signoff`` was then run on a fresh clone of the release commit,
+ae6c844, with an empty build folder, as a further check that the release
+does not need. It took 12,169 s. For about twenty minutes of the slice's
+run a CI run shared the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Level
+     - Verdict
+     - Detail
+   * - slice
+     - SIGNOFF FAIL, 27 checks passed, ``gatesim`` failed
+     - one item of 24: ``final/test=sweep`` from all ones had no verdict
+       after the command's limit of 20 minutes, a time-out and not a
+       mismatch. Setup +22.9 ps, hold +8.4 ps, 9,050.1 um2 of cells and
+       37,898 synthesized cells, as in ``slice-signoff-4``.
+   * - top
+     - SIGNOFF FAIL, 28 checks passed, ``levels`` failed
+     - ``levels`` reads the slice's verdict. Every check of the top itself
+       passed, ``gatesim`` and ``drc`` among them. Setup +29.0 ps, hold
+       +7.0 ps, 7,303 um2 of cells, 24,627 synthesized cells and 404.4 mW,
+       as in ``top-signoff-3``.
+   * - own checks
+     - all passed
+     - ``make checks``, ``make layout-checks`` and ``make check-views``
+
+The slice's ``gatesim`` group was started again alone on the same build
+(``signoff run signoff/scb_slice.toml --only gatesim -j 6``), beside the
+top's run. It had not finished when the session ended, and its sweep tests,
+whose time-out failed the whole run, had not begun, so it gave no verdict.
+The time-out is open: the next whole run should have the machine to
+itself, as the release 1.0 run had.
+
 Not run
 -------
 
-* ``make signoff`` and the command's release bars, for the reason above.
+* The command's release bars on the 1.0.1 build.
 * ``make equiv-mutants`` and ``make model``, which lie outside CI and whose
   inputs did not change.

@@ -28,7 +28,10 @@ project's own checks passed. On the same build the command's release bars
 and adds their check, `make check-views`, which passes at both levels. No
 file that a layout stage or a sign-off check reads has changed since
 release 1.0, so its sign-off stands for 1.0.1 (`runs/release-1-0-1.rst`,
-with the list of changed files). The release notes are in
+with the list of changed files). A further `make signoff` on a clean clone
+of the release commit passed every check but one gate-level test of the
+slice, which ran past the command's 20-minute limit while the machine was
+shared, and so ended in SIGNOFF FAIL at both levels (same record). The release notes are in
 `doc/release.rst`.
 
 ## RTL freeze
