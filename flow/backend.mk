@@ -10,7 +10,7 @@ cts-slice: $(SLICE_DIR)/4_cts.odb
 route-slice: $(SLICE_DIR)/5_2_route.odb
 final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/route.png
 
-$(SLICE_DIR)/4_cts.sha: $(SLICE_DIR)/3_3_place_dp.sha flow/cts.tcl $(slice_backend_common) FORCE
+$(SLICE_DIR)/4_cts.sha: $(SLICE_DIR)/3_3_place_dp.sha flow/cts.tcl flow/scan_order.tcl $(slice_backend_common) FORCE
 	$(refresh_hash)
 $(SLICE_DIR)/5_1_route_global.sha: $(SLICE_DIR)/4_cts.sha flow/route_global.tcl $(slice_backend_common) FORCE
 	$(refresh_hash)
@@ -70,7 +70,7 @@ cts-top: $(TOP_DIR)/4_cts.odb
 route-top: $(TOP_DIR)/5_2_route.odb
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/route.png
 
-$(TOP_DIR)/4_cts.sha: $(TOP_DIR)/3_3_place_dp.sha flow/clock_top.tcl $(top_backend_common) FORCE
+$(TOP_DIR)/4_cts.sha: $(TOP_DIR)/3_3_place_dp.sha flow/clock_top.tcl flow/scan_order.tcl $(top_backend_common) FORCE
 	$(refresh_hash)
 $(TOP_DIR)/5_1_route_global.sha: $(TOP_DIR)/4_cts.sha flow/route_global_top.tcl $(top_backend_common) FORCE
 	$(refresh_hash)

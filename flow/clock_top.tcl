@@ -74,7 +74,38 @@ proc add_leg {prefix master from to hop net} {
 }
 
 # PORT BUFFERS
-buffer_ports
+# Every input drives one buffer and every output is driven by one, each at
+# its pin, so that the port net is a few microns long and the timing view's
+# lumped pin load is true of it. They are legalized on the nearest rows and
+# held there.
+buffer_ports -buffer_cell $port_buffer
+set core [$block getCoreArea]
+set port_cells {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] != 1} {
+    puts "port [$port getName] has [llength [$net getITerms]] cells on its net"
+    continue
+  }
+  set cell [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$cell getMaster] getName]]} {
+    continue
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend port_cells $cell
+}
+detailed_placement
+foreach cell $port_cells {
+  $cell setPlacementStatus FIRM
+}
+puts "[llength $port_cells] port buffers at their pins"
 
 # GEOMETRY
 set port_net [[$block findBTerm $corner_pin] getNet]
@@ -245,8 +276,17 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $fixed_cells]
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 
+# REGISTER CLOCK
+# The clk_reg tree starts from a buffer at its pin.
+lassign [centre_of [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]] reg_x reg_y
+set reg_net [add_buffer clock_reg_pin $clock_root_buffer $reg_x [expr {max($reg_y, [um [$core yMin]] + 0.5)}] \
+               [[$block findBTerm clk_reg] getNet]]
+detailed_placement
+[$block findInst clock_reg_pin] setPlacementStatus FIRM
+set_dont_touch [get_cells clock_reg_pin]
+
 # SPINE TREES
-lappend tree_nets clk_reg
+lappend tree_nets [$reg_net getName]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # The trees behind far-spread gates are built first, so that the spine trees
@@ -366,6 +406,17 @@ if {[llength $delay_cells_added]} {
 # chains have moved: read the constraints again before repair, or hold
 # repair pads the ingress paths against the earlier mean.
 read_constraints_after_tree
+estimate_parasitics -placement
+
+# SCAN ORDER
+# The top prefixes end on their lockup latch and the clk_reg chain on its
+# output gate.
+source flow/scan_order.tcl
+set start_nets {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend start_nets [[$block findBTerm [format "%s\[%d\]" $scan_in_port $chain]] getNet]
+}
+order_chains_by_clock $start_nets $scan_chain_end FF $scan_order_band $scan_not_last
 estimate_parasitics -placement
 
 # REPAIR

@@ -6,7 +6,7 @@ file mkdir $build/reports
 # Every switching port gets a buffer of its own, which sign-off asks for.
 # Placement repair buffered most of them already, but left some ports wired
 # straight into logic.
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
 detailed_placement
 
 # CLOCK TREE
@@ -14,6 +14,25 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 read_constraints_after_tree
+estimate_parasitics -placement
+
+# SCAN ORDER
+source flow/scan_order.tcl
+set block [ord::get_db_block]
+set start_nets {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend start_nets [[$block findBTerm [format "%s\[%d\]" $scan_in_port $chain]] getNet]
+}
+set chains [order_chains_by_clock $start_nets $scan_chain_end FF $scan_order_band $scan_not_last]
+set record [open $build/scan_chains.txt w]
+puts $record "# written by flow/cts.tcl"
+puts $record "# chain flops first last"
+set chain 0
+foreach entry $chains {
+  puts $record "$chain [lrange $entry 1 end]"
+  incr chain
+}
+close $record
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS
@@ -34,7 +53,7 @@ if {$macro_early < $register_early || $macro_late > $register_late} {
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use $delay_cells
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin {*}$hold_repair_args
 set_dont_use $delay_cells
 
 # LEGALIZATION

@@ -38,7 +38,7 @@ set column_pitch [expr {ceil(($slice_width + $slice_channel) / $grid) * $grid}]
 set channel [expr {$column_pitch - $slice_width}]
 set strip [expr {ceil(($edge_space + $trunk_strip) / $grid) * $grid - $edge_space}]
 set core_width [expr {$strip + 4 * $slice_width + 3 * $channel}]
-set core_height [expr {2 * $slice_height + $spine}]
+set core_height [expr {$pin_band + 2 * $slice_height + $spine}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $edge_space
@@ -55,7 +55,7 @@ set core_ly [expr {double([$core yMin]) / $dbu}]
 set record [open $build/floorplan.txt w]
 puts $record "# written by flow/floorplan_top.tcl"
 foreach {name value} [list slice_width_um $slice_width slice_height_um $slice_height \
-    channel_um $channel trunk_strip_um $strip spine_um $spine die_width_um $die_width die_height_um $die_height] {
+    channel_um $channel trunk_strip_um $strip spine_um $spine pin_band_um $pin_band die_width_um $die_width die_height_um $die_height] {
   puts [format "%-20s %.3f" $name $value]
   puts $record [format "%s %.4f" $name $value]
 }
@@ -63,13 +63,15 @@ close $record
 
 # SLICES
 # Column c holds u_slice<c> in the south row and u_slice<c+4> mirrored in the
-# north row, so that every slice's pin edge faces the spine.
-set north_y [expr {$core_ly + $slice_height + $spine}]
+# north row, so that every slice's pin edge faces the spine. Below the south
+# row a band of rows holds the buffers of the south pins.
+set south_y [expr {$core_ly + $pin_band}]
+set north_y [expr {$south_y + $slice_height + $spine}]
 for {set s 0} {$s < 8} {incr s} {
   set column [expr {$s % 4}]
   set x [expr {$core_lx + $strip + $column * ($slice_width + $channel)}]
   if {$s < 4} {
-    place_macro -macro_name u_slice$s -location [list $x $core_ly] -orientation R0 -exact
+    place_macro -macro_name u_slice$s -location [list $x $south_y] -orientation R0 -exact
   } else {
     place_macro -macro_name u_slice$s -location [list $x $north_y] -orientation MX -exact
   }
@@ -80,7 +82,7 @@ for {set s 0} {$s < 8} {incr s} {
 for {set column 0} {$column < 3} {incr column} {
   set channel_lx [expr {$core_lx + $strip + ($column + 1) * $slice_width + $column * $channel}]
   set channel_ux [expr {$channel_lx + $channel}]
-  create_blockage -region [list $channel_lx $core_ly $channel_ux [expr {$core_ly + $slice_height + $row_halo}]]
+  create_blockage -region [list $channel_lx $south_y $channel_ux [expr {$south_y + $slice_height + $row_halo}]]
   create_blockage -region [list $channel_lx [expr {$north_y - $row_halo}] $channel_ux [expr {$north_y + $slice_height}]]
 }
 
@@ -111,7 +113,7 @@ foreach blockage [$block getBlockages] {
 # on its rows by the clock stage. Its rows and taps stay, under a soft
 # blockage that keeps the placer's cells in the spine.
 set strip_ux [expr {$core_lx + $strip}]
-create_blockage -soft -region [list $core_lx $core_ly $strip_ux [expr {$core_ly + $slice_height + $row_halo}]]
+create_blockage -soft -region [list $core_lx $south_y $strip_ux [expr {$south_y + $slice_height + $row_halo}]]
 create_blockage -soft -region [list $core_lx [expr {$north_y - $row_halo}] $strip_ux [expr {$north_y + $slice_height}]]
 
 # EGRESS
@@ -122,7 +124,7 @@ create_blockage -soft -region [list $core_lx [expr {$north_y - $row_halo}] $stri
 set core_ux [expr {double([$core xMax]) / $dbu}]
 set egress_lx [expr {$core_ux - $egress_width}]
 set egress_region [odb::dbRegion_create $block egress]
-odb::dbBox_create $egress_region [expr {int($egress_lx * $dbu)}] [expr {int(($core_ly + $slice_height + $row_halo) * $dbu)}] \
+odb::dbBox_create $egress_region [expr {int($egress_lx * $dbu)}] [expr {int(($south_y + $slice_height + $row_halo) * $dbu)}] \
   [$core xMax] [expr {int(($north_y - $row_halo) * $dbu)}]
 set egress_group [odb::dbGroup_create $egress_region egress]
 set egress_count 0
@@ -142,7 +144,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # register port, strobe, scan and clk_reg reach the spine on M7 over the
 # south slices. clk_core enters at the south-west corner, below the middle
 # of the trunk strip.
-set spine_low [expr {$core_ly + $slice_height + $row_halo}]
+set spine_low [expr {$south_y + $slice_height + $row_halo}]
 set spine_high [expr {$north_y - $row_halo}]
 set spine_region [format "%.2f-%.2f" $spine_low $spine_high]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$spine_region

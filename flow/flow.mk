@@ -47,7 +47,7 @@ $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.sha
 	$(SYNTH) > $(SLICE_DIR)/1_synth.log 2>&1 || (tail -20 $(SLICE_DIR)/1_synth.log; exit 1)
 	@cat $(SLICE_DIR)/reports/synth/counts.rpt
 
-slice_common = flow/setup.tcl flow/scb_slice.tcl $(SLICE_SDC_DEPS)
+slice_common = flow/setup.tcl flow/scb_slice.tcl $(SLICE_SDC_DEPS) $(PNR_SETTINGS)
 
 $(SLICE_DIR)/2_1_floorplan.sha: $(SLICE_DIR)/1_synth.sha flow/floorplan.tcl $(slice_common) FORCE
 	$(refresh_hash)
@@ -105,7 +105,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.sha
 	$(SYNTH) > $(TOP_DIR)/1_synth.log 2>&1 || (tail -20 $(TOP_DIR)/1_synth.log; exit 1)
 	@cat $(TOP_DIR)/reports/synth/counts.rpt
 
-top_common = flow/setup.tcl flow/scb_top.tcl $(TOP_SDC_DEPS) $(slice_views)
+top_common = flow/setup.tcl flow/scb_top.tcl $(TOP_SDC_DEPS) $(PNR_SETTINGS) $(slice_views)
 
 $(TOP_DIR)/2_1_floorplan.sha: $(TOP_DIR)/1_synth.sha flow/floorplan_top.tcl $(top_common) FORCE
 	$(refresh_hash)

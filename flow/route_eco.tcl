@@ -26,7 +26,7 @@ global_route
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_dont_use $delay_cells
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin {*}$hold_repair_args
 set_dont_use $delay_cells
 detailed_placement
 check_placement

@@ -17,8 +17,8 @@ set row_halo 1.0
 
 # Area still to come after synthesis, per flop and in total.
 set scan_flop_growth 0.0729         ;# SDFHx1 over DFFHQNx1
-set repair_growth 0.09              ;# clock tree, resizing and repair, as routed in slice-route-1
-set hold_buffers 4700               ;# delay cells on shift and port paths, as routed
+set repair_growth 0.068             ;# clock tree, resizing and repair, as routed in slice-route-3
+set hold_buffers 600                ;# delay cells on port and shift paths, as routed in slice-route-3
 set hold_buffer_master HB1xp67_ASAP7_75t_R
 
 # PINS
@@ -58,6 +58,11 @@ set clock_layers M4-M6
 set bottom_route_layer M2
 set top_route_layer M6
 
+# PORTS
+# Port buffers are regular-threshold: they face the constraints' driving
+# cell outside, and a faster one only takes more hold delay behind it.
+set port_buffer BUFx2_ASAP7_75t_R
+
 # FILL
 # Fill goes in after routing, so it has no metal of its own. The decap cells
 # carry M1 obstructions that could break spacing to the routed wires. Every
@@ -89,6 +94,8 @@ set scan_chains 10
 set scan_chain_limit 1450
 set scan_balance 0.10
 set scan_not_last {*first_stage*}   ;# first stage of a synchronizer
+set scan_chain_end {scan_out_gate_*/A}
+set scan_order_band 2.5             ;# ps of clock arrival at FF
 
 # PLACEMENT
 set place_density 0.70

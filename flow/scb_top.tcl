@@ -20,6 +20,7 @@ set edge_space 4.32                 ;# die edge to the slices, 16 rows
 set row_halo 1.0
 set core_space $edge_space
 set trunk_strip 17.28               ;# rows west of column 0, wide enough for taps
+set pin_band 2.16                   ;# rows below the south slices for the south pins' buffers
 set egress_pattern {u_drain_arbiter.u_out*}
 set egress_width 20.0              ;# um, decoder FIFOs at the east end of the spine
 
@@ -101,6 +102,11 @@ set setup_margin 10
 set hold_margin 5
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# PORTS
+# Port buffers are regular-threshold: they face the constraints' driving
+# cell outside, and a faster one only takes more hold delay behind it.
+set port_buffer BUFx2_ASAP7_75t_R
+
 # FILL
 set filler_cells {}
 foreach vt {L R SL} {
@@ -115,6 +121,8 @@ set scan_chains 81
 set scan_chain_limit 1600
 set scan_balance 0.10
 set scan_not_last {*first_stage*}
+set scan_chain_end {lockup_*/D scan_out_gate_*/A}
+set scan_order_band 2.5             ;# ps of clock arrival at FF
 set slice_chain_record build/slice/scan_chains.txt
 
 # PLACEMENT

@@ -36,6 +36,11 @@ proc load_stage {name} {
   read_db $build/$name.odb
   read_sdc $::env(FLOW_SDC)
   source $platform/setRC.tcl
+
+  # settings of the place-and-route tool from the make include
+  if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+  }
 }
 
 proc save_stage {name} {

@@ -40,11 +40,19 @@ foreach master $block_masters {
   }
 }
 
+# Further options of hold repair, which the tool's settings may give.
+set hold_repair_args {}
+
 proc load_stage {name} {
   global build platform
   read_db $build/$name.odb
   read_sdc $::env(FLOW_SDC)
   source $platform/setRC.tcl
+
+  # settings of the place-and-route tool from the make include
+  if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+  }
 }
 
 proc save_stage {name} {

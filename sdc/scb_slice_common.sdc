@@ -52,8 +52,8 @@ set_load 3 $data_outputs
 # Every slice port is registered on both sides, and the top and the slice
 # share the period equally, counted from the mean clock arrival at the
 # slice registers. rst_n is synchronous and takes the same budget. The scan
-# pins take it too, so in the flow the scan_en tree is built for the core
-# clock, and outside test the scan outputs are held low by their gates.
+# pins take it too, and outside test the scan outputs are held low by their
+# gates.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set budget [expr {$core_period / 2.0}]
@@ -61,6 +61,18 @@ set_input_delay {*}$outside -max $budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# TEST PINS IN THE FLOW
+# scan_en and scan_mode hold still in function and change only while the
+# clock runs at the 10 ns shift period, where the shift mode of sign-off
+# times the same paths for setup. Timed at speed, scan_en took a buffer
+# tree of some 1,900 cells to all 15,000 scan flops in 357 ps, which no
+# mode asks for, so the flow times them for hold alone. The views keep
+# their setup arcs for the top.
+if {$scb_mode eq "flow" && ![info exists scb_views]} {
+  set_false_path -setup -from [get_ports {scan_en scan_mode}]
+}
+unset -nocomplain scb_views
 
 # SCAN OUTPUT GATES
 # Each chain leaves through an AND with scan_mode. In the flow these gates
