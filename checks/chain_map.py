@@ -134,31 +134,40 @@ class Layout:
         return re.match(r"(BUF|HB)", self.components.get(instance, "")) is not None
 
     def is_inverter(self, instance):
-        return self.components.get(instance, "").startswith("INV")
+        return re.match(r"(CK)?INV", self.components.get(instance, "")) is not None
 
-    # The flop or slice pin that a scan input reaches through buffers.
+    # The flop or slice pin that a scan input reaches through buffers and
+    # inverter pairs.
     def first_load(self, net):
+        inversions = 0
         for _ in range(64):
             loads = [pin for pin in self.nets.get(net, []) if pin[0] != "PIN" and pin[1] not in OUTPUT_PINS]
             if len(loads) != 1:
                 fail(f"net {net} has {len(loads)} loads on a scan path")
             instance, pin = loads[0]
-            if self.is_buffer(instance):
+            if self.is_buffer(instance) or self.is_inverter(instance):
+                inversions += self.is_inverter(instance)
                 net = self.net_of[(instance, "Y")]
                 continue
+            if inversions % 2:
+                fail(f"an odd number of inverters drives {instance} {pin}")
             return instance, pin
         fail(f"no end to the buffers after net {net}")
 
-    # The flop that drives a net through buffers.
+    # The flop that drives a net through buffers and inverter pairs.
     def driver(self, net):
+        inversions = 0
         for _ in range(64):
             drivers = [pin for pin in self.nets.get(net, []) if pin[0] != "PIN" and pin[1] in OUTPUT_PINS]
             if len(drivers) != 1:
                 fail(f"net {net} has {len(drivers)} drivers on a scan path")
             instance, pin = drivers[0]
-            if self.is_buffer(instance):
+            if self.is_buffer(instance) or self.is_inverter(instance):
+                inversions += self.is_inverter(instance)
                 net = self.net_of[(instance, "A")]
                 continue
+            if inversions % 2:
+                fail(f"{instance} drives net {net} through an odd number of inverters")
             return instance, pin
         fail(f"no end to the buffers before net {net}")
 

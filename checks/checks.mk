@@ -53,13 +53,14 @@ check-bist:
 	  +cycle_limit=$(BIST_CYCLE_LIMIT)))
 
 # SCAN SHIFT
-# Both levels run from their placed and stitched netlists, with the slice
-# netlist in all eight slices of the top. The flow's netlist is taken when it
-# is newer than the database and is written from the database otherwise. The
-# kit has cell models for RVT only, so the others are derived from them.
+# Both levels run from their routed netlists, since the chains are stitched
+# again by clock arrival once the tree stands, with the slice netlist in all
+# eight slices of the top. The flow's netlist is taken when it is newer than
+# the database and is written from the database otherwise. The kit has cell
+# models for RVT only, so the others are derived from them.
 SCAN_DIR = $(CHECKS_DIR)/scan
-SCAN_SLICE_DB ?= $(SLICE_DIR)/3_3_place_dp.odb
-SCAN_TOP_DB ?= $(TOP_DIR)/3_3_place_dp.odb
+SCAN_SLICE_DB ?= $(SLICE_DIR)/final.odb
+SCAN_TOP_DB ?= $(TOP_DIR)/final.odb
 SCAN_SLICE_CHAINS ?= $(SLICE_DIR)/scan_chains.txt
 SCAN_TOP_CHAINS ?= $(TOP_DIR)/scan_chains.txt
 SCAN_SLICE_NETLIST ?= $(SCAN_DIR)/scb_slice.v
@@ -80,10 +81,10 @@ define scan_netlist
 endef
 
 $(SCAN_DIR)/scb_slice.v: FORCE
-	$(call scan_netlist,$@,$(SCAN_SLICE_DB),$(SLICE_DIR)/3_3_place_dp.v)
+	$(call scan_netlist,$@,$(SCAN_SLICE_DB),$(SLICE_DIR)/final.v)
 
 $(SCAN_DIR)/scb_top.v: FORCE
-	$(call scan_netlist,$@,$(SCAN_TOP_DB),$(TOP_DIR)/3_3_place_dp.v)
+	$(call scan_netlist,$@,$(SCAN_TOP_DB),$(TOP_DIR)/final.v)
 
 $(SCAN_DIR)/cells.v: checks/scan_cells.py
 	@mkdir -p $(dir $@)

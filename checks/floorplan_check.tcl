@@ -327,7 +327,7 @@ proc tree_nets {net} {
     incr index
     foreach pin [$current getITerms] {
       set inst [$pin getInst]
-      if {![$pin isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![$pin isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         continue
       }
       foreach output [$inst getITerms] {

@@ -1,4 +1,4 @@
-// Scan shift through every chain of the placed and stitched slice netlist.
+// Scan shift through every chain of the routed slice netlist.
 `timescale 1ns/1ps
 
 module scan_slice_tb;

@@ -1,4 +1,4 @@
-// Scan shift through every chain of the placed and stitched top, with the slice netlist in all eight slices.
+// Scan shift through every chain of the routed top, with the slice netlist in all eight slices.
 `timescale 1ns/1ps
 
 module scan_top_tb;
