@@ -19,6 +19,7 @@ include checks/checks.mk
 include flow/handoff.mk
 include checks/views.mk
 include tests/mutants/mutants.mk
+include runs/classes.mk
 
 .PHONY: help ci handoff design-check docs vectors-check unit signoff-function signoff-early signoff clean
 
@@ -39,22 +40,40 @@ help:
 # Every step runs even when an earlier one fails, and the last line counts them.
 # A failing step of the project's own checks is open, not failed, while
 # signoff/pending lists it under its own name with the figure that misses,
-# and only if the step printed a failing figure and no error.
-CI_STEPS := design-check docs model-test vectors-check unit prove-top-3 signoff-function place-slice final-slice views-slice place-top final-top check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top check-flat check-clock check-macros check-layout check-views signoff-early
+# and only if the step printed a failing figure and no error. The sign-off
+# command's function groups need no layout, so they run beside the flow from
+# the start, and their log is printed once the other steps are done.
+CI_BACKGROUND := signoff-function
+CI_STEPS := design-check docs model-test vectors-check unit prove-top-3 place-slice final-slice views-slice place-top final-top check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top check-flat check-clock check-macros check-layout check-views signoff-early
+
+define ci_judge
+if [ $$status -eq 0 ]; then \
+  passed=$$((passed + 1)); echo "PASS $$step"; \
+elif grep -q "^$$step " signoff/pending && grep -q ' FAIL$$' $$log && ! grep -qi -e 'cannot' -e 'error:' $$log; then \
+  open=$$((open + 1)); echo "OPEN $$step: $$(grep "^$$step " signoff/pending)"; \
+else \
+  failed=$$((failed + 1)); echo "FAIL $$step"; \
+fi
+endef
 
 ci:
-	@passed=0; failed=0; open=0; \
+	@mkdir -p $(BUILD)/ci; \
+	for step in $(CI_BACKGROUND); do \
+	  ( $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status ) & \
+	done; \
+	passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  log=$(BUILD)/ci/$$step.log; \
-	  mkdir -p $(BUILD)/ci; \
-	  if $(MAKE) --no-print-directory $$step 2>&1 | tee $$log; then \
-	    passed=$$((passed + 1)); echo "PASS $$step"; \
-	  elif grep -q "^$$step " signoff/pending && grep -q ' FAIL$$' $$log && ! grep -qi -e 'cannot' -e 'error:' $$log; then \
-	    open=$$((open + 1)); echo "OPEN $$step: $$(grep "^$$step " signoff/pending)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step"; \
-	  fi; \
+	  $(MAKE) --no-print-directory $$step 2>&1 | tee $$log; status=$${PIPESTATUS[0]}; \
+	  $(ci_judge); \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND); do \
+	  echo "=== $$step"; \
+	  log=$(BUILD)/ci/$$step.log; \
+	  cat $$log; status=$$(cat $(BUILD)/ci/$$step.status 2>/dev/null || echo 1); \
+	  $(ci_judge); \
 	done; \
 	echo "open: $$open"; \
 	echo "$$passed passed, $$failed failed"; \
@@ -79,9 +98,18 @@ vectors-check:
 unit: wordpath-unit slice-unit
 
 # SIGN-OFF GROUPS USED WHILE WORKING
+# The two levels run side by side, each in a folder of its own.
 signoff-function:
-	signoff run signoff/scb_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_slice
-	signoff run signoff/scb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_top
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run signoff/scb_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_slice \
+	  > $(BUILD)/signoff/function_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/scb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_top \
+	  > $(BUILD)/signoff/function_top.log 2>&1 & top=$$!; \
+	wait $$slice || status=1; \
+	wait $$top || status=1; \
+	cat $(BUILD)/signoff/function_slice.log $(BUILD)/signoff/function_top.log; \
+	exit $$status
 
 signoff-early: place-slice place-top
 	signoff run signoff/scb_slice.toml --early $(BUILD)/slice/3_3_place_dp.def --out $(BUILD)/signoff/early_slice
