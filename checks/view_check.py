@@ -261,7 +261,7 @@ def read_slacks(path):
 def clock_tree_paths(path, cell):
     """Clock pin -> {"min"|"max": [(index, values)]} of the view's clock tree arcs."""
     text = read(path)
-    templates = {}
+    templates = {"scalar": [0.0]}
     for match in re.finditer(r'lu_table_template\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\}', text, re.S):
         index = re.search(r'index_1\s*\(\s*"([^"]+)"', match.group(2))
         if index:
@@ -283,6 +283,8 @@ def clock_tree_paths(path, cell):
 
 
 def interpolate(index, values, point):
+    if len(index) == 1:
+        return values[0]
     if point <= index[0]:
         low = 0
     elif point >= index[-1]:

@@ -277,10 +277,18 @@ set_dont_touch [get_cells $fixed_cells]
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 
 # REGISTER CLOCK
-# The clk_reg tree starts from a buffer at its pin.
+# The clk_reg tree starts from a buffer at its pin, which takes over every
+# load of the port net.
 lassign [centre_of [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]] reg_x reg_y
-set reg_net [add_buffer clock_reg_pin $clock_root_buffer $reg_x [expr {max($reg_y, [um [$core yMin]] + 0.5)}] \
-               [[$block findBTerm clk_reg] getNet]]
+set reg_port_net [[$block findBTerm clk_reg] getNet]
+set reg_sinks [$reg_port_net getITerms]
+foreach pin $reg_sinks {
+  $pin disconnect
+}
+set reg_net [add_buffer clock_reg_pin $clock_root_buffer $reg_x [expr {max($reg_y, [um [$core yMin]] + 0.5)}] $reg_port_net]
+foreach pin $reg_sinks {
+  $pin connect $reg_net
+}
 detailed_placement
 [$block findInst clock_reg_pin] setPlacementStatus FIRM
 set_dont_touch [get_cells clock_reg_pin]

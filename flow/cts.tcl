@@ -29,7 +29,7 @@ puts $record "# written by flow/cts.tcl"
 puts $record "# chain flops first last"
 set chain 0
 foreach entry $chains {
-  puts $record "$chain [lrange $entry 1 end]"
+  puts $record "$chain [join [lrange $entry 1 end]]"
   incr chain
 }
 close $record
