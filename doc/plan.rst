@@ -470,7 +470,8 @@ Scan
 ----
 
 Full scan uses mux-D flops, stitched by location after the first global
-placement. Each slice has 10 chains, stitched inside the slice. Each of the
+placement and stitched again along the clock tree once it stands (see
+*Chain order*). Each slice has 10 chains, stitched inside the slice. Each of the
 80 top chains is a short prefix of top ``clk_core`` flops, a lockup latch on
 the top side of the slice boundary and one slice chain. The ``clk_reg`` flops
 form chain 80, so every chain stays within one clock domain. The scan swap
@@ -487,6 +488,8 @@ slices ``c`` and ``c + 4``. Ingress pins sit on the west edge at the spine,
 decoder pins on the east edge at the spine, and the register port, slot
 strobe, scan and ``clk_reg`` on the south edge, reaching the spine on M7 over
 the south slices. ``clk_core`` enters on the south edge at the west corner.
+Every top port has its buffer next to its pin, and a band of eight rows
+between the core edge and the south slices holds those of the south pins.
 
 Inside a slice the pins sit on the long edge that faces the spine (north in
 R0). The eight banks stand in one row along the far edge as four facing
@@ -639,6 +642,143 @@ the capture registers and the LLR bits of the input FIFO. The metric file
 and the occasion map stay, so the slice stays above the estimate even at
 four lanes, and half the throughput is too high a price for 11% of its
 cells.
+
+Back-end cells
+--------------
+
+Release 1.0.1 carried a large share of cells that synthesis did not make:
+5,628 hold cells and 6,023 other added cells in each slice, and 5,808 hold
+cells and 13,640 other added cells at the top. We sorted every added cell by
+its cause with ``runs/cell_classes.tcl`` (``make cell-classes``) before
+changing anything (*Cells added by the back end*, release 1.0.1, and
+*Back-end recovery*). The decisions below follow from those tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Class
+     - Cause
+     - Decision
+   * - slice hold cells on scan hops (5,223)
+     - chains stitched by location before the tree, so 11,400 of 14,316
+       hops ran between two clock nets, with up to 30 ps of skew against
+       them
+     - stitch again along the clock tree once it stands
+   * - top hold cells on scan hops (3,610) and skid-to-switch paths (631)
+     - the same order, and hold repair that padded ends already above its
+       margin (2,836 of 4,193 chains)
+     - the same order, and hold repair of missed ends only
+   * - top noise cures (6,945 left in the layout)
+     - the router's own guard against neighbours' crosstalk on long spine
+       nets; no Liberty or SDC limit asks for it
+     - off; slew, capacitance and fanout stay repaired to their limits
+   * - slice scan-enable tree (2,057)
+     - the flow timed ``scan_en`` at speed into all 15,000 scan flops,
+       which no mode does
+     - setup false path from the test pins in the flow only, as at the top
+   * - top input-port hold cells (1,493)
+     - the port budget's minimum input delay of 0 counts from the mean
+       register's early arrival, the skid registers take the late arrival,
+       and 5% derates on 300 ps of unshared clock path leave about 40 ps
+     - kept, since both ends are fixed by the specification; slower port
+       buffers and repair of missed ends leave fewer
+   * - long port nets at the top (up to 160 um before the first cell)
+     - the port buffers stood wherever placement put them
+     - one buffer at each pin, held there
+
+Chain order
+~~~~~~~~~~~
+
+Chains are still stitched by location after the first global placement, so
+that placement and setup repair see them. Once the tree stands, the clock
+stage stitches each chain again (``flow/scan_order.tcl``). A chain keeps its
+flops, its first net and its end, so its length and ports stay. The new
+order is a walk down the clock tree from the root. At each clock cell its
+branches follow one another with the latest first, in bands of 2.5 ps of
+arrival at FF and nearest first within a band, so flops on one clock net
+shift among themselves with their whole clock path in common, and a hop
+between branches mostly runs from a later clock to an earlier one. Each
+chain ends on the flop nearest its end pin. At the top that pin is the
+lockup latch, whose path from the last flop has half a period. A chain never
+ends on a synchronizer's first stage.
+
+Ordering by arrival alone, in bands of 5 ps, still left 1,818 of the hops
+between clock nets with the derate of their unshared clock path against
+them, and 1,086 hold cells in the slice at global route. The walk down the
+tree left 586 in the same run (*Back-end recovery*).
+
+Port buffers
+~~~~~~~~~~~~
+
+Every top input drives one buffer and every top output is driven by one.
+The clock stage places each next to its pin, legalizes it on the nearest
+row and holds it there, so a port net is a few microns long and the
+hand-off view's lumped pin load is true of it. The south pins stand below
+the south slices, so the top floorplan keeps a band of eight rows (2.16 um)
+between the core edge and the south slices for their buffers. ``clk_reg``
+enters through a buffer at its pin as well, which roots its tree. The port
+buffers are regular-threshold ``BUFx2`` at both levels. They face the
+constraints' ``BUFx4`` driving cell outside, and a faster one only takes more
+hold delay behind it.
+
+Repair limits
+~~~~~~~~~~~~~
+
+Repair keeps to the Liberty and SDC limits of slew, capacitance and fanout,
+and to setup and hold with the flow's margins (setup 5 ps in the slice and
+10 ps at the top, hold 10 ps in the slice and 5 ps at the top). The hold
+margins stay, since the slice repairs hold on placement and global-route
+estimates, and the routed slice reads a few picoseconds worse. Hold repair
+still sees every mode at SS and FF together.
+
+Repeaters on long spine nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine buses run east with a register stage at every column, about
+200 um apart, and midway. For a repeater of drive resistance ``R``, input
+capacitance ``C``, intrinsic delay ``d`` and a wire of ``r`` and ``c`` per
+micron, the spacing that gives the least delay per micron is
+``L = sqrt(2 (d + R C) / (r c))``. The SS Liberty gives the regular-threshold
+``BUFx4`` R = 1.63 kOhm (slope of its delay table at 20 ps input slew),
+C = 0.51 fF and d = 34 ps. The platform's RC values give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 20 24
+
+   * - Layer
+     - r (Ohm/um)
+     - c (fF/um)
+     - L (um)
+     - delay (ps/um)
+   * - M2
+     - 46.2
+     - 0.185
+     - 90
+     - 1.10
+   * - M4
+     - 20.3
+     - 0.189
+     - 135
+     - 0.84
+   * - M6
+     - 11.9
+     - 0.176
+     - 183
+     - 0.68
+   * - M7
+     - 12.5
+     - 0.147
+     - 194
+     - 0.60
+
+A bus bit between two register stages therefore needs about one repeater on
+M6 or M7 and two on M2 or M4, and 1,100 spine wires need about 1,100 to
+2,200 repeaters for the whole spine. At 183 um a ``BUFx4`` drives about
+33 fF, which gives an edge of about 120 ps at SS, within the Liberty limit.
+Without the noise cures the top has 783 slew buffers (``load_slew``) in
+place of 7,767, and its setup repair places the rest as timing asks.
 
 Slice outline
 -------------
