@@ -24,3 +24,11 @@ release-top-1,scb_top,bac3555,sign-off with the release bars,29.0,0,7.0,0,0,7303
 view-correlation-1,scb_slice,e804156,hand-off views against the routed slice,,,,,,,49236,check-views PASS; view optimistic by at most 0.61 ps with driving cells and 0.01 ps from the pins; release 1.0 views timed 20 arcs to held scan outputs and read 18.1 ps optimistic without the SoC's derate
 view-correlation-1,scb_top,e804156,hand-off views against the routed top,,,,,,,44021,check-views PASS; at most 0.94 ps with driving cells outside the listed lumped port loads (up to 9.47 ps) and 0.21 ps from the pins; release 1.0 views read reset setup 4374.7 ps optimistic and lacked the scan_en setup arcs
 release-1.0.1,scb_top,e804156,make handoff from a clean checkout,,,,,,,44021,both levels to GDS and every view in 579 s on four jobs; check-views PASS; layouts equal to release 1.0
+slice-order-1,scb_slice,61f66cc,global route (chains stitched again by arrival bands on the release placement),13.5,0,10.0,0,,,48090,trial ahead of the commit; 4417 hold cells; 3853 scan inputs behind hold cells; superseded by slice-order-3
+slice-order-2,scb_slice,61f66cc,global route (chains stitched again by clock net in arrival bands),15.1,0,10.1,0,,,44500,trial ahead of the commit; 1086 hold cells at 5 ps bands and 1070 at 2.5 ps; 1818 hops between clock nets
+slice-order-3,scb_slice,61f66cc,global route (chains stitched again along the clock tree),16.1,0,10.0,0,,,44595,trial ahead of the commit; 586 hold cells; 195 scan inputs behind them; wire 549142 um against 512053
+slice-route-3,scb_slice,0817147,detailed route,26.0,0,5.2,0,0,8683.7,43162,release 1.1 layout; 196 hold cells (5587); outline 189.162 x 126.90 um; utilization 63.1%; sign-off slack +34.8 ps setup and +2.4 ps hold
+top-trial-1,scb_top,61f66cc,timing ECO on the routed top (release slice views),13.8,0,9.1,0,0,6715.9,36505,trial ahead of the commit; noise cures off; tree-walk chains; port buffers at the pins; 3791 hold cells; worst path lockup latch to slice scan input
+top-trial-2,scb_top,61f66cc,timing ECO on the routed top (release slice views),2.2,0,10.3,0,0,,36234,trial ahead of the commit; lockup latch at the slice pin and chains ending near their end pin; 3485 hold cells; worst path last prefix flop to its lockup latch
+top-route-7,scb_top,61f66cc,timing ECO on the routed top,17.3,0,5.1,0,0,6604.4,34289,hold repair of missed ends only; 892 hold cells; clk_reg sinks left on the port net; flat setup +17.3 ps and hold +4.6 ps
+top-route-8,scb_top,0817147,timing ECO on the routed top,18.0,0,5.1,0,0,6547.7,34110,release 1.1 layout; 735 hold cells (5808); 7892 slew and repair buffers (12325); die 814.266 x 309.69 um; flat setup +26.0 ps and hold +5.1 ps; check-views with no bounds

@@ -2,31 +2,31 @@ name,figure,value
 scb_slice,bench_bist_cycles,2579
 scb_slice,bench_ingress_words_per_cycle,4
 scb_slice,bench_ingress_words_per_cycle_random,3.246
-scb_slice,cell_area_um2,9050.1
-scb_slice,core_area_um2,15739.7
-scb_slice,die_area_um2,24602.6
+scb_slice,cell_area_um2,8683.7
+scb_slice,core_area_um2,15248.1
+scb_slice,die_area_um2,24004.7
 scb_slice,excepted_endpoints,0
 scb_slice,exceptions,3
-scb_slice,hold_slack_ns,0.008351
+scb_slice,hold_slack_ns,0.002361
 scb_slice,period_ns,0.714
-scb_slice,power_mw,48.241
-scb_slice,setup_slack_ns,0.022918
-scb_slice,synth_cells,37898
+scb_slice,power_mw,49.1681
+scb_slice,setup_slack_ns,0.034775
+scb_slice,synth_cells,38558
 scb_slice,timed_endpoints,105831
-scb_slice,wire_length_um,402655
+scb_slice,wire_length_um,440189
 scb_top,bench_bist_cycles,2579
 scb_top,bench_ingress_words_per_cycle,4
 scb_top,bench_ingress_words_per_cycle_random,3.246
-scb_top,cell_area_um2,7302.96
-scb_top,core_area_um2,246047
-scb_top,die_area_um2,255768
+scb_top,cell_area_um2,6547.72
+scb_top,core_area_um2,242534
+scb_top,die_area_um2,252170
 scb_top,excepted_endpoints,25054
 scb_top,exceptions,21
-scb_top,hold_slack_ns,0.007041
+scb_top,hold_slack_ns,-0.010799
 scb_top,max_delays_ns,10.714
 scb_top,period_ns,0.714
-scb_top,power_mw,404.412
-scb_top,setup_slack_ns,0.029002
-scb_top,synth_cells,24627
+scb_top,power_mw,17.7632
+scb_top,setup_slack_ns,0.023451
+scb_top,synth_cells,24678
 scb_top,timed_endpoints,89258
-scb_top,wire_length_um,791377
+scb_top,wire_length_um,754529
