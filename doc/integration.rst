@@ -4,8 +4,9 @@ Junagadh-SCB integration notes
 
 ``scb_top`` is a hardened block in ASAP7 with one supply pair (VDD, VSS), two
 clocks and 72 SRAM macros inside. The SoC places two of them. The die is
-823.014 x 310.77 um (255,768 um2, run ``top-signoff-3``) and holds eight
-slices of 191.43 x 128.52 um (24,602.6 um2, run ``slice-signoff-4``). The block's behaviour at its pins is given in
+814.266 x 309.69 um (252,170 um2, run ``top-route-9``) and holds eight
+slices of 189.162 x 126.90 um (24,004.7 um2, run ``slice-route-3``). The
+block's behaviour at its pins is given in
 *Junagadh-SCB interface*, and the derivation of the figures below in
 *Junagadh-SCB plan*, section "Sizes and margins".
 
@@ -62,23 +63,29 @@ at the registers of the level, through a reference pin inside the layout. The
 hand-off SDC adds that mean, taken at the file's corner from the routed level
 with extracted wires, to every input delay and takes it off every output
 delay. The delays then count from the clock edge at the clock port, which is
-why there is one file a corner. In the release layout (``top-route-6``,
-``slice-signoff-4``) the mean arrival of ``clk_core`` over the top's
-registers is 465.3 ps at SS and 296.7 ps at FF, and over the slice's
-172.0 ps at SS.
+why there is one file a corner. In the release layout (``top-route-9``,
+``slice-route-3``) the mean arrival of ``clk_core`` over the top's
+registers is 468.9 ps at SS and 299.7 ps at FF, that of ``clk_reg`` 194.6
+and 129.6 ps, and that of ``clk_core`` over the slice's registers 172.8 ps
+at SS.
 
 Pins
 ====
 
 Functional pins sit where the data flow meets the die edge. Ingress enters on
 the west edge and the decoder ports leave on the east edge, both within the
-spine less a 1 um halo (y 133.84 to 176.93 um), on the horizontal layers M4
+spine less a 1 um halo (y 134.38 to 177.47 um), on the horizontal layers M4
 and M6. The remaining pins sit on the south edge on M7, which runs over the
-south row of slices to the spine. Within each group the pin placer orders
-the pins to shorten the wires, so bits of one bus are interleaved with those
-of its neighbours. The pin order file of the hand-off (``scb_top_pins.txt``)
-gives every pin's edge, layer, position and order, and the table below
-summarizes it for the release layout (``top-route-6``).
+south row of slices to the spine. Every pin has its buffer next to it inside
+the die, so each port net is a few microns long: on the west and east edges
+in the rows of the spine, and on the south edge in a band of eight rows
+below the south slices. ``clk_core`` enters the first buffer of the trunk
+and ``clk_reg`` the root buffer of its tree, both at their pins. Within each
+group the pin placer orders the pins to shorten the wires, so bits of one
+bus are interleaved with those of its neighbours. The pin order file of the
+hand-off (``scb_top_pins.txt``) gives every pin's edge, layer, position and
+order, and the table below summarizes it for the release layout
+(``top-route-9``).
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +99,11 @@ summarizes it for the release layout (``top-route-6``).
      - ``ing0_`` to ``ing3_``: ``valid``, ``ready``, ``tag[39:0]``,
        ``llr[63:0]`` (424 pins)
      - M4, M6
-     - y 140.7 to 169.7 um
+     - y 141.5 to 170.3 um
    * - east
      - ``dec0_``, ``dec1_``: ``valid``, ``ready``, ``data[71:0]`` (148 pins)
      - M4, M6
-     - y 148.9 to 165.5 um
+     - y 149.9 to 165.7 um
    * - south
      - ``clk_core``
      - M7
@@ -104,20 +111,20 @@ summarizes it for the release layout (``top-route-6``).
    * - south
      - ``rp_``, ``clk_reg``, ``rst_reg_n``, ``rst_core_n``, ``slot_strobe``
      - M7
-     - x 401.8 to 425.9 um
+     - x 391.6 to 424.0 um
    * - south
      - ``scan_en``, ``scan_mode``
      - M7
-     - x 433.9 to 434.1 um
+     - x 434.7 to 434.8 um
    * - south
      - ``scan_in[79:0]``, ``scan_out[79:0]``, each chain's pins under the
        column of its slice
      - M7
-     - x 129.9 to 740.1 um
+     - x 134.0 to 737.7 um
    * - south
      - ``scan_in[80]``, ``scan_out[80]`` (the ``clk_reg`` chain)
      - M7
-     - x 42.1 um and 406.7 um
+     - x 42.1 um and 437.0 um
 
 Port budgets
 ============
@@ -260,43 +267,23 @@ Correlation with the layout
 
 ``make check-views`` times every port arc of both levels on the routed
 level and on its Liberty view with the integration SDC, under the same
-hand-off constraints, in every mode at SS, FF and TT (an estimate). From the
-pins, no arc of either level reads more than 0.21 ps optimistic on the view,
-within the 1 ps tolerance (*Junagadh-SCB plan*, section "Timing view
-tolerance"). The bounds of the integration SDC make the view pessimistic
-on the resets (up to 17.6 ps) and on the other clock's launch of
-``scan_en`` (up to 96.3 ps). With the driving cells of the constraints,
-some port nets of the top run far inside before their first cell, and a
-driver into the view's lumped pin load is slower than into the wires
-themselves. The view then reads these hold arcs optimistic by up to the
-figures below, and the SoC keeps that much hold margin on them. Every other
-arc reads at most 0.94 ps optimistic with the driving cells.
+hand-off constraints, in every mode at SS, FF and TT (an estimate), once
+from the pins and once with the driving cells of the constraints. On the
+layouts of release 1.1 no arc of either level reads more than 0.01 ps
+optimistic on the view from the pins, and with the driving cells no arc of
+the top reads more than 0.25 ps and none of the slice more than 0.54 ps,
+all within the 1 ps tolerance (*Junagadh-SCB plan*, section "Timing view
+tolerance"). The check keeps no bound for any port. The bounds of the
+integration SDC make the view pessimistic on the resets and on the other
+clock's launch of ``scan_en``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Pins
-     - View optimistic by at most
-     - Cause
-   * - ``scan_in[*]``
-     - 9.5 ps hold, 2.8 ps setup
-     - up to 160 um of wire to the first flop of the chain
-   * - ``scan_en``
-     - 5.4 ps hold
-     - wire to the root of its tree
-   * - ``slot_strobe``
-     - 5.1 ps hold
-     - wire from the south edge to the spine
-   * - ``rp_*``, ``scan_out[80]``
-     - 4.3 ps hold
-     - the ``clk_reg`` port net (17 fF), which delays the clock at the pin
-   * - ``ing*_tag[*]``
-     - 3.3 ps hold
-     - long wires of some tag bits from the west edge
-
-The figures are at SS with a BUFx4 driving the pin. The record of the check
-is *View correlation on the release layout* in ``runs/``.
+In release 1.0.1 some port nets of the top ran up to 160 um inside before
+their first cell, and with a driving cell the view read hold arcs of
+``scan_in``, ``scan_en``, ``slot_strobe``, the register port and some
+ingress tag bits up to 9.5 ps optimistic. Release 1.1 buffers every port at
+its pin, so the SoC keeps no margin of its own on them. The record of the
+check is *View correlation on the release layout* in ``runs/``, and the
+run of release 1.1 is in *Release 1.1 run*.
 
 Clocks
 ======
@@ -491,7 +478,10 @@ The lockup latch sits on the top side of each slice boundary and is
 transparent while ``clk_core`` is low. It holds the last top flop's value for
 half a cycle, so skew between the top's and the slice's clock cannot cause a
 hold race during shift. Within a slice the chains differ
-by at most 10%.
+by at most 10%. The flops of each chain are stitched in the order of a walk
+down the clock tree once it is built, so the order within a chain follows
+no bus or register file. The chain map of the hand-off gives each chain's
+first and last flop, traced in the routed netlists.
 
 * Function: the SoC ties ``scan_en`` and ``scan_mode`` to 0.
 * Shift: ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 100 MHz. The

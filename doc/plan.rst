@@ -547,27 +547,30 @@ as built. Cells are counted without taps, fill and macros.
      - Source
    * - slice
      - 32,000
-     - 37,898
-     - 49,236
-     - ``slice-signoff-4``
+     - 38,558
+     - 43,162
+     - ``slice-route-3``
    * - top
      - 25,000
-     - 24,627
-     - 44,021
-     - ``top-signoff-3``
+     - 24,678
+     - 34,325
+     - ``top-route-9``
    * - block, eight slices and the top
      - 281,000
-     - 327,811
-     - 437,909
+     - 333,142
+     - 379,621
      -
 
-These are the release layouts, built from a clean checkout in the sign-off
-runs named. The placement stage of the same builds reports 41,293 cells in
-the slice and 31,026 at the top, 361,370 for the block as placed. The synthesized block is
-17% over the estimate, and all of the excess lies in the slices. The top
-is within its estimate.
+These are the layouts of release 1.1. The placement stage of the same builds
+reports 41,415 cells in the slice and 32,425 at the top, 363,745 for the
+block as placed. Release 1.0.1 routed 49,236 cells in the slice and 44,021
+at the top, 437,909 for the block, from 327,811 synthesized (*Back-end
+cells*). The synthesized block is 19% over the estimate, and all of the
+excess lies in the slices. The top is within its estimate. The slice
+synthesizes to 660 cells more than in release 1.0.1 from the same RTL,
+because the flow's constraints no longer time the test pins at speed.
 
-The slice is 5,898 cells (18%) over its estimate, and halving the lanes
+The slice at release 1.0.1 was 5,898 cells (18%) over its estimate, and halving the lanes
 would not remove the excess, because at four lanes it still has 33,649
 cells (below). A
 synthesis with the hierarchy kept and the logic optimized across it counts
@@ -625,10 +628,11 @@ map is a flip-flop copy of base, length, hop mask, open and expire bits for
 128 occasions. The first estimate of 12,300 flops in the slice was
 2,026 flops short.
 
-Routing adds 11,338 cells to the slice. By their instance names the routed
-DEF holds 5,587 hold cells, 4,890 repair buffers, 863 clock buffers and 297
-port buffers. The top grows from 24,627 to 44,021, mostly by buffers:
-7,767 slew buffers, 5,808 hold cells and 4,558 repair buffers.
+Routing adds 4,604 cells to the slice. By their instance names the routed
+DEF holds 196 hold cells, 3,352 repair buffers, 939 clock buffers and 297
+port buffers. The top grows from 24,678 to 34,325: 7,107 repair buffers, 785
+slew buffers, 950 hold cells and 744 port buffers. In release 1.0.1 the slice
+gained 11,338 cells and the top 19,394.
 
 Lanes per slice is the sizing parameter, accepted from 4 to 8. We keep 8.
 The block sustains four words per cycle when each of four slices takes one
@@ -730,7 +734,10 @@ and to setup and hold with the flow's margins (setup 5 ps in the slice and
 10 ps at the top, hold 10 ps in the slice and 5 ps at the top). The hold
 margins stay, since the slice repairs hold on placement and global-route
 estimates, and the routed slice reads a few picoseconds worse. Hold repair
-still sees every mode at SS and FF together.
+still sees every mode at SS and FF together, and pads only the ends that
+miss its margin. The top's timing ECO repairs the ingress inputs with their
+minimum delay 20 ps earlier than the budget's 0, because sign-off read them
+17.6 ps worse at FF than the ECO does (*Back-end recovery*).
 
 Repeaters on long spine nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,7 +784,7 @@ A bus bit between two register stages therefore needs about one repeater on
 M6 or M7 and two on M2 or M4, and 1,100 spine wires need about 1,100 to
 2,200 repeaters for the whole spine. At 183 um a ``BUFx4`` drives about
 33 fF, which gives an edge of about 120 ps at SS, within the Liberty limit.
-Without the noise cures the top has 783 slew buffers (``load_slew``) in
+Without the noise cures the top has 785 slew buffers (``load_slew``) in
 place of 7,767, and its setup repair places the rest as timing asks.
 
 Slice outline
@@ -785,8 +792,8 @@ Slice outline
 
 The outline is sized from the area after repair, not from synthesis, because
 scan flops, the clock tree, repair and hold delay cells add a large share.
-The growth figures are those measured on ``slice-route-1`` (see *Slice back
-end: pin access and outline*).
+The growth figures are those measured on the trials of release 1.1 (*Back-end
+recovery*); release 1.0.1 planned 9% repair growth and 4,700 hold cells.
 
 .. list-table::
    :header-rows: 1
@@ -802,29 +809,30 @@ end: pin access and outline*).
      - 16.72 x 21.6
      - 361.2
    * - cells as synthesized
-     - 37,898 cells, 14,326 flops
-     - 7,023.1
+     - 38,558 cells, 14,326 flops
+     - 7,073.2
    * - scan flops
      - 14,326 x 0.0729 (SDFHx1 over DFFHQNx1)
      - 1,044.4
    * - clock tree, resizing and repair
-     - 9% of the two rows above
-     - 726.1
+     - 6.8% of the two rows above
+     - 552.0
    * - hold delay cells
-     - 4,700 x 0.0583 (HB1xp67)
-     - 274.1
+     - 600 x 0.0583 (HB1xp67)
+     - 35.0
    * - cells after repair
      -
-     - 9,067.6
+     - 8,704.5
    * - cells and macros
      -
-     - 15,046.7
+     - 14,683.6
 
-At 63% utilization the core needs 15,046.7 / 0.63 = 23,884 um2. A 3:2
-rectangle of that area is 189.28 x 126.18 um, long edge horizontal. Snapped
-to 3,505 sites of 0.054 um and an even number of rows, 468 of 0.27 um, it is
-189.27 x 126.36 um (23,916 um2, 62.9%). A core margin of 1.08 um (four rows)
-on each side makes the slice outline 191.43 x 128.52 um, 24,602.6 um2.
+At 63% utilization the core needs 14,683.6 / 0.63 = 23,307 um2. A 3:2
+rectangle of that area is 186.98 x 124.65 um, long edge horizontal. Snapped
+to 3,463 sites of 0.054 um and an even number of rows, 462 of 0.27 um, it is
+187.00 x 124.74 um (23,327 um2, 62.9%). A core margin of 1.08 um (four rows)
+on each side makes the slice outline 189.16 x 126.90 um, 24,004.7 um2,
+598 um2 less than release 1.0.1's 191.43 x 128.52 um.
 
 .. list-table::
    :header-rows: 1
@@ -835,37 +843,37 @@ on each side makes the slice outline 191.43 x 128.52 um, 24,602.6 um2.
      - Routed
      - Source of the routed figure
    * - core
-     - 189.27 x 126.36 um
-     - 189.27 x 126.36 um
+     - 187.00 x 124.74 um
+     - 187.00 x 124.74 um
      - ``make check-layout``
    * - outline
-     - 191.43 x 128.52 um
-     - 191.43 x 128.52 um (24,602.6 um2)
-     - DEF of ``slice-route-2``, ``slice-signoff-3``
+     - 189.16 x 126.90 um
+     - 189.16 x 126.90 um (24,004.7 um2)
+     - DEF of ``slice-route-3``
    * - cells after repair
-     - 9,067.6 um2
-     - 9,050.1 um2
-     - ``slice-route-2``
+     - 8,704.5 um2
+     - 8,683.7 um2
+     - ``slice-route-3``
    * - utilization
      - 62.9%
-     - 63.0%
-     - ``slice-route-2``
+     - 63.1%
+     - ``slice-route-3``
 
 The specification's outline limit for the slice, a sign-off goal fixed at
-the RTL freeze, is 25,000 um2 (``die_area_um2``), which leaves 397 um2.
+the RTL freeze, is 25,000 um2 (``die_area_um2``), which leaves 995 um2.
 
 The first estimate was a core of 178.5 x 119.1 um.
 
 Bank row channels
 -----------------
 
-The core is 189.27 um wide and the eight banks take 8 x 16.72 = 133.76 um, so
-each of the four channels gets (189.27 - 133.76) / 4 = 13.88 um, rounded
-down to the two-site grid, 13.82 um (``floorplan.txt``, and the bank
+The core is 187.00 um wide and the eight banks take 8 x 16.72 = 133.76 um, so
+each of the four channels gets (187.00 - 133.76) / 4 = 13.31 um, rounded
+down to the two-site grid, 13.28 um (``floorplan.txt``, and the bank
 positions of the routed DEF). Each channel carries the 278 signal nets of
 its two banks (per bank 8 address, 64 write data, 64 read data, chip enable,
-write enable and clock). Across 13.82 um there are 384 vertical M3 tracks
-and 288 M5 tracks, so the nets use about two fifths of them before the M5
+write enable and clock). Across 13.28 um there are 368 vertical M3 tracks
+and 276 M5 tracks, so the nets use about two fifths of them before the M5
 straps, and the channel mouths have room for the hold delay cells.
 
 Spine height
@@ -902,9 +910,9 @@ and the spine cells' own wiring, and M6 carries straps, so we count 25% of M2,
 60% of M4 and 60% of M6 for through wires, which gives 28.8 tracks per um.
 The wires then need 1,181 / 28.8 = 41 um. We plan 45 um, which the floorplan
 rounds up to 167 rows (45.09 um) and which leaves about 9% of the through
-tracks free. The spine cells (24,627 cells and 4,816 um2 as synthesized,
-7,303 um2 as routed in ``top-signoff-3``) fill a fifth of the band of
-814.37 x 45.09 um, so the wires, not the cells, set the height.
+tracks free. The spine cells (24,678 cells as synthesized,
+6,569 um2 as routed in ``top-route-9``) fill a sixth of the band of
+805.63 x 45.09 um, so the wires, not the cells, set the height.
 
 Die
 ---
@@ -913,23 +921,25 @@ The top floorplan reads the slice outline from the slice abstract. Every
 slice must stand on the site grid (0.054 um) and on the M5 tracks of its pins
 (0.048 um), so the column pitch and the trunk strip are whole multiples of
 0.432 um, the least common multiple of the two. With the slice outline
-``W`` x ``H`` = 191.43 x 128.52 um:
+``W`` x ``H`` = 189.162 x 126.90 um:
 
 * column pitch: W plus the 10 um minimum channel, rounded up to the grid,
-  467 x 0.432 = 201.744 um, which leaves a channel of 10.314 um (limit
+  462 x 0.432 = 199.584 um, which leaves a channel of 10.422 um (limit
   12 um)
 * trunk strip: the 4.32 um die margin and 17.28 um of rows, rounded up to
   the grid, less the margin. The ceiling is taken in floating point, which
   makes the exact 50 steps into 51, so the strip is 17.712 um.
-* width: 4.32 + 17.712 + 4 W + 3 x 10.314 + 4.32 = 823.014 um
-* height: 4.32 + 2 H + 45.09 + 4.32 = 310.77 um
+* pin band: eight rows (2.16 um) between the core edge and the south slices
+  for the buffers of the south pins
+* width: 4.32 + 17.712 + 4 W + 3 x 10.422 + 4.32 = 814.266 um
+* height: 4.32 + 2.16 + 2 H + 45.09 + 4.32 = 309.69 um
 
-The die is 823.014 x 310.77 um, 255,768 um2, as the top floorplan writes it
-(``floorplan.txt``) and as the DEF of ``top-route-5`` gives it. Sign-off
-(``top-signoff-2``) reads the same area, and ``make check-layout`` measures
-channels of 10.31 um. The specification's outline limit for the top, a
-sign-off goal fixed at the RTL freeze, is 261,000 um2, which leaves
-5,232 um2.
+The die is 814.266 x 309.69 um, 252,170 um2, as the top floorplan writes it
+(``floorplan.txt``) and as the DEF of ``top-route-9`` gives it, and
+``make check-layout`` measures channels of 10.42 um. Release 1.0.1 had
+823.014 x 310.77 um, 255,768 um2. The specification's outline limit for the
+top, a sign-off goal fixed at the RTL freeze, is 261,000 um2, which leaves
+8,830 um2.
 
 .. list-table::
    :header-rows: 1
@@ -939,21 +949,21 @@ sign-off goal fixed at the RTL freeze, is 261,000 um2, which leaves
      - Lower left y (um)
      - Orientation
    * - slice ``c`` (south row, ``c`` 0 to 3)
-     - 22.032 + 201.744 c
-     - 4.32
+     - 22.032 + 199.584 c
+     - 6.48
      - R0
    * - slice ``c + 4`` (north row)
-     - 22.032 + 201.744 c
-     - 177.93
+     - 22.032 + 199.584 c
+     - 178.47
      - MX
    * - spine
      - 0
-     - 132.84 (to 177.93)
+     - 133.38 (to 178.47)
      -
 
-The ingress and decoder pins are held to the spine less a 1 um halo, y 133.84
-to 176.93 um. In the routed DEF the ingress pins lie at y 140.6 to 169.7 um
-and the decoder pins at y 151.8 to 161.5 um.
+The ingress and decoder pins are held to the spine less a 1 um halo, y 134.38
+to 177.47 um. In the routed DEF the ingress pins lie at y 141.5 to 170.3 um
+and the decoder pins at y 149.9 to 165.7 um.
 
 Clock insertion delay
 ---------------------
@@ -968,8 +978,8 @@ macro, late at SS with the 5% derate. We split it at the slice clock pin:
 The shares add to 650 ps. Both are late arrivals with the derate included,
 so no further derate is added to their sum. The spine registers are balanced
 to the slice registers beside them, so the top's own flops land among the
-slice registers (478.3 to 519.0 ps in the final stage report of
-``top-route-5``) and need no share of their own.
+slice registers (487.5 to 526.7 ps in the final stage report of
+``top-route-9``) and need no share of their own.
 
 The first estimate put the farthest slice clock pin about 800 um of trunk
 from the southwest corner, about 380 ps with RVT buffers and 330 ps with LVT
@@ -997,33 +1007,32 @@ trunk at the top*).
      - Budget
      - Source
    * - top share, eight slice clock pins
-     - 313.1 to 316.5 ps
+     - 320.4 to 328.5 ps
      - 400 ps
-     - ``top-route-5``
+     - ``top-route-9``
    * - slice share, slice alone
-     - 201.8 ps
+     - 199.3 ps
      - 250 ps
-     - ``slice-route-2``
+     - ``slice-route-3``
    * - sum of the shares
-     - 518.3 ps
+     - 527.8 ps
      - 650 ps
      -
    * - flat, latest slice flop
-     - 504.9 ps
+     - 514.6 ps
      - 650 ps
      - ``make check-clock``
-   * - flat, latest flop (a drain buffer register of the spine)
-     - 519.0 ps
+   * - flat, latest flop (an ingress skid register of the spine)
+     - 526.7 ps
      - 650 ps
      - ``make check-clock``
 
 The slice alone is timed with the driving cell of its constraints
-(``BUFx4``) on its clock pin. In flat timing the slice pins are reached at
-315.7 to 319.1 ps, and behind a column tap the same tree takes 185.6 to
-185.8 ps, so the flat figures stay below the sum of the shares. The slice
-tree is six buffer stages and a clock gate deep, and the 200 ps share of the
-first plan was too tight for it by 1.8 ps. The flat total leaves 131 ps to
-the limit, so the slice share is set to 250 ps.
+(``BUFx4``) on its clock pin. Behind a column tap the same tree takes less,
+so the flat figures stay below the sum of the shares. The slice tree is six
+buffer stages and a clock gate deep, and the 200 ps share of the first plan
+was too tight for it by 1.8 ps in release 1.0. The flat total leaves 123 ps
+to the limit, so the slice share is set to 250 ps.
 
 Slice port budgets
 ------------------

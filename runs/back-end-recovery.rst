@@ -185,6 +185,13 @@ Top trials and runs
      - 735
      - 7,892
      - 34,110
+     - ingress input hold at FF in sign-off
+   * - ``top-route-9``: ingress inputs repaired with their minimum delay
+       20 ps earlier
+     - 18.0
+     - 950
+     - 7,892
+     - 34,325
      -
 
 All setup figures here are the flow's own report after the timing ECO. The
@@ -195,9 +202,22 @@ flop ran through the buffers of that flop's functional net. At the prefix
 end, with the last flop chosen nearest the latch, both paths stay short.
 
 Hold repair of missed ends only took the top from 3,485 to 892 hold cells.
-What remains is mostly the ingress ports (680 cells), whose minimum input
-delay of 0 counts from the mean register's early arrival while the skid
-registers take the late one. The release run of ``top-route-7`` left the
+What remains is mostly the ingress ports, whose minimum input delay of 0
+counts from the mean register's early arrival while the skid registers take
+the late one.
+
+The sign-off command's slack check on ``top-route-8`` (``--only
+placement,size,slack,routing,power``) then failed hold at FF by 10.8 ps, on
+``ing1_tag[7]`` into its skid register, with 180 endpoints missing by
+0.237 ns in all. The ECO had read the same path at +6.8 ps. Sign-off's clock
+arrivals at FF are longer (337.5 ps at the reference register and 409.6 ps
+at the skid register, against 279.4 and 334.6 ps in the ECO), and it takes
+another register as the reference of the port budgets, so the ingress
+inputs read 17.6 ps worse there. The repair of missed ends only had left
+no slack in hand on them. Padding every end to a 20 ps margin inserted
+7,659 hold cells, so ``top-route-9`` repairs the ingress inputs alone with
+their minimum delay taken 20 ps earlier than the budget's 0, in the ECO's
+hold repair only. That took 215 more hold cells. The release run of ``top-route-7`` left the
 ``clk_reg`` sinks on the port net, because the new pin buffer took none of
 its loads; the view check found it as a 64 fF clock pin.
 
