@@ -22,13 +22,19 @@ foreach inst [$block getInsts] {
 # The global routes misjudge the trunk's west branch by tens of ps, so setup
 # and hold of the ingress paths are settled here, on the routed wires.
 # Sign-off read the ingress inputs 17.6 ps worse at FF than this stage does
-# (top-route-8): its clock arrivals at FF are longer, and its reference
-# register for the port budgets lies on another branch. Their minimum delay
-# is therefore taken 20 ps earlier here than the budget's 0, for this repair
-# alone. Padding every end to 20 ps instead took 7,659 hold cells.
-set ingress_hold_margin 20
-set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$ingress_hold_margin}] \
-  [get_ports {ing*_valid ing*_llr* ing*_tag*}]
+# (top-route-8), and the chain inputs 3.4 ps short of hold (top-route-9): its
+# clock arrivals at FF are longer, and its reference register for the port
+# budgets lies on another branch. The minimum delay of these inputs is
+# therefore taken 20 ps earlier here than the budget's 0, for this repair
+# alone. Padding every end to 20 ps instead took 7,659 hold cells, and
+# slot_strobe and the decoder ready inputs, padded so, kept 7 ps of setup.
+set input_hold_margin 20
+set core_chain_inputs {}
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+  lappend core_chain_inputs [format "%s\[%d\]" $scan_in_port $chain]
+}
+set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$input_hold_margin}] \
+  [get_ports [concat {ing*_valid ing*_llr* ing*_tag*} $core_chain_inputs]]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route
 global_route -start_incremental
