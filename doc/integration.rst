@@ -4,7 +4,7 @@ Junagadh-SCB integration notes
 
 ``scb_top`` is a hardened block in ASAP7 with one supply pair (VDD, VSS), two
 clocks and 72 SRAM macros inside. The SoC places two of them. The die is
-814.266 x 309.69 um (252,170 um2, run ``top-route-9``) and holds eight
+814.266 x 309.69 um (252,170 um2, run ``top-route-10``) and holds eight
 slices of 189.162 x 126.90 um (24,004.7 um2, run ``slice-route-3``). The
 block's behaviour at its pins is given in
 *Junagadh-SCB interface*, and the derivation of the figures below in
@@ -63,7 +63,7 @@ at the registers of the level, through a reference pin inside the layout. The
 hand-off SDC adds that mean, taken at the file's corner from the routed level
 with extracted wires, to every input delay and takes it off every output
 delay. The delays then count from the clock edge at the clock port, which is
-why there is one file a corner. In the release layout (``top-route-9``,
+why there is one file a corner. In the release layout (``top-route-10``,
 ``slice-route-3``) the mean arrival of ``clk_core`` over the top's
 registers is 468.9 ps at SS and 299.7 ps at FF, that of ``clk_reg`` 194.6
 and 129.6 ps, and that of ``clk_core`` over the slice's registers 172.8 ps
@@ -85,7 +85,7 @@ group the pin placer orders the pins to shorten the wires, so bits of one
 bus are interleaved with those of its neighbours. The pin order file of the
 hand-off (``scb_top_pins.txt``) gives every pin's edge, layer, position and
 order, and the table below summarizes it for the release layout
-(``top-route-9``).
+(``top-route-10``).
 
 .. list-table::
    :header-rows: 1

@@ -192,6 +192,12 @@ Top trials and runs
      - 950
      - 7,892
      - 34,325
+     - chain input hold at FF in sign-off
+   * - ``top-route-10``: the chain inputs of ``clk_core`` as well
+     - 18.0
+     - 969
+     - 7,892
+     - 34,344
      -
 
 All setup figures here are the flow's own report after the timing ECO. The
@@ -217,7 +223,12 @@ inputs read 17.6 ps worse there. The repair of missed ends only had left
 no slack in hand on them. Padding every end to a 20 ps margin inserted
 7,659 hold cells, so ``top-route-9`` repairs the ingress inputs alone with
 their minimum delay taken 20 ps earlier than the budget's 0, in the ECO's
-hold repair only. That took 215 more hold cells. The release run of ``top-route-7`` left the
+hold repair only. That took 215 more hold cells. Sign-off's slack check on
+``top-route-9`` then read hold -3.4 ps at FF in ``func`` on ``scan_in[11]``
+into the first flop of its prefix chain, which the chain order clocks
+latest, so ``top-route-10`` treats the 80 ``clk_core`` chain inputs the
+same way (19 more cells). ``slot_strobe`` and the decoder ready inputs,
+treated so in one try, lost setup to 7.3 ps at SS and are left out. The release run of ``top-route-7`` left the
 ``clk_reg`` sinks on the port net, because the new pin buffer took none of
 its loads; the view check found it as a 64 fF clock pin.
 

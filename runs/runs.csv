@@ -33,3 +33,4 @@ top-trial-2,scb_top,61f66cc,timing ECO on the routed top (release slice views),2
 top-route-7,scb_top,61f66cc,timing ECO on the routed top,17.3,0,5.1,0,0,6604.4,34289,hold repair of missed ends only; 892 hold cells; clk_reg sinks left on the port net; flat setup +17.3 ps and hold +4.6 ps
 top-route-8,scb_top,0817147,timing ECO on the routed top,18.0,0,5.1,0,0,6547.7,34110,release 1.1 layout; 735 hold cells (5808); 7892 slew and repair buffers (12325); die 814.266 x 309.69 um; flat setup +26.0 ps and hold +5.1 ps; check-views with no bounds
 top-route-9,scb_top,45b5b33,timing ECO on the routed top,18.0,0,5.1,0,0,6568.7,34325,ingress inputs repaired for hold with their minimum delay 20 ps earlier; 950 hold cells; the sign-off run of top-route-8 read hold -10.8 ps at FF on ing1_tag[7]
+top-route-10,scb_top,39c7a03,timing ECO on the routed top,18.0,0,5.1,0,0,6569.9,34344,chain inputs of clk_core repaired for hold like the ingress inputs; 969 hold cells; sign-off slack of top-route-9 read hold -3.4 ps at FF on scan_in[11]
