@@ -5,6 +5,171 @@ Junagadh-SCB release notes
 Releases are named by their commit, because a clone of the repository
 carries no tags.
 
+Release 1.1
+===========
+
+Release 1.1 is a candidate and not yet signed off (see "Sign-off" below).
+It recovers most of the cells that the back end added to both
+levels, at their cause, and buffers every port of the top at its pin. The
+RTL is the one frozen at commit cec4781, and every target of the
+specification is the same. The cells were classified before anything was
+changed (``make cell-classes``, *Cells added by the back end* in ``runs/``
+for both releases), and each fix was judged at global route or on the top's
+timing ECO before a full run (*Back-end recovery*).
+
+What changed in the layouts
+---------------------------
+
+* The scan chains are stitched again once the clock tree stands, in the
+  order of a walk down the tree, so that a shift hop runs within one clock
+  net or from a later clock to an earlier one. Each chain keeps its flops,
+  its length and its ports, and ends on the flop nearest its end pin. The
+  lockup latches stay at the slice boundary.
+* Hold repair pads only the ends that miss the flow's margin.
+* The router's own crosstalk cures, which no Liberty or SDC limit asks
+  for, are off. Slew, capacitance and fanout are repaired to their limits.
+* The slice flow times ``scan_en`` and ``scan_mode`` for hold alone, as the
+  top's does, since only the shift mode moves them. The sign-off modes and
+  the views keep their setup checks.
+* Every top input drives one buffer and every top output is driven by one,
+  next to its pin. The south pins' buffers stand in a band of eight rows
+  between the core edge and the south slices, and ``clk_reg`` enters the
+  root buffer of its tree at its pin. The port buffers are
+  regular-threshold ``BUFx2`` at both levels.
+* The slice outline is derived again from the recovered area at 63%
+  utilization, and the top's floorplan follows the smaller slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0.1
+     - Limit
+   * - cells of the slice, synthesized and routed
+     - 38,558 and 43,162
+     - 37,898 and 49,236
+     -
+   * - cells of the top, synthesized and routed
+     - 24,678 and 34,344
+     - 24,627 and 44,021
+     -
+   * - hold cells, slice and top
+     - 196 and 969
+     - 5,587 and 5,808
+     - at least halved
+   * - slew and repair buffers at the top
+     - 7,892
+     - 12,325
+     - a third fewer
+   * - slice outline
+     - 189.162 x 126.90 um, 24,004.7 um2
+     - 191.43 x 128.52 um, 24,602.6 um2
+     - 25,000 um2
+   * - die
+     - 814.266 x 309.69 um, 252,170 um2
+     - 823.014 x 310.77 um, 255,768 um2
+     - 261,000 um2
+   * - slice utilization after repair
+     - 63.1%
+     - 63.0%
+     - 62 to 64%
+   * - slice setup and hold, every mode
+     - +34.8 ps at SS, +2.4 ps at FF
+     - +22.9 ps at SS, +8.4 ps at FF
+     - 0
+   * - top setup and hold, every mode
+     - +25.7 ps at SS, +1.4 ps at FF (slack check only)
+     - +29.0 ps at SS, +7.0 ps at FF
+     - 0
+   * - flat setup and hold across both levels
+     - +18.5 ps at SS, +5.1 ps at FF
+     - +18.3 ps at SS, +8.5 ps at FF
+     - 0
+   * - clock insertion, flat; skew within a slice and across levels
+     - 526.7 ps; 24.9 ps and 21.4 ps
+     - 513.8 ps; 32.8 ps and 30.9 ps
+     - 650 ps; 60 and 120 ps
+   * - macro paths, 72 macros (estimates)
+     - setup +79.8 ps, hold +5.2 ps
+     - setup +59.5 ps, hold +15.5 ps
+     - 0
+   * - timing views against the layout, worst optimism
+     - 0.25 ps with driving cells, 0.01 ps from the pins, no bound
+     - 9.47 ps within listed bounds
+     - 1 ps
+   * - workload power at SS: slice, the top's own, block
+     - 49.2 mW, 17.8 mW, 411.1 mW (the block from the two levels' runs)
+     - 48.2 mW, 18.5 mW, 404.4 mW
+     - falls or stays
+
+What the SoC sees differently
+-----------------------------
+
+* The die is 814.266 x 309.69 um (252,170 um2) in place of 823.014 x
+  310.77 um. The slices are 189.162 x 126.90 um and stand 199.584 um apart;
+  the south row moves up 2.16 um for the pin band.
+* Pins keep their edges, layers and order. Their positions follow the new
+  outline (*Junagadh-SCB integration notes*, section "Pins").
+* Every port net is a few microns long, so the hand-off views agree with
+  the layout at the pins with or without a driving cell. The SoC keeps no
+  hold margin of its own on the port nets that release 1.0.1 listed.
+* ``clk_reg`` now drives one buffer: its pin capacitance is that of the
+  buffer, not of 48 clock pins and their wire. Its insertion to the register
+  front end grows by the buffer and its tree.
+* The chains keep their lengths and ports, and the top chains their slice
+  behind each lockup latch. The flops within each chain come in a new order,
+  which the chain map of the hand-off gives.
+
+Sign-off
+--------
+
+Release 1.1 is not yet signed off, and release 1.0.1 (commit ae6c844)
+remains the signed-off release. The sign-off command ran whole on the slice
+from a fresh clone of commit 45b5b33 with an empty build folder and ended in
+SIGNOFF PASS (``slice-signoff-5``, 28 checks). The top's slack check passes
+on ``top-route-10`` in every mode and corner, but the top has not had its
+whole run on that layout, and the release bars were not run (*Release 1.1
+candidate run* in ``runs/``). The slice's gate-level sweep test took 1,170
+to 1,186 s of the command's 1,200 s, so its configuration now doubles the
+time-outs.
+
+Known limits
+------------
+
+* The ingress ports keep about 900 hold cells at the top. Their minimum
+  input delay of 0 counts from the mean register's early arrival, while the
+  skid registers take the late arrival with the 5% derates on some 300 ps of
+  unshared clock path. Both ends are fixed by the specification's port
+  budget and the port-skew rule. Sign-off reads them 17.6 ps worse at FF
+  than the flow's timing ECO, which repairs them with their minimum delay
+  20 ps earlier.
+* The long spine nets keep about 4,600 buffers, most of them from the
+  timing-driven placement's own repair, where the plan derives one repeater
+  per 183 um on M6 (*Junagadh-SCB plan*, section "Repeaters on long spine
+  nets"). The nets were not given layers of their own.
+* Hold slack is thinner than in release 1.0.1, since repair now pads only
+  the ends that miss its margin: +2.4 ps at FF in the slice (``scan_in[5]``
+  into the first flop of its chain, which the tree walk makes the flop with
+  the latest clock), +1.4 ps at the top, and +5.1 ps in flat timing.
+* Workload power at SS rose in the slice from 48.2 to 49.2 mW (estimates).
+  The chains ordered along the clock tree add 37.5 mm of scan wire, which
+  hangs on the flops' outputs, and the slice's clock tree takes 0.5 mW
+  more. The top's own power fell from 18.5 to 17.8 mW, and the block, from
+  both levels' runs, rose from 404.4 to 411.1 mW. This target is open.
+* The 148 decoder port buffers stand 24 to 26 um from their pins, at the
+  west edge of the placement region that holds the decoder FIFOs at the east
+  end of the spine, which keeps other cells out. The view check still reads
+  their arcs within 0.25 ps. Adding the buffers to that region's group
+  would bring them to their pins.
+* Survivor 96 of the top's mutant draw is argued equivalent but not proven,
+  and the context-table check of the BIST run has a few blind start
+  sequences, as in release 1.0.1.
+* The SRAM macros have typical-only timing models and no layout in the kit.
+  Macro path figures, IR drop, power and the TT views are estimates, and the
+  macros are empty cells in the GDS.
+
 Release 1.0.1
 =============
 

@@ -34,3 +34,5 @@ top-route-7,scb_top,61f66cc,timing ECO on the routed top,17.3,0,5.1,0,0,6604.4,3
 top-route-8,scb_top,0817147,timing ECO on the routed top,18.0,0,5.1,0,0,6547.7,34110,release 1.1 layout; 735 hold cells (5808); 7892 slew and repair buffers (12325); die 814.266 x 309.69 um; flat setup +26.0 ps and hold +5.1 ps; check-views with no bounds
 top-route-9,scb_top,45b5b33,timing ECO on the routed top,18.0,0,5.1,0,0,6568.7,34325,ingress inputs repaired for hold with their minimum delay 20 ps earlier; 950 hold cells; the sign-off run of top-route-8 read hold -10.8 ps at FF on ing1_tag[7]
 top-route-10,scb_top,39c7a03,timing ECO on the routed top,18.0,0,5.1,0,0,6569.9,34344,chain inputs of clk_core repaired for hold like the ingress inputs; 969 hold cells; sign-off slack of top-route-9 read hold -3.4 ps at FF on scan_in[11]
+slice-signoff-5,scb_slice,45b5b33,sign-off (whole; fresh clone and empty build folder),34.8,0,2.4,0,0,8683.7,43162,SIGNOFF PASS; 28 checks passed; IR 0.59%; power 49.168 mW; gate-level sweep test 1170 to 1186 s of 1200
+top-check-10,scb_top,39c7a03,sign-off slack check (--only slack) on the working build,25.7,0,1.4,0,0,6569.9,34344,slack PASS in every mode and corner; the top's whole run on top-route-10 not run

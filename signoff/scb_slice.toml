@@ -1,4 +1,10 @@
 include = "signoff/scb_slice.limits.toml"
+
+# The gate-level sweep test of the routed slice took 1,170 to 1,186 s of the
+# command's 1,200 s in slice-signoff-5, eight tests side by side, and ran
+# past it in a run on a shared machine. The bench is locked and stays whole,
+# so the time-outs are doubled.
+patience = 2
 design = "designs/scb_slice.json"
 
 [files]

@@ -11,119 +11,131 @@ macros, memory BIST and full scan.
 
 ![Routed top](doc/figures/top_route.png)
 
-*The routed top from run `top-route-6`: the south row of slices in R0, the
+*The routed top from run `top-route-10`: the south row of slices in R0, the
 north row mirrored about the spine, the clock trunk's strip of rows along the
 west edge, the decoder FIFOs' region at the east end of the spine, and the
-register port, slot strobe and scan pins on the south edge.*
+register port, slot strobe and scan pins on the south edge, with their
+buffers in a band of rows below the south slices.*
 
-**Status: release 1.0.1, signed off at both levels.** Releases are named
-by their commit, since a clone carries no tags. Release 1.0 is commit
-`5e6c098`, and release 1.0.1 is commit `ae6c844`.
-`make signoff` on a fresh clone of commit `bac3555`, from an empty build
-folder, built both levels to GDS and ended in SIGNOFF PASS on the slice
-(`slice-signoff-4`) and on the top (`top-signoff-3`), and every one of the
-project's own checks passed. On the same build the command's release bars
-(`signoff run ... --release`) pass at both levels (`runs/release-1.rst`).
-`signoff/pending` is empty. Release 1.0.1 changes the hand-off timing views
-and adds their check, `make check-views`, which passes at both levels. No
-file that a layout stage or a sign-off check reads has changed since
-release 1.0, so its sign-off stands for 1.0.1 (`runs/release-1-0-1.rst`,
-with the list of changed files). A further `make signoff` on a clean clone
-of the release commit passed every check but one gate-level test of the
-slice, which ran past the command's 20-minute limit while the machine was
-shared, and so ended in SIGNOFF FAIL at both levels (same record). The release notes are in
-`doc/release.rst`.
+**Status: release 1.1 candidate, not yet signed off.** Both levels are
+rebuilt from the frozen RTL with most of the back end's added cells
+recovered. From a fresh clone of commit `45b5b33` and an empty build folder,
+the sign-off command ran whole on the slice (`slice-signoff-5`) and ended in
+SIGNOFF PASS (28 checks). The top has not had its whole run on the release
+1.1 layout yet. Its slack check passes on `top-route-10` in every mode and
+corner (`top-check-10`, on the working build of the current commit), and
+its recorded figures in `runs/signoff.csv` stem from a record run on
+`top-route-8` whose slack check failed. The command's release bars were not
+run (`runs/release-1-1.rst`). Release 1.0.1 (commit `ae6c844`) therefore
+remains the signed-off release.
+
+Release 1.1 recovers most of the cells that the back end added to both
+levels, at their cause, and buffers every port of the top at its pin. The
+slice has 43,162 cells in place of 49,236 and the top 34,344 in place of
+44,021. The classification of the added cells before and after is in
+`runs/cell-classes-1-0-1.rst` and `runs/cell-classes-1-1.rst`, the trials
+and decisions in `runs/back-end-recovery.rst`, and the release notes in
+`doc/release.rst`. Releases are named by their commit, since a clone carries
+no tags. Release 1.0 is commit `5e6c098` and release 1.0.1 commit `ae6c844`.
 
 ## RTL freeze
 
 The RTL (`rtl/`, and the macro models in `macros/`) is frozen at commit
 `cec4781`, "Move the event-FIFO assertions from the RTL into the word-path
-unit testbench". Both levels of release 1.0 are built from it, and its
-coverage under the sign-off command's coverage check is 99.6% of lines and
-99.0% of branches in the slice, and 99.3% and 98.3% at the top. After the
-freeze an RTL change needs a reason from a report, a review or a failing
-test, written in its commit message.
+unit testbench". Every release is built from it. Its coverage under the
+sign-off command's coverage check is 99.6% of lines and 99.0% of branches in
+the slice, and 99.3% and 98.3% at the top. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit message. The testbench and its data (`tb/`, `tb/unit/`,
+`tests/cases/`) are locked as well.
 
 ## Targets and results
 
-Figures come from the release run of commit `bac3555`: the sign-off runs
-`slice-signoff-4` and `top-signoff-3`, the layout `top-route-6`, and the
-project's own checks of the same `make signoff` (records in `runs/`).
-Figures that rest on the typical-only SRAM models are estimates.
+Release 1.1 figures come from the layouts `slice-route-3` and `top-route-10`, the sign-off run `slice-signoff-5` of a fresh clone, the top's slack check `top-check-10`, and the project's own checks on the same layouts (records in `runs/`). Release 1.0.1 figures are those of its release runs. Figures that rest on the typical-only SRAM models are
+estimates.
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| Sustained ingress, four slices at a time | 4 words/cycle | 4.000 | bench `+test=workload` |
-| Ingress with a random slice per word | reported | 3.246 | bench `+test=workload` |
-| Ingress port to accumulator write | at most 12 cycles | 10 (9 for columns 0 and 1) | `make check-latency` |
-| Read to write-back | at most 5 cycles | 4, or 5 deferred | `make check-latency` |
-| March C- on all 72 macros | under 4,000 cycles | 2,579, all 72 pass | `make check-bist` |
-| Slice setup and hold, every mode, SS and FF | 0 | +22.9 ps, +8.4 ps | `slice-signoff-4` |
-| Top setup and hold, every mode, SS and FF | 0 | +29.0 ps, +7.0 ps | `top-signoff-3` |
-| Flat setup and hold across both levels | 0 | +18.3 ps setup at SS, +8.5 ps hold at FF | `make check-flat` |
-| Clock insertion, flat | at most 650 ps | 513.8 ps | `make check-clock` |
-| Skew within a slice | at most 60 ps | 32.8 ps [^skew] | `make check-clock` |
-| Skew across levels | at most 120 ps | 30.9 ps [^skew] | `make check-clock` |
-| Every functional macro path, 72 macros | 714 ps | setup +59.5 ps, hold +15.5 ps (estimates) | `make check-macros`, table in `runs/macro-paths.rst` |
-| Slice outline | at most 25,000 um2 | 191.43 x 128.52 um, 24,602.6 um2 | `slice-signoff-4` |
-| Die | at most 261,000 um2 | 823.014 x 310.77 um, 255,768 um2 | `top-signoff-3` |
-| Top channels | at most 12 um | 10.31 um | `make check-layout` |
-| SLVT share | at most 28% | slice 11.9%, top 14.5% | `make check-layout` |
-| Slice utilization after repair | 62 to 64% | 63.0% | `slice-signoff-4` |
-| Static IR drop, slice share | at most 1% | 0.54% (estimate) | `slice-signoff-4` |
-| Static IR drop, top share | at most 2% | 1.72% (estimate) | `top-signoff-3` |
-| Slice scan chains | at most 1,450 flops, within 10% | 10 chains of 1,432 to 1,433 | `make check-scan` |
-| Top scan chains | at most 1,600 flops | 94 to 1,580 | `make check-scan` |
-| Slice DRC and LVS | no marker | pass | `slice-signoff-4` |
-| Top DRC and LVS | no marker | pass | `top-signoff-3` |
+| Target | Limit | Release 1.1 | Release 1.0.1 | Source |
+| --- | --- | --- | --- | --- |
+| Sustained ingress, four slices at a time | 4 words/cycle | 4.000 | 4.000 | bench `+test=workload` |
+| Ingress with a random slice per word | reported | 3.246 | 3.246 | bench `+test=workload` |
+| Ingress port to accumulator write | at most 12 cycles | 10 (9 for columns 0 and 1) | same | `make check-latency` |
+| Read to write-back | at most 5 cycles | 4, or 5 deferred | same | `make check-latency` |
+| March C- on all 72 macros | under 4,000 cycles | 2,579, all 72 pass | same | `make check-bist` |
+| Slice setup and hold, every mode, SS and FF | 0 | +34.8 ps, +2.4 ps | +22.9 ps, +8.4 ps | `slice-signoff-5` |
+| Top setup and hold, every mode, SS and FF | 0 | +25.7 ps, +1.4 ps | +29.0 ps, +7.0 ps | `top-check-10` |
+| Flat setup and hold across both levels | 0 | +18.5 ps at SS, +5.1 ps at FF | +18.3 ps, +8.5 ps | `make check-flat` |
+| Clock insertion, flat | at most 650 ps | 526.7 ps | 513.8 ps | `make check-clock` |
+| Skew within a slice | at most 60 ps | 24.9 ps [^skew] | 32.8 ps | `make check-clock` |
+| Skew across levels | at most 120 ps | 21.4 ps [^skew] | 30.9 ps | `make check-clock` |
+| Every functional macro path, 72 macros | 714 ps | setup +79.8 ps, hold +5.2 ps (estimates) | +59.5 ps, +15.5 ps | `make check-macros` |
+| Slice outline | at most 25,000 um2 | 189.162 x 126.90 um, 24,004.7 um2 | 24,602.6 um2 | `slice-signoff-5` |
+| Die | at most 261,000 um2 | 814.266 x 309.69 um, 252,170 um2 | 255,768 um2 | `top-route-10` |
+| Top channels | at most 12 um | 10.42 um | 10.31 um | `make check-layout` |
+| SLVT share | at most 28% | slice 9.9%, top 10.0% | 11.9%, 14.5% | `make check-layout` |
+| Slice utilization after repair | 62 to 64% | 63.1% | 63.0% | `make check-layout` |
+| Static IR drop, slice share | at most 1% | 0.59% (estimate) | 0.54% | `slice-signoff-5` |
+| Static IR drop, top share | at most 2% | not run on release 1.1 | 1.72% | |
+| Slice scan chains | at most 1,450 flops, within 10% | 10 chains of 1,432 to 1,433 | same | `make check-scan` |
+| Top scan chains | at most 1,600 flops | 94 to 1,580 | same | `make check-scan` |
+| Slice DRC and LVS | no marker | pass | pass | `slice-signoff-5` |
+| Top DRC and LVS | no marker | not run on release 1.1 | pass | |
+| Hold cells, slice and top | at least halved | 196 and 969 | 5,587 and 5,808 | `make cell-classes` |
+| Slew and repair buffers, top | a third fewer | 7,892 | 12,325 | `make cell-classes` |
+| Timing views against the layout | 1 ps, no bound | 0.25 ps with driving cells, 0.01 ps from the pins | 9.47 ps within bounds | `make check-views` |
+| Workload power at SS: slice, the top's own | falls or stays | 49.2 mW (rose), 17.8 mW (estimates) | 48.2 mW, 18.5 mW | `slice-signoff-5`, top record run of `top-route-8` |
 
 [^skew]: Skew is the spread of the late arrivals of the rising `clk_core`
 edge at SS, with the 5% derate, in flat timing of the routed design: within
 a slice over its flops and nine macros, across levels over the top and slice
 registers on both sides of its ports (worst of the eight slices).
-The 58.8 ps of `slice-route-2` is another figure, the latest late arrival
-less the earliest early arrival in the slice alone, which also holds the gap
-between the two derates.
 
 ## Closed and open
 
-Closed in release 1.0: both levels sign off from a clean checkout with the
-outline goals, flat timing closes in every mode at SS and FF, BIST passes on
-all 72 macros, and the hand-off views build with `make handoff`
-(`doc/integration.rst`, section "Hand-off views"). Closed in release 1.0.1:
-every arc of the hand-off Liberty views carries the 5% derate, every
-exception that reaches a port arc is handed over in the integration
-constraints, and `make check-views` shows that the views agree with the
-routed levels in every mode and corner and that their pin sets match
-(`runs/view-correlation-1.rst`).
+Closed in release 1.1: both levels are built again from the frozen RTL with
+a tenth of the hold cells (the scan chains are stitched again along the
+clock tree and hold repair pads only the ends that miss its margin), without
+the router's own crosstalk cures, with every top port buffered at its pin,
+and with a slice outline derived again from the recovered area. The hand-off
+views agree with the routed levels within 1 ps with and without driving
+cells, and `checks/view_limits.txt` keeps no row.
 
 Known limits:
 
-- Four mutants of the sign-off draws survive the command's mutant check
-  (slice 104, top 3, 96 and 106). Slice 104 and top 106 are proven
-  equivalent by the equivalence checker (`make equiv-mutants`) and top 3 by
-  a miter in SymbiYosys (`make prove-top-3`, in CI), each on the smallest
-  module that holds what the fault reaches. Top 96 needs the whole top, is
-  argued in the review table and passed the bench with the fault applied by
-  hand at one of its uses, but is not proven.
-- The context-table check in `+test=bist` times its `scan_mode` pulses from
-  the fall of `ing0_ready`, with a launch delay found on the frozen RTL,
-  because the register port shows no March element. Moves of the BIST start
-  sequence by most amounts fail the run, but a few (listed in the review
-  table) would leave the check blind.
-- The top's hold slack is 7.0 ps at FF, on an ingress tag input whose skid
-  register is clocked 20 ps ahead of the west column by design.
+- Workload power at SS rose in the slice, from 48.2 to 49.2 mW, while the
+  top's own power fell from 18.5 to 17.8 mW; the block went from 404.4 to
+  411.1 mW (estimates, by the sign-off power check). The chains ordered along
+  the clock tree add 37.5 mm of scan wire to the slice (402.7 to 440.2 mm),
+  which hangs on the flops' outputs, and the slice's register and clock tree
+  power rose by 0.7 and 0.5 mW. This target is open: no change in this
+  release aimed at it, and no order of the chains was judged by its power.
+- Hold slack is thinner than in release 1.0.1, since hold repair now pads
+  only the ends that miss its margin: +2.4 ps at FF in the slice and
+  +1.4 ps at the top in sign-off, +5.1 ps in flat timing.
+- The 148 decoder port buffers stand 24 to 26 um from their pins, at the
+  edge of the placement region that holds the decoder FIFOs at the east end
+  of the spine, which keeps other cells out. Every other port net is at
+  most 10 um long (median 5.3 um), and the view check reads all of them
+  within 0.25 ps.
+- The ingress ports keep about 900 hold cells at the top. Their minimum
+  input delay of 0 counts from the mean register's early arrival, while the
+  skid registers take the late one with the 5% derate on some 300 ps of
+  unshared clock path, and sign-off reads them 17.6 ps worse at FF than the
+  flow's ECO. Both ends are fixed by the port budget and the port-skew rule.
+- The long spine nets keep about 4,600 buffers, most of them from the
+  timing-driven placement's own repair, where the plan derives one repeater
+  per 183 um on M6. The nets were not given layers of their own.
+- `clk_reg` now enters a buffer at its pin, and its tree puts 165 to 210 ps
+  at SS between the pin and the register front end, in place of 77 to 98 ps
+  without a tree.
+- Survivor 96 of the top's mutant draw is argued equivalent but not proven,
+  and the context-table check in `+test=bist` has a few start sequences that
+  would leave it blind (listed in the review table).
 - The macro path figures, IR drop, power and the TT views rest on the
   typical-only SRAM models and are estimates. The SRAMs have no layout in the
   kit and are empty cells in the GDS.
-- Some port nets of the top (`scan_in`, `scan_en`, `slot_strobe`, the
-  register port and its clock, a few `ing*_tag` bits) run far inside before
-  their first cell. A driver into the view's lumped pin load is slower than
-  into those wires, so the views read these hold arcs optimistic by up to
-  9.5 ps with a BUFx4 driving the pin. The bounds stand in
-  `checks/view_limits.txt`, and the integration notes ask the SoC to keep
-  that margin. From the pins the views read them at most 0.21 ps
-  optimistic.
+- The slice views that the top's own flow and sign-off read keep the
+  writer's convention, with their delay arcs derated by the top's
+  constraints. Only the hand-off copies carry the derate in every arc.
 
 ## Using the repository
 
@@ -133,8 +145,9 @@ The test command, which CI runs, is
 
 It checks the design files and documents, runs the reference-model tests,
 the unit testbenches, the miter proof of top mutant 3, the sign-off
-command's lock, design, bench, coverage and mutant groups at both levels,
-the flow at full size through detailed routing at both levels, the
+command's lock, design, bench, coverage and mutant groups at both levels
+(side by side, and beside the flow, since they need no layout), the flow at
+full size through detailed routing at both levels, the
 floorplan and scan check, the simulation checks (unknown outputs after
 reset, latencies, BIST, scan shift), the equivalence proofs, the flat timing
 and layout checks, the check of the hand-off timing views against the
@@ -153,6 +166,7 @@ of the project's own checks that signoff/pending lists is counted open.
 | `make equiv-mutants` | the equivalence proofs of the surviving mutants (outside CI; fails while top 96 is unproven) |
 | `make prove-top-3` | the miter proof of top mutant 3 in SymbiYosys |
 | `make checks`, `make layout-checks` | the project's own simulation and layout checks |
+| `make cell-classes` | the cells that the back end added to both routed levels, sorted by cause, with their area and workload power (an analysis, not a check) |
 | `make signoff-function`, `make signoff-early` | the sign-off groups used while working |
 | `make signoff` | both levels from their sources to GDS, the sign-off command whole on the slice and then on the top, and the project's own checks, `make check-views` among them |
 
@@ -173,4 +187,5 @@ one runs, are described in `tools/README.rst`.
 - `doc/chain_map.rst`: the scan chain and BIST map for the test team (generated)
 - `model/README.rst`: the protocol models and what they found
 - `checks/README.rst`: the project's own checks
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/`: the table of runs and a record of each run that decided something,
+  among them the classification of the added cells and the back-end recovery
