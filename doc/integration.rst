@@ -271,7 +271,7 @@ hand-off constraints, in every mode at SS, FF and TT (an estimate), once
 from the pins and once with the driving cells of the constraints. On the
 layouts of release 1.1 no arc of either level reads more than 0.01 ps
 optimistic on the view from the pins, and with the driving cells no arc of
-the top reads more than 0.25 ps and none of the slice more than 0.54 ps,
+the top reads more than 0.26 ps and none of the slice more than 0.54 ps,
 all within the 1 ps tolerance (*Junagadh-SCB plan*, section "Timing view
 tolerance"). The check keeps no bound for any port. The bounds of the
 integration SDC make the view pessimistic on the resets and on the other
@@ -300,61 +300,59 @@ is inside the block. In ``shift`` mode the SoC drives both clock pins at
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run ``top-signoff-3``, its hand-off constraints and ``make check-clock``)
+   * - Figure (``top-route-10``, its hand-off constraints, ``make check-clock`` and ``make check-views``)
      - SS
      - FF
      - Limit
    * - mean ``clk_core`` arrival over the top's registers, from which
        the port budgets count
-     - 465.3 ps
-     - 296.7 ps
+     - 468.9 ps
+     - 299.7 ps
      -
-   * - mean ``clk_core`` arrival at the port registers
-     - 493.7 ps
-     - 351.0 ps
-     -
-   * - port registers, farthest from that mean
-     - 17.1 ps
-     - 12.4 ps
+   * - port registers, farthest from the mean of the port registers
+       (sign-off clock check; not run on release 1.1, release 1.0.1 in
+       brackets)
+     - (17.1 ps)
+     - (12.4 ps)
      - 35.7 ps
-   * - mean ``clk_reg`` arrival at the port registers
-     - 120.4 ps
-     - 73.3 ps
-     -
    * - ``clk_core`` from the clock pin to the registers behind the data
        ports, earliest to latest (mean), ``make check-views``
-     - 416.4 to 503.1 ps (458.7 ps)
-     - 264.9 to 321.2 ps (292.7 ps)
+     - 422.3 to 516.0 ps (471.2 ps)
+     - 275.1 to 335.5 ps (302.6 ps)
      -
    * - the same in the view's clock tree arcs
-     - 292.7 to 518.4 ps
-     - 205.3 to 341.5 ps
+     - 317.0 to 532.2 ps
+     - 219.6 to 353.1 ps
      -
    * - ``clk_reg`` from the clock pin to the registers behind the data
        ports (mean), ``make check-views``
-     - 76.6 to 97.7 ps (86.1 ps)
-     - 54.1 to 67.1 ps (59.9 ps)
+     - 165.3 to 209.7 ps (184.2 ps)
+     - 113.6 to 144.7 ps (124.8 ps)
      -
    * - the same in the view's clock tree arcs
-     - 76.6 to 100.8 ps
-     - 54.1 to 68.9 ps
+     - 165.3 to 228.4 ps
+     - 113.6 to 155.2 ps
      -
    * - trunk to the eight slice pins
-     - 311.9 to 321.9 ps
+     - 320.4 to 328.5 ps
      -
      - 400 ps
    * - latest flop or macro, flat
-     - 513.8 ps
+     - 526.7 ps
      -
      - 650 ps
    * - skew within a slice, flat
-     - 32.8 ps
+     - 24.9 ps
      -
      - 60 ps
    * - skew across levels, flat, worst slice
-     - 30.9 ps
+     - 21.4 ps
      -
      - 120 ps
+
+``clk_reg`` enters a buffer at its pin in release 1.1, and its tree puts
+165 to 210 ps at SS between the pin and the register front end, where
+release 1.0.1 had 77 to 98 ps with no tree behind the port net.
 
 Skew here is the spread of the late arrivals of the rising edge at SS, with
 the 5% derate, over the flops and macros of a slice, or over the top and
@@ -371,7 +369,7 @@ port registers at every corner.
 The Liberty views give every port arc from the clock pin, so they carry the
 insertion delay to the port registers. The port budgets count from the mean
 arrival over the top's registers, so the SoC clocks its own registers that
-face the block at the block's clock pin arrival plus that mean (465.3 ps at
+face the block at the block's clock pin arrival plus that mean (468.9 ps at
 SS), or checks its paths against the Liberty view, which needs no such
 assumption. The two instances are identical and have no path
 between them, so their clock pins only need the SoC's usual balance: with
@@ -511,8 +509,10 @@ The sign-off analysis takes the cell power from the activity of the
 workload run at SS, and each macro's power from its Liberty view (about
 3.9 mW each, above the specification's 3 mW per ``fakeram_256x64`` and 2 mW
 per ``fakeram7_128x64``). At the top each slice draws its own run's power
-(48.2 mW, ``slice-signoff-4``) at its supply pins, and the block draws
-404.4 mW in all (``top-signoff-3``). With the M8 straps at 10.8 um and the M7 straps
-over the slices at 5.4 um the top drops 1.72% at the slice pins, and a slice
-drops 0.54% inside. These figures rest on the typical-only SRAM models and
-are estimates.
+at its supply pins. In release 1.1 a slice draws 49.2 mW
+(``slice-signoff-5``) and drops 0.59% inside, and the top's own cells draw
+17.8 mW (record run of ``top-route-8``), so the block draws about 411 mW.
+The top's drop has not been analysed on the release 1.1 layout; in release
+1.0.1 (404.4 mW, ``top-signoff-3``), with the M8 straps at 10.8 um and the
+M7 straps over the slices at 5.4 um, it dropped 1.72% at the slice pins.
+These figures rest on the typical-only SRAM models and are estimates.

@@ -96,7 +96,7 @@ What changed in the layouts
      - setup +59.5 ps, hold +15.5 ps
      - 0
    * - timing views against the layout, worst optimism
-     - 0.25 ps with driving cells, 0.01 ps from the pins, no bound
+     - top 0.26 ps and slice 0.54 ps with driving cells, 0.01 ps from the pins, no bound
      - 9.47 ps within listed bounds
      - 1 ps
    * - workload power at SS: slice, the top's own, block
@@ -161,7 +161,7 @@ Known limits
 * The 148 decoder port buffers stand 24 to 26 um from their pins, at the
   west edge of the placement region that holds the decoder FIFOs at the east
   end of the spine, which keeps other cells out. The view check still reads
-  their arcs within 0.25 ps. Adding the buffers to that region's group
+  their arcs within 0.26 ps. Adding the buffers to that region's group
   would bring them to their pins.
 * Survivor 96 of the top's mutant draw is argued equivalent but not proven,
   and the context-table check of the BIST run has a few blind start

@@ -40,9 +40,26 @@ session ended before a whole run of the top on ``top-route-10``.
      - 19 minutes
    * - the project's own checks on the working build of ``slice-route-3``
        and ``top-route-10``
-     - OWN_CHECKS
-     -
+     - all pass: ``make check-flat`` (setup +18.5 ps at SS, hold +5.1 ps
+       at FF in every mode), ``check-clock``, ``check-macros``,
+       ``check-layout``, ``check-scan``, ``equiv-top`` and ``check-views``
+       (no arc more than 0.54 ps optimistic, 0.26 ps at the top, no bound);
+       ``check-xstate``, ``check-latency``, ``check-bist`` and
+       ``equiv-slice`` passed in a clean clone's CI run of a021615 on the
+       same RTL and slice layout
+     - 12 minutes
 
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of a021615 passed 24 of its 25 steps in
+34 minutes while a sign-off record run shared the machine. The one failure
+was the function groups, whose folder an aborted earlier start in the same
+clone had left with files of its own; ``make signoff-function`` on another
+fresh clone then passed at both levels in 10 minutes 49 seconds, the two
+levels side by side (25 minutes one after the other at d3dd402). CI now
+starts those groups beside the flow. CI was not timed alone.
 
 Gate-level time
 ---------------

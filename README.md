@@ -81,7 +81,7 @@ estimates.
 | Top DRC and LVS | no marker | not run on release 1.1 | pass | |
 | Hold cells, slice and top | at least halved | 196 and 969 | 5,587 and 5,808 | `make cell-classes` |
 | Slew and repair buffers, top | a third fewer | 7,892 | 12,325 | `make cell-classes` |
-| Timing views against the layout | 1 ps, no bound | 0.25 ps with driving cells, 0.01 ps from the pins | 9.47 ps within bounds | `make check-views` |
+| Timing views against the layout | 1 ps, no bound | top 0.26 ps and slice 0.54 ps with driving cells, 0.01 ps from the pins | 9.47 ps within bounds | `make check-views` |
 | Workload power at SS: slice, the top's own | falls or stays | 49.2 mW (rose), 17.8 mW (estimates) | 48.2 mW, 18.5 mW | `slice-signoff-5`, top record run of `top-route-8` |
 
 [^skew]: Skew is the spread of the late arrivals of the rising `clk_core`
@@ -115,7 +115,7 @@ Known limits:
   edge of the placement region that holds the decoder FIFOs at the east end
   of the spine, which keeps other cells out. Every other port net is at
   most 10 um long (median 5.3 um), and the view check reads all of them
-  within 0.25 ps.
+  within 0.26 ps.
 - The ingress ports keep about 900 hold cells at the top. Their minimum
   input delay of 0 counts from the mean register's early arrival, while the
   skid registers take the late one with the 5% derate on some 300 ps of
