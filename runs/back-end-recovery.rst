@@ -24,7 +24,7 @@ Causes
   timing ECO's hold repair pads ends that already meet its margin. 1,493
   cells stood behind the ingress ports.
 * Top slew buffers. The router's noise cures put 7,949 buffers on spine nets
-  at global route (``RSZ-9972``), for crosstalk that no Liberty or SDC limit
+  at global route, for crosstalk that no Liberty or SDC limit
   asks for. 6,945 were left in the layout, 16.6% of the top's own workload
   power.
 * Slice scan enable. The flow timed ``scan_en`` at speed with half a period
