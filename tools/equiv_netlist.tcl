@@ -4,6 +4,11 @@ write_verilog $::env(EQUIV_NETLIST)
 # CHECKED COPY
 # The copy goes without the scan outputs, which the reference lacks.
 set block [ord::get_db_block]
+# The layout holds the port nets dont_touch. This copy is edited and never
+# saved, so the marks go first.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach port [$block getBTerms] {
   if {[regexp "^$::env(EQUIV_REMOVE)(\\\[\\d+\\\])?\$" [$port getName]]} {
     odb::dbBTerm_destroy $port
