@@ -100,11 +100,35 @@ foreach port [$block getBTerms] {
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   lappend port_cells $cell
+  # Detailed placement keeps every cell outside a region that is not in its
+  # group: the 148 decoder port buffers, whose pins face the egress region,
+  # were pushed out of it, 24 to 26 um from their pins.
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $cell
+      }
+    }
+  }
 }
 detailed_placement
 foreach cell $port_cells {
   $cell setPlacementStatus FIRM
 }
+# The port nets stay as drawn here: a repair that pads or buffers a port's
+# path does it behind the port buffer. The hold repair of top-route-11 put
+# a hold cell on rp_wdata[8]'s port net, 15 um from the pin, ahead of its
+# port buffer.
+set_dont_touch [get_nets [lmap cell $port_cells {
+  set pin_net ""
+  foreach term [$cell getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
+      set pin_net [$net getName]
+    }
+  }
+  set pin_net
+}]]
 puts "[llength $port_cells] port buffers at their pins"
 
 # GEOMETRY

@@ -29,16 +29,30 @@ foreach inst [$block getInsts] {
 # alone. Padding every end to 20 ps instead took 7,659 hold cells, and
 # slot_strobe and the decoder ready inputs, padded so, kept 7 ps of setup.
 set input_hold_margin 20
+
+# The ECO's setup repair aims at 20 ps, above the earlier stages' margin. At
+# 10 ps it stopped at 9.6 ps on a drain-buffer-to-arbiter path of 13 cells,
+# and the wires routed again left 7.5 ps in flat timing (top-route-11 and
+# -12), under half of release 1.0's flat +18.3 ps. At 20 ps it inserted 331
+# buffers for 122 and left 20.4 ps; at 25 ps its 420 buffers broke the cut of
+# a third in the slew and repair buffers.
+set eco_setup_margin 20
 set core_chain_inputs {}
 for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
   lappend core_chain_inputs [format "%s\[%d\]" $scan_in_port $chain]
 }
 set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$input_hold_margin}] \
   [get_ports [concat {ing*_valid ing*_llr* ing*_tag*} $core_chain_inputs]]
+# scan_en is timed against both clocks (the last chain runs on clk_reg).
+# Sign-off read its path to the reset synchronizer's scan enable 2.9 ps
+# short of hold at FF in shift (top-route-11), where the flow had met it.
+foreach clock {clk_core clk_reg} {
+  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$input_hold_margin}] -add_delay [get_ports scan_en]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 unset_dont_use $delay_cells
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin {*}$hold_repair_args
 set_dont_use $delay_cells
