@@ -34,7 +34,7 @@ help:
 	@echo "make place-top        the top flow through detailed placement"
 	@echo "make handoff          the hand-off views of both levels, checked by check-views"
 	@echo "make check-views      the hand-off timing views against the routed levels, and their pin sets"
-	@echo "make signoff          both levels through sign-off"
+	@echo "make signoff          both levels through sign-off (SIGNOFF_FLAGS=--release for the release bars)"
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
@@ -131,10 +131,12 @@ handoff: $(HANDOFF_VIEWS) flow/handoff_readme.py
 # Every level from its sources to GDS, then the command on each level, slice
 # first, and the project's own checks. Every part runs, and the exit code
 # tells whether all passed.
+# SIGNOFF_FLAGS=--release applies the command's release bars in the same run.
+SIGNOFF_FLAGS ?=
 signoff: final-slice views-slice final-top
 	status=0; \
-	signoff run signoff/scb_slice.toml -j 8 || status=1; \
-	signoff run signoff/scb_top.toml -j 8 || status=1; \
+	signoff run signoff/scb_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/scb_top.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks layout-checks check-views || status=1; \
 	exit $$status
 
