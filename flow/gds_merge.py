@@ -83,6 +83,9 @@ def main():
     # TOP HIERARCHY ONLY
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No write time in the library and cell headers, so that the same DEF
+    # always gives the same bytes.
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"wrote {args.out}: top cell {top.name}, {len(top.called_cells())} cells below it")
