@@ -198,6 +198,25 @@ Top trials and runs
      - 969
      - 7,892
      - 34,344
+     - decoder port buffers 24 to 26 um from their pins
+   * - ``top-route-11``: decoder port buffers in the egress region's group
+     - 7.5
+     - not counted
+     - not counted
+     - 34,408
+     - drain buffer to arbiter; ``scan_en`` hold at FF in sign-off
+   * - ``top-route-12``: port nets held as drawn, ``scan_en`` repaired for
+       hold 20 ps early
+     - 7.5
+     - 998
+     - 7,934
+     - 34,403
+     - drain buffer to arbiter, 7.5 ps in flat timing
+   * - ``top-route-13``: the ECO's setup repair aims at 20 ps
+     - 20.4
+     - 998
+     - 8,143
+     - 34,612
      -
 
 All setup figures here are the flow's own report after the timing ECO. The
@@ -231,6 +250,42 @@ same way (19 more cells). ``slot_strobe`` and the decoder ready inputs,
 treated so in one try, lost setup to 7.3 ps at SS and are left out. The release run of ``top-route-7`` left the
 ``clk_reg`` sinks on the port net, because the new pin buffer took none of
 its loads; the view check found it as a 64 fF clock pin.
+
+In ``top-route-10`` the 148 decoder port buffers stood 24 to 26 um from
+their pins. Their pins face the region that holds the decoder FIFOs at the
+east end of the spine, and detailed placement keeps every cell that is not
+in a region's group out of it, so the buffers were legalized at its west
+edge. ``top-route-11`` adds each port buffer whose pin lies in a region to
+that region's group. The decoder port nets then measured at most 6.5 um, but
+a hold cell of the ECO now sat on ``rp_wdata[8]``'s port net, 15 um from the
+pin, ahead of its port buffer. The placement after the tree moved, and the
+repairs that follow drew a new path from a drain buffer's ``read_select``
+to the arbiter's ``owner_select`` (13 cells, two of fanout 23 and 40), which
+the ECO's setup repair left at 9.6 ps against its 10 ps margin and which
+read 7.5 ps once its nets were routed again; ``top-route-10`` had the same
+endpoint at 28.0 ps. Sign-off's slack check read +16.1 ps of setup at SS and
+failed hold at FF in ``shift`` by 2.9 ps on ``scan_en`` into the reset
+synchronizer's scan enable: its reference register for the port budget is on
+an early leaf, as for the ingress and chain inputs.
+
+``top-route-12`` marks every port net dont_touch once its buffer is placed,
+so that a repair pads a port's path behind the port buffer, and takes
+``scan_en``'s minimum delay 20 ps early in the ECO against both clocks, as
+for the ingress and chain inputs. Every port net is then at most 7.2 um
+(median 4.9 um). Sign-off's slack check passed (+16.1 ps setup at SS, +1.7 ps
+hold at FF), but flat timing read the same arbiter path at +7.5 ps, under
+half of release 1.0's flat +18.3 ps.
+
+The ECO's setup repair was then tried on ``top-route-12``'s routed database
+at margins of 18, 20 and 25 ps, and with the area-for-period setting of the
+router's repair at 20 (its report said that further steps cost more area
+than they gained; the margin stayed at 10 ps, and the setting gave 8.0 ps).
+At 18 ps it inserted 306 buffers and left 13.2 ps, at 20 ps 331 buffers and
+20.4 ps, and at 25 ps 420 buffers and 29.7 ps, which took the slew and repair
+buffers to 8,232, over the cut of a third (at most 8,216). ``top-route-13``
+keeps 20 ps, in the ECO alone: 8,143 slew and repair buffers (7,363
+``rebuffer`` and 780 ``load_slew``), flat setup +24.1 ps at SS and hold
++5.2 ps at FF, and every port net at most 7.2 um.
 
 Not done
 --------

@@ -148,7 +148,13 @@ def read_power(folder):
     power = {}
     for row in read_tsv(table):
         power[re.sub(r"\\(.)", r"\1", row["instance"])] = float(row["total_w"])
-    total = json.loads(report.read_text())["figures"]["power_mw"]
+    data = json.loads(report.read_text())
+    total = data["figures"]["power_mw"]
+    # A hardened block counts with its own run's power, which the power table
+    # gives as zero: the check's figure of macro power holds it.
+    figures = data.get("checks", {}).get("power", {}).get("figures", {})
+    macro = figures.get("macro_power_mw", {}).get("value")
+    power["*blocks_mw"] = macro
     return power, total
 
 
@@ -334,9 +340,21 @@ def level_section(name, tsv_dir, layout, power_dir):
     if power is not None:
         headers += ["power mW", "power %"]
         blocks_mw = 1e3 * sum(power.get(cell["cell"], 0.0) for cell in cells if cell["group"] == "block")
-        lines += [f"Power shares are of the workload power that the sign-off power check gives the level, "
-                  f"{total_mw:,.1f} mW, of which its macros or blocks take {blocks_mw:,.1f} mW. "
-                  f"{unmatched:,} placed cells have no row in the power table.", ""]
+        if any(cell["group"] == "block" for cell in cells) and blocks_mw == 0.0:
+            if power.get("*blocks_mw") is None:
+                raise SystemExit(f"error: {power_dir}: blocks have no power in the table and the report "
+                                 "gives no macro power")
+            blocks_mw = power["*blocks_mw"]
+            own_mw = total_mw - blocks_mw
+            lines += [f"The sign-off power check gives the level {total_mw:,.1f} mW, of which its hardened "
+                      f"blocks take {blocks_mw:,.1f} mW from their own runs. Power shares are of the "
+                      f"level's own {own_mw:,.1f} mW. "
+                      f"{unmatched:,} placed cells have no row in the power table.", ""]
+            rows = [row[:-1] + [fmt(100 * float(row[-2].replace(',', '')) / own_mw, 2)] for row in rows]
+        else:
+            lines += [f"Power shares are of the workload power that the sign-off power check gives the level, "
+                      f"{total_mw:,.1f} mW, of which its macros or blocks take {blocks_mw:,.1f} mW. "
+                      f"{unmatched:,} placed cells have no row in the power table.", ""]
     elif power_dir == "-":
         lines += ["No power table was given for this level, so only area is shown.", ""]
     else:

@@ -17,16 +17,16 @@ scb_slice,wire_length_um,440189
 scb_top,bench_bist_cycles,2579
 scb_top,bench_ingress_words_per_cycle,4
 scb_top,bench_ingress_words_per_cycle_random,3.246
-scb_top,cell_area_um2,6547.72
+scb_top,cell_area_um2,6610.54
 scb_top,core_area_um2,242534
 scb_top,die_area_um2,252170
 scb_top,excepted_endpoints,25054
 scb_top,exceptions,21
-scb_top,hold_slack_ns,-0.010799
+scb_top,hold_slack_ns,0.002023
 scb_top,max_delays_ns,10.714
 scb_top,period_ns,0.714
-scb_top,power_mw,17.7632
-scb_top,setup_slack_ns,0.023451
+scb_top,power_mw,411.208
+scb_top,setup_slack_ns,0.024599
 scb_top,synth_cells,24678
 scb_top,timed_endpoints,89258
-scb_top,wire_length_um,754529
+scb_top,wire_length_um,756989
