@@ -4,7 +4,7 @@ Junagadh-SCB integration notes
 
 ``scb_top`` is a hardened block in ASAP7 with one supply pair (VDD, VSS), two
 clocks and 72 SRAM macros inside. The SoC places two of them. The die is
-814.266 x 309.69 um (252,170 um2, run ``top-route-10``) and holds eight
+814.266 x 309.69 um (252,170 um2, run ``top-route-13``) and holds eight
 slices of 189.162 x 126.90 um (24,004.7 um2, run ``slice-route-3``). The
 block's behaviour at its pins is given in
 *Junagadh-SCB interface*, and the derivation of the figures below in
@@ -63,10 +63,10 @@ at the registers of the level, through a reference pin inside the layout. The
 hand-off SDC adds that mean, taken at the file's corner from the routed level
 with extracted wires, to every input delay and takes it off every output
 delay. The delays then count from the clock edge at the clock port, which is
-why there is one file a corner. In the release layout (``top-route-10``,
+why there is one file a corner. In the release layout (``top-route-13``,
 ``slice-route-3``) the mean arrival of ``clk_core`` over the top's
-registers is 468.9 ps at SS and 299.7 ps at FF, that of ``clk_reg`` 194.6
-and 129.6 ps, and that of ``clk_core`` over the slice's registers 172.8 ps
+registers is 474.0 ps at SS and 303.1 ps at FF, that of ``clk_reg`` 197.5
+and 131.6 ps, and that of ``clk_core`` over the slice's registers 172.8 ps
 at SS.
 
 Pins
@@ -85,7 +85,7 @@ group the pin placer orders the pins to shorten the wires, so bits of one
 bus are interleaved with those of its neighbours. The pin order file of the
 hand-off (``scb_top_pins.txt``) gives every pin's edge, layer, position and
 order, and the table below summarizes it for the release layout
-(``top-route-10``).
+(``top-route-13``).
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,7 @@ hand-off constraints, in every mode at SS, FF and TT (an estimate), once
 from the pins and once with the driving cells of the constraints. On the
 layouts of release 1.1 no arc of either level reads more than 0.01 ps
 optimistic on the view from the pins, and with the driving cells no arc of
-the top reads more than 0.26 ps and none of the slice more than 0.54 ps,
+the top reads more than 0.14 ps and none of the slice more than 0.54 ps,
 all within the 1 ps tolerance (*Junagadh-SCB plan*, section "Timing view
 tolerance"). The check keeps no bound for any port. The bounds of the
 integration SDC make the view pessimistic on the resets and on the other
@@ -300,45 +300,45 @@ is inside the block. In ``shift`` mode the SoC drives both clock pins at
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (``top-route-10``, its hand-off constraints, ``make check-clock`` and ``make check-views``)
+   * - Figure (``top-route-13``, its hand-off constraints, ``make check-clock`` and ``make check-views``)
      - SS
      - FF
      - Limit
    * - mean ``clk_core`` arrival over the top's registers, from which
        the port budgets count
-     - 468.9 ps
-     - 299.7 ps
+     - 474.0 ps
+     - 303.1 ps
      -
    * - port registers, farthest from the mean of the port registers
-       (sign-off clock check; not run on release 1.1, release 1.0.1 in
+       (sign-off clock check, ``top-signoff-4``; release 1.0.1 in
        brackets)
-     - (17.1 ps)
-     - (12.4 ps)
+     - 27.2 ps (17.1 ps)
+     - 26.2 ps (12.4 ps)
      - 35.7 ps
    * - ``clk_core`` from the clock pin to the registers behind the data
        ports, earliest to latest (mean), ``make check-views``
-     - 422.3 to 516.0 ps (471.2 ps)
-     - 275.1 to 335.5 ps (302.6 ps)
+     - 422.7 to 518.9 ps (473.9 ps)
+     - 274.1 to 336.4 ps (304.1 ps)
      -
    * - the same in the view's clock tree arcs
-     - 317.0 to 532.2 ps
-     - 219.6 to 353.1 ps
+     - 319.9 to 534.7 ps
+     - 221.5 to 354.0 ps
      -
    * - ``clk_reg`` from the clock pin to the registers behind the data
        ports (mean), ``make check-views``
-     - 165.3 to 209.7 ps (184.2 ps)
-     - 113.6 to 144.7 ps (124.8 ps)
+     - 167.2 to 212.8 ps (187.0 ps)
+     - 115.2 to 147.8 ps (126.7 ps)
      -
    * - the same in the view's clock tree arcs
-     - 165.3 to 228.4 ps
-     - 113.6 to 155.2 ps
+     - 167.2 to 232.0 ps
+     - 115.2 to 159.1 ps
      -
    * - trunk to the eight slice pins
-     - 320.4 to 328.5 ps
+     - 324.4 to 330.5 ps
      -
      - 400 ps
    * - latest flop or macro, flat
-     - 526.7 ps
+     - 529.7 ps
      -
      - 650 ps
    * - skew within a slice, flat
@@ -346,12 +346,12 @@ is inside the block. In ``shift`` mode the SoC drives both clock pins at
      -
      - 60 ps
    * - skew across levels, flat, worst slice
-     - 21.4 ps
+     - 23.5 ps
      -
      - 120 ps
 
 ``clk_reg`` enters a buffer at its pin in release 1.1, and its tree puts
-165 to 210 ps at SS between the pin and the register front end, where
+167 to 213 ps at SS between the pin and the register front end, where
 release 1.0.1 had 77 to 98 ps with no tree behind the port net.
 
 Skew here is the spread of the late arrivals of the rising edge at SS, with
@@ -369,7 +369,7 @@ port registers at every corner.
 The Liberty views give every port arc from the clock pin, so they carry the
 insertion delay to the port registers. The port budgets count from the mean
 arrival over the top's registers, so the SoC clocks its own registers that
-face the block at the block's clock pin arrival plus that mean (468.9 ps at
+face the block at the block's clock pin arrival plus that mean (474.0 ps at
 SS), or checks its paths against the Liberty view, which needs no such
 assumption. The two instances are identical and have no path
 between them, so their clock pins only need the SoC's usual balance: with
@@ -510,9 +510,9 @@ workload run at SS, and each macro's power from its Liberty view (about
 3.9 mW each, above the specification's 3 mW per ``fakeram_256x64`` and 2 mW
 per ``fakeram7_128x64``). At the top each slice draws its own run's power
 at its supply pins. In release 1.1 a slice draws 49.2 mW
-(``slice-signoff-5``) and drops 0.59% inside, and the top's own cells draw
-17.8 mW (record run of ``top-route-8``), so the block draws about 411 mW.
-The top's drop has not been analysed on the release 1.1 layout; in release
-1.0.1 (404.4 mW, ``top-signoff-3``), with the M8 straps at 10.8 um and the
-M7 straps over the slices at 5.4 um, it dropped 1.72% at the slice pins.
+(``slice-signoff-6``) and drops 0.59% inside, and the top's own cells draw
+17.9 mW, so the block draws 411.2 mW (``top-signoff-4``). With the M8 straps
+at 10.8 um and the M7 straps over the slices at 5.4 um the top drops
+1.96% on VDD, worst at the supply pins of ``u_slice3``, and 1.34% on VSS
+(1.72% in release 1.0.1), close to its 2% share.
 These figures rest on the typical-only SRAM models and are estimates.

@@ -553,12 +553,12 @@ as built. Cells are counted without taps, fill and macros.
    * - top
      - 25,000
      - 24,678
-     - 34,344
-     - ``top-route-10``
+     - 34,612
+     - ``top-route-13``
    * - block, eight slices and the top
      - 281,000
      - 333,142
-     - 379,640
+     - 379,908
      -
 
 These are the layouts of release 1.1. The placement stage of the same builds
@@ -630,8 +630,8 @@ map is a flip-flop copy of base, length, hop mask, open and expire bits for
 
 Routing adds 4,604 cells to the slice. By their instance names the routed
 DEF holds 196 hold cells, 3,352 repair buffers, 939 clock buffers and 297
-port buffers. The top grows from 24,678 to 34,344: 7,107 repair buffers, 785
-slew buffers, 969 hold cells and 744 port buffers. In release 1.0.1 the slice
+port buffers. The top grows from 24,678 to 34,612: 7,363 repair buffers, 780
+slew buffers, 998 hold cells and 744 port buffers. In release 1.0.1 the slice
 gained 11,338 cells and the top 19,394.
 
 Lanes per slice is the sizing parameter, accepted from 4 to 8. We keep 8.
@@ -718,7 +718,12 @@ Port buffers
 Every top input drives one buffer and every top output is driven by one.
 The clock stage places each next to its pin, legalizes it on the nearest
 row and holds it there, so a port net is a few microns long and the
-hand-off view's lumped pin load is true of it. The south pins stand below
+hand-off view's lumped pin load is true of it. A buffer whose pin faces a
+placement region joins that region's group, since detailed placement keeps
+every other cell out of a region: the 148 decoder port buffers at the
+egress region had stood 24 to 26 um from their pins. The port nets are then
+held as drawn (dont_touch), so that a later repair pads or buffers a port's
+path behind its port buffer, never on the port net. The south pins stand below
 the south slices, so the top floorplan keeps a band of eight rows (2.16 um)
 between the core edge and the south slices for their buffers. ``clk_reg``
 enters through a buffer at its pin as well, which roots its tree. The port
@@ -731,14 +736,18 @@ Repair limits
 
 Repair keeps to the Liberty and SDC limits of slew, capacitance and fanout,
 and to setup and hold with the flow's margins (setup 5 ps in the slice and
-10 ps at the top, hold 10 ps in the slice and 5 ps at the top). The hold
+10 ps at the top, 20 ps in the top's timing ECO, hold 10 ps in the slice and
+5 ps at the top). The hold
 margins stay, since the slice repairs hold on placement and global-route
 estimates, and the routed slice reads a few picoseconds worse. Hold repair
 still sees every mode at SS and FF together, and pads only the ends that
 miss its margin. The top's timing ECO repairs the ingress and chain inputs
-with their minimum delay 20 ps earlier than the budget's 0, because sign-off
-read the ingress inputs 17.6 ps worse at FF than the ECO does (*Back-end
-recovery*).
+and ``scan_en`` with their minimum delay 20 ps earlier than the budget's 0,
+because sign-off read the ingress inputs 17.6 ps worse at FF than the ECO
+does (*Back-end recovery*). Its setup repair aims at 20 ps: at 10 ps it
+stopped short on a drain-buffer-to-arbiter path of 13 cells, which then read
+7.5 ps in flat timing once its nets were routed again, and at 25 ps its
+buffers broke the cut of a third in the top's slew and repair buffers.
 
 Repeaters on long spine nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -912,7 +921,7 @@ and the spine cells' own wiring, and M6 carries straps, so we count 25% of M2,
 The wires then need 1,181 / 28.8 = 41 um. We plan 45 um, which the floorplan
 rounds up to 167 rows (45.09 um) and which leaves about 9% of the through
 tracks free. The spine cells (24,678 cells as synthesized,
-6,570 um2 as routed in ``top-route-10``) fill a sixth of the band of
+6,611 um2 as routed in ``top-route-13``) fill a sixth of the band of
 805.63 x 45.09 um, so the wires, not the cells, set the height.
 
 Die
@@ -936,7 +945,7 @@ slice must stand on the site grid (0.054 um) and on the M5 tracks of its pins
 * height: 4.32 + 2.16 + 2 H + 45.09 + 4.32 = 309.69 um
 
 The die is 814.266 x 309.69 um, 252,170 um2, as the top floorplan writes it
-(``floorplan.txt``) and as the DEF of ``top-route-10`` gives it, and
+(``floorplan.txt``) and as the DEF of ``top-route-13`` gives it, and
 ``make check-layout`` measures channels of 10.42 um. Release 1.0.1 had
 823.014 x 310.77 um, 255,768 um2. The specification's outline limit for the
 top, a sign-off goal fixed at the RTL freeze, is 261,000 um2, which leaves
@@ -979,8 +988,8 @@ macro, late at SS with the 5% derate. We split it at the slice clock pin:
 The shares add to 650 ps. Both are late arrivals with the derate included,
 so no further derate is added to their sum. The spine registers are balanced
 to the slice registers beside them, so the top's own flops land among the
-slice registers (487.5 to 526.7 ps in the final stage report of
-``top-route-10``) and need no share of their own.
+slice registers (487.7 to 529.7 ps in the final stage report of
+``top-route-13``) and need no share of their own.
 
 The first estimate put the farthest slice clock pin about 800 um of trunk
 from the southwest corner, about 380 ps with RVT buffers and 330 ps with LVT
@@ -1008,23 +1017,23 @@ trunk at the top*).
      - Budget
      - Source
    * - top share, eight slice clock pins
-     - 320.4 to 328.5 ps
+     - 324.4 to 330.5 ps
      - 400 ps
-     - ``top-route-10``
+     - ``top-route-13``
    * - slice share, slice alone
      - 199.3 ps
      - 250 ps
      - ``slice-route-3``
    * - sum of the shares
-     - 527.8 ps
+     - 529.8 ps
      - 650 ps
      -
    * - flat, latest slice flop
-     - 514.6 ps
+     - 516.6 ps
      - 650 ps
      - ``make check-clock``
    * - flat, latest flop (an ingress skid register of the spine)
-     - 526.7 ps
+     - 529.7 ps
      - 650 ps
      - ``make check-clock``
 

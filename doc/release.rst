@@ -8,8 +8,8 @@ carries no tags.
 Release 1.1
 ===========
 
-Release 1.1 is a candidate and not yet signed off (see "Sign-off" below).
-It recovers most of the cells that the back end added to both
+Release 1.1 is commit 7de4cd7, signed off at both levels (see "Sign-off"
+below). It recovers most of the cells that the back end added to both
 levels, at their cause, and buffers every port of the top at its pin. The
 RTL is the one frozen at commit cec4781, and every target of the
 specification is the same. The cells were classified before anything was
@@ -35,7 +35,15 @@ What changed in the layouts
   next to its pin. The south pins' buffers stand in a band of eight rows
   between the core edge and the south slices, and ``clk_reg`` enters the
   root buffer of its tree at its pin. The port buffers are
-  regular-threshold ``BUFx2`` at both levels.
+  regular-threshold ``BUFx2`` at both levels. A port buffer whose pin faces
+  a placement region joins it, so the decoder port buffers stand at their
+  pins inside the decoder FIFOs' region, and the port nets are held as
+  drawn, so that no repair pads a port net ahead of its buffer.
+* The top's timing ECO repairs ``scan_en`` for hold with its minimum delay
+  20 ps early, like the ingress and chain inputs, and aims its setup repair
+  at 20 ps.
+* GDS files carry no write times, so the same DEF always gives the same
+  bytes.
 * The slice outline is derived again from the recovered area at 63%
   utilization, and the top's floorplan follows the smaller slices.
 
@@ -52,15 +60,15 @@ What changed in the layouts
      - 37,898 and 49,236
      -
    * - cells of the top, synthesized and routed
-     - 24,678 and 34,344
+     - 24,678 and 34,612
      - 24,627 and 44,021
      -
    * - hold cells, slice and top
-     - 196 and 969
+     - 196 and 998
      - 5,587 and 5,808
      - at least halved
    * - slew and repair buffers at the top
-     - 7,892
+     - 8,143 (-33.9%)
      - 12,325
      - a third fewer
    * - slice outline
@@ -80,15 +88,15 @@ What changed in the layouts
      - +22.9 ps at SS, +8.4 ps at FF
      - 0
    * - top setup and hold, every mode
-     - +25.7 ps at SS, +1.4 ps at FF (slack check only)
+     - +24.6 ps at SS, +2.0 ps at FF
      - +29.0 ps at SS, +7.0 ps at FF
      - 0
    * - flat setup and hold across both levels
-     - +18.5 ps at SS, +5.1 ps at FF
+     - +24.1 ps at SS, +5.2 ps at FF
      - +18.3 ps at SS, +8.5 ps at FF
      - 0
    * - clock insertion, flat; skew within a slice and across levels
-     - 526.7 ps; 24.9 ps and 21.4 ps
+     - 529.7 ps; 24.9 ps and 23.5 ps
      - 513.8 ps; 32.8 ps and 30.9 ps
      - 650 ps; 60 and 120 ps
    * - macro paths, 72 macros (estimates)
@@ -96,11 +104,11 @@ What changed in the layouts
      - setup +59.5 ps, hold +15.5 ps
      - 0
    * - timing views against the layout, worst optimism
-     - top 0.26 ps and slice 0.54 ps with driving cells, 0.01 ps from the pins, no bound
+     - top 0.14 ps and slice 0.54 ps with driving cells, 0.01 ps from the pins, no bound
      - 9.47 ps within listed bounds
      - 1 ps
    * - workload power at SS: slice, the top's own, block
-     - 49.2 mW, 17.8 mW, 411.1 mW (the block from the two levels' runs)
+     - 49.2 mW, 17.9 mW, 411.2 mW
      - 48.2 mW, 18.5 mW, 404.4 mW
      - falls or stays
 
@@ -112,7 +120,8 @@ What the SoC sees differently
   the south row moves up 2.16 um for the pin band.
 * Pins keep their edges, layers and order. Their positions follow the new
   outline (*Junagadh-SCB integration notes*, section "Pins").
-* Every port net is a few microns long, so the hand-off views agree with
+* Every port net is a few microns long (median 4.9 um, longest 7.2 um), so
+  the hand-off views agree with
   the layout at the pins with or without a driving cell. The SoC keeps no
   hold margin of its own on the port nets that release 1.0.1 listed.
 * ``clk_reg`` now drives one buffer: its pin capacitance is that of the
@@ -125,19 +134,26 @@ What the SoC sees differently
 Sign-off
 --------
 
-Release 1.1 is not yet signed off, and release 1.0.1 (commit ae6c844)
-remains the signed-off release. The sign-off command ran whole on the slice
-from a fresh clone of commit 45b5b33 with an empty build folder and ended in
-SIGNOFF PASS (``slice-signoff-5``, 28 checks). The top's slack check passes
-on ``top-route-10`` in every mode and corner, but the top has not had its
-whole run on that layout, and the release bars were not run (*Release 1.1
-candidate run* in ``runs/``). The slice's gate-level sweep test took 1,170
-to 1,186 s of the command's 1,200 s, so its configuration now doubles the
-time-outs.
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+7de4cd7 with an empty build folder and nothing else running on the machine.
+It built both levels from their sources to GDS, ran the sign-off command
+whole with its release bars on the slice and then on the top, and ran the
+project's own checks. Both levels ended in SIGNOFF PASS (``slice-signoff-6``
+and ``top-signoff-4``), every own check passed, ``check-views`` among them,
+and ``signoff/pending`` is empty (*Release 1.1 run* in ``runs/``). The
+top's static IR drop is 1.96% on VDD and 1.34% on VSS (estimates), and DRC and LVS are clean at
+both levels. The slice's gate-level sweep test took 1,099 to 1,144 s of the
+command's 1,200 s on a quiet machine in the release run, and up to 1,186 s
+on a shared one, so its configuration doubles the time-outs
+(``patience = 2``).
 
 Known limits
 ------------
 
+* The top's static IR drop is 1.96% on VDD (an estimate), worst at the
+  supply pins of ``u_slice3``, within its 2% share by 0.04 points; release
+  1.0.1 read 1.72%. The grid keeps the pitches of release 1.0.1, and the
+  rise was not analysed further.
 * The ingress ports keep about 900 hold cells at the top. Their minimum
   input delay of 0 counts from the mean register's early arrival, while the
   skid registers take the late arrival with the 5% derates on some 300 ps of
@@ -152,17 +168,17 @@ Known limits
 * Hold slack is thinner than in release 1.0.1, since repair now pads only
   the ends that miss its margin: +2.4 ps at FF in the slice (``scan_in[5]``
   into the first flop of its chain, which the tree walk makes the flop with
-  the latest clock), +1.4 ps at the top, and +5.1 ps in flat timing.
+  the latest clock), +2.0 ps at the top, and +5.2 ps in flat timing.
+* The top's slew and repair buffers fell by 33.9%, just over the third that
+  was asked, because the timing ECO's setup repair aims at 20 ps and adds
+  331 buffers. At its earlier 10 ps a drain-buffer-to-arbiter path read
+  7.5 ps in flat timing, under half of release 1.0's +18.3 ps.
 * Workload power at SS rose in the slice from 48.2 to 49.2 mW (estimates).
   The chains ordered along the clock tree add 37.5 mm of scan wire, which
   hangs on the flops' outputs, and the slice's clock tree takes 0.5 mW
-  more. The top's own power fell from 18.5 to 17.8 mW, and the block, from
-  both levels' runs, rose from 404.4 to 411.1 mW. This target is open.
-* The 148 decoder port buffers stand 24 to 26 um from their pins, at the
-  west edge of the placement region that holds the decoder FIFOs at the east
-  end of the spine, which keeps other cells out. The view check still reads
-  their arcs within 0.26 ps. Adding the buffers to that region's group
-  would bring them to their pins.
+  more. The top's own power fell from 18.5 to 17.9 mW, and the block rose
+  from 404.4 to 411.2 mW. This target is open: no change in this release
+  aimed at it.
 * Survivor 96 of the top's mutant draw is argued equivalent but not proven,
   and the context-table check of the BIST run has a few blind start
   sequences, as in release 1.0.1.

@@ -1,54 +1,99 @@
-Release 1.1 candidate run
-=========================
+Release 1.1 run
+===============
 
-The release run of 1.1 was started on a fresh clone of commit 45b5b33 in a
-folder of its own, with an empty build folder and nothing else running on
-the machine for its first 70 minutes: the repository's own files and the
-installed tools, with nothing copied from another checkout. It built both
-levels and ran the sign-off command whole on the slice. The slice's record
-figures had been renewed before on the working build of the same layout
-(``signoff run ... --only placement,size,slack,exceptions,routing,power
---record``), since release 1.1 moved them by more than 2%.
-
-The top's record run on ``top-route-8`` failed hold at FF on the ingress
-inputs, which ``top-route-9`` and ``top-route-10`` mended in the timing ECO
-(*Back-end recovery*). The top's whole run and the project's own checks of
-the release run were therefore left out of the clone, and the top was
-judged on the working build with the sign-off command's slack check. The
-session ended before a whole run of the top on ``top-route-10``.
+Release 1.1 is commit 7de4cd7. Its release run was ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of that commit in a folder of its
+own, with an empty build folder and nothing else running on the machine: the
+repository's own files and the installed tools, with nothing copied from
+another checkout. It built both levels from their sources to GDS, ran the
+sign-off command whole with its release bars on the slice and then on the
+top, and ran the project's own checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 34 30
+   :widths: 36 40 24
 
    * - Step
      - Result
      - Time
-   * - ``make final-slice views-slice final-top`` in the clone
-     - both levels to GDS; the routed DEFs and netlists equal those of the
-       working build byte for byte
-     - 576 s
-   * - ``signoff run signoff/scb_slice.toml -j 8`` in the clone
-     - SIGNOFF PASS, 28 checks passed (``slice-signoff-5``): setup +34.8 ps
-       at SS, hold +2.4 ps at FF, IR 0.59% (estimate), power 49.2 mW
-       (estimate), DRC and LVS clean, record within 2%
-     - 101 minutes
-   * - ``signoff run signoff/scb_top.toml --only slack`` on the working
-       build of ``top-route-10`` (``top-check-10``)
-     - slack passes in every mode and corner: setup +25.7 ps at SS, hold
-       +1.4 ps at FF (``func``, ``mbist`` and ``shift``)
-     - 19 minutes
-   * - the project's own checks on the working build of ``slice-route-3``
-       and ``top-route-10``
-     - all pass: ``make check-flat`` (setup +18.5 ps at SS, hold +5.1 ps
-       at FF in every mode), ``check-clock``, ``check-macros``,
-       ``check-layout``, ``check-scan``, ``equiv-top`` and ``check-views``
-       (no arc more than 0.54 ps optimistic, 0.26 ps at the top, no bound);
-       ``check-xstate``, ``check-latency``, ``check-bist`` and
-       ``equiv-slice`` passed in a clean clone's CI run of a021615 on the
-       same RTL and slice layout
-     - 12 minutes
+   * - both levels to GDS and the slice's views
+     - both levels to GDS; the routed DEFs equal those of the working build byte for byte
+     - 594 s
+   * - ``signoff run signoff/scb_slice.toml -j 8 --release``
+     - SIGNOFF PASS with the release bars, 28 checks passed (``slice-signoff-6``): setup +34.8 ps at SS, hold +2.4 ps at FF, IR 0.59%, power 49.2 mW (estimates), DRC and LVS clean, 17 record figures within 2%
+     - 89 minutes
+   * - ``signoff run signoff/scb_top.toml -j 8 --release``
+     - SIGNOFF PASS with the release bars, 29 checks passed (``top-signoff-4``): setup +24.6 ps at SS, hold +2.0 ps at FF, port skew 27.2 ps at SS against 35.7 ps, IR 1.96% on VDD, power 411.2 mW (estimates), DRC (509 of 2,542 windows) and LVS clean, the level check on the slice's run, 18 record figures within 2%
+     - 96 minutes
+   * - ``make -k checks layout-checks check-views``
+     - every check passed (641 figure lines, none failed): the simulation checks, scan shift through every chain on the routed netlists, flat timing (+24.1 ps setup at SS, +5.2 ps hold at FF), clock, macro and layout checks, and ``check-views`` with no bound
+     - 11 minutes
 
+The whole command took 12,241 s (3 hours 24 minutes) and ended with exit 0.
+
+Excerpt of the command's output in the release run (the slice's verdict,
+then some of the top's checks and its verdict; both reports record the
+release bars as applied):
+
+.. code-block:: text
+
+   SIGNOFF PASS scb_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  lvs          7 of 7 items passed, 1524 s
+   PASS  slack        54 of 54 items passed, 1806 s
+   PASS  ir           2 of 2 items passed, 3376 s
+   PASS  clocks       24 of 24 items passed, 3599 s
+   PASS  drc          3 of 3 items passed, 5618 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clone stood in a folder with no copy of the locked files beside it, so
+the lock check of that run had nothing to compare (N/A). ``signoff run
+signoff/scb_slice.toml --only lock`` and the same for the top, run in the
+working checkout of the release commit, whose bench, cases and limits are
+those of the clone, passed at both levels.
+
+Record figures
+--------------
+
+The release bars compare each level's main figures with
+``runs/signoff.csv``. The slice's were written on its layout of this
+release before the candidate run (``signoff run ... --only
+placement,size,slack,exceptions,routing,power --record`` on the working
+build). The top's were written on ``top-route-13`` by the same kind of run
+(``top-record-13``), with each slice counted at the 49.17 mW of the slice's
+whole run of the candidate (``slice-signoff-5``), whose DEF equals this
+release's slice (the release writes its GDS without write times, so the
+bytes of the GDS differ). Before it the top's record held the figures of a
+record run on ``top-route-8``, whose slack check had failed and whose power
+counted the slices from their Liberty views.
+
+Gate-level time
+---------------
+
+In the release run, on a quiet machine, the slice's gate-level sweep test
+took 1,099 to 1,144 s of walltime on the routed netlist, from three random
+starts and from all ones (177 to 226 s on the synthesized netlist), with the
+command's other gate-level tests side by side. That is 95% of the command's
+time-out of 1,200 s. In the candidate run on a shared machine it took 1,170
+to 1,186 s, and in the run of release 1.0.1 the run from all ones passed the
+limit. The bench is locked and stays whole, so ``signoff/scb_slice.toml``
+keeps ``patience = 2``, which doubles the time-outs; the release run passed
+with it.
+
+Candidate run
+-------------
+
+Before the release commit, a fresh clone of commit 45b5b33 built both
+levels in 576 s with routed DEFs and netlists equal to the working build,
+and the sign-off command's whole run on the slice ended in SIGNOFF PASS
+(``slice-signoff-5``, 28 checks, 101 minutes). The top's record run on
+``top-route-8`` had failed hold at FF on the ingress inputs, which
+``top-route-9`` and ``top-route-10`` mended, and the top was then judged by
+the command's slack check on ``top-route-10`` (``top-check-10``: +25.7 ps of
+setup at SS and +1.4 ps of hold at FF). Release 1.1 then moved the decoder
+port buffers to their pins (``top-route-11`` to ``top-route-13``, *Back-end
+recovery*), which the release run's top layout is.
 
 Continuous integration
 ----------------------
@@ -59,20 +104,8 @@ was the function groups, whose folder an aborted earlier start in the same
 clone had left with files of its own; ``make signoff-function`` on another
 fresh clone then passed at both levels in 10 minutes 49 seconds, the two
 levels side by side (25 minutes one after the other at d3dd402). CI now
-starts those groups beside the flow. CI was not timed alone.
-
-Gate-level time
----------------
-
-The slice's gate-level sweep test ran on the synthesized and the routed
-netlist, from three random starts and from all ones. On the routed netlist
-each of its four runs took 1,170 to 1,186 s of walltime against the
-command's time-out of 1,200 s, with eight tests side by side and, for their
-last 17 minutes, the top's slack check beside them. In the run of release
-1.0.1 on a shared machine the run from all ones had passed that limit. The
-bench is locked and stays whole, so ``signoff/scb_slice.toml`` now sets
-``patience = 2``, which doubles the time-outs; ``slice-signoff-5`` ran
-before that setting.
+starts those groups beside the flow. The stop of the candidate's last
+commit ran CI on a clean checkout and passed in 1,972 s (33 minutes).
 
 Before and after
 ----------------
@@ -83,7 +116,7 @@ Before and after
 
    * - Figure
      - Release 1.0.1 (``slice-signoff-4``)
-     - Release 1.1 (``slice-signoff-5``)
+     - Release 1.1 (``slice-signoff-6``)
    * - cells: synthesized, placed, routed
      - 37,898, 41,293, 49,236
      - 38,558, 41,415, 43,162
@@ -110,7 +143,7 @@ Before and after
      - +34.8 ps at SS, +2.4 ps at FF
    * - insertion in flat timing, skew within the slice
      - 504.9 ps, 32.8 ps
-     - 514.6 ps, 24.9 ps
+     - 516.6 ps, 24.9 ps
    * - static IR drop (estimate)
      - 0.54%
      - 0.59%
@@ -133,59 +166,53 @@ Before and after
 
    * - Figure
      - Release 1.0.1 (``top-signoff-3``)
-     - Release 1.1 (``top-route-10``)
+     - Release 1.1 (``top-route-13``, ``top-signoff-4``)
    * - cells: synthesized, placed, routed
      - 24,627, 31,026, 44,021
-     - 24,678, 32,425, 34,344
+     - 24,678, 32,425, 34,612
    * - hold cells
      - 5,808
-     - 969
+     - 998
    * - repair and slew buffers (``rebuffer``, ``load_slew``)
      - 4,558 and 7,767
-     - 7,107 and 785
+     - 7,363 and 780
    * - cell area
      - 7,303.0 um2
-     - 6,569.9 um2
+     - 6,610.5 um2
    * - die
      - 823.014 x 310.77 um, 255,768 um2
      - 814.266 x 309.69 um, 252,170 um2
    * - setup and hold, every mode (sign-off)
      - +29.0 ps at SS, +7.0 ps at FF
-     - +25.7 ps at SS, +1.4 ps at FF (``top-check-10``, slack only)
+     - +24.6 ps at SS, +2.0 ps at FF
    * - flat setup and hold across both levels
      - +18.3 ps at SS, +8.5 ps at FF
-     - +18.5 ps at SS, +5.1 ps at FF
+     - +24.1 ps at SS, +5.2 ps at FF
    * - insertion in flat timing, skew across levels
      - 513.8 ps, 30.9 ps
-     - 526.7 ps, 21.4 ps
+     - 529.7 ps, 23.5 ps
    * - static IR drop (estimate)
      - 1.72%
-     - not run
+     - 1.96% on VDD, 1.34% on VSS
    * - workload power at SS (estimate): with the slices, the top's own
      - 404.4 mW, 18.5 mW
-     - 411.1 mW from the two levels' runs, 17.8 mW (``top-route-8``)
+     - 411.2 mW, 17.9 mW
    * - the top's own power by group: clock, registers, logic
      - 5.55, 7.61, 5.32 mW
-     - 5.65, 7.75, 4.36 mW (``top-route-8``)
+     - 5.66, 7.75, 4.46 mW
    * - scan chains
      - 94 to 1,580 flops
      - 94 to 1,580 flops
    * - port nets, median and longest (routed)
      - 24.4 um, 145.0 um (``scan_in[11]``)
-     - 5.3 um, 26.1 um (``dec0_valid``)
+     - 4.9 um, 7.2 um (``rp_addr[9]``)
    * - wire
      - 791.4 mm
-     - 754.5 mm (``top-route-8``)
+     - 757.0 mm
 
 
 Not run
 -------
 
-* The top's whole sign-off run on ``top-route-10``, and so its IR drop,
-  DRC, LVS, gate-level tests, level check and record figures. The top's
-  record figures in ``runs/signoff.csv`` are those of its record run on
-  ``top-route-8``, whose slack check failed; that run counted the slices'
-  power from their Liberty views, not from the slice's whole run.
-* ``make signoff`` as one command, and the command's release bars
-  (``--release``) at both levels.
 * ``make equiv-mutants`` and ``make model``, whose inputs did not change.
+* ``make handoff`` on the release run's build.

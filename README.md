@@ -11,32 +11,32 @@ macros, memory BIST and full scan.
 
 ![Routed top](doc/figures/top_route.png)
 
-*The routed top from run `top-route-10`: the south row of slices in R0, the
+*The routed top from run `top-route-13`: the south row of slices in R0, the
 north row mirrored about the spine, the clock trunk's strip of rows along the
 west edge, the decoder FIFOs' region at the east end of the spine, and the
 register port, slot strobe and scan pins on the south edge, with their
 buffers in a band of rows below the south slices.*
 
-**Status: release 1.1 candidate, not yet signed off.** Both levels are
+**Status: release 1.1, signed off (commit `7de4cd7`).** Both levels are
 rebuilt from the frozen RTL with most of the back end's added cells
-recovered. From a fresh clone of commit `45b5b33` and an empty build folder,
-the sign-off command ran whole on the slice (`slice-signoff-5`) and ended in
-SIGNOFF PASS (28 checks). The top has not had its whole run on the release
-1.1 layout yet. Its slack check passes on `top-route-10` in every mode and
-corner (`top-check-10`, on the working build of the current commit), and
-its recorded figures in `runs/signoff.csv` stem from a record run on
-`top-route-8` whose slack check failed. The command's release bars were not
-run (`runs/release-1-1.rst`). Release 1.0.1 (commit `ae6c844`) therefore
-remains the signed-off release.
+recovered. From a fresh clone of commit `7de4cd7` and an empty build folder,
+with nothing else running on the machine, `make signoff
+SIGNOFF_FLAGS=--release` built both levels, ran the sign-off command whole
+with its release bars on the slice (`slice-signoff-6`) and on the top
+(`top-signoff-4`), and ran the project's own checks: both levels ended in
+SIGNOFF PASS, every own check passed, and `signoff/pending` is empty
+(`runs/release-1-1.rst`). Release 1.0.1 (commit `ae6c844`) is the release
+before it.
 
 Release 1.1 recovers most of the cells that the back end added to both
 levels, at their cause, and buffers every port of the top at its pin. The
-slice has 43,162 cells in place of 49,236 and the top 34,344 in place of
+slice has 43,162 cells in place of 49,236 and the top 34,612 in place of
 44,021. The classification of the added cells before and after is in
 `runs/cell-classes-1-0-1.rst` and `runs/cell-classes-1-1.rst`, the trials
 and decisions in `runs/back-end-recovery.rst`, and the release notes in
 `doc/release.rst`. Releases are named by their commit, since a clone carries
-no tags. Release 1.0 is commit `5e6c098` and release 1.0.1 commit `ae6c844`.
+no tags. Release 1.0 is commit `5e6c098`, release 1.0.1 commit `ae6c844` and
+release 1.1 commit `7de4cd7`.
 
 ## RTL freeze
 
@@ -51,7 +51,7 @@ commit message. The testbench and its data (`tb/`, `tb/unit/`,
 
 ## Targets and results
 
-Release 1.1 figures come from the layouts `slice-route-3` and `top-route-10`, the sign-off run `slice-signoff-5` of a fresh clone, the top's slack check `top-check-10`, and the project's own checks on the same layouts (records in `runs/`). Release 1.0.1 figures are those of its release runs. Figures that rest on the typical-only SRAM models are
+Release 1.1 figures come from the layouts `slice-route-3` and `top-route-13`, the sign-off runs `slice-signoff-6` and `top-signoff-4` of the release run, and the project's own checks in the same run (records in `runs/`). Release 1.0.1 figures are those of its release runs. Figures that rest on the typical-only SRAM models are
 estimates.
 
 | Target | Limit | Release 1.1 | Release 1.0.1 | Source |
@@ -61,28 +61,29 @@ estimates.
 | Ingress port to accumulator write | at most 12 cycles | 10 (9 for columns 0 and 1) | same | `make check-latency` |
 | Read to write-back | at most 5 cycles | 4, or 5 deferred | same | `make check-latency` |
 | March C- on all 72 macros | under 4,000 cycles | 2,579, all 72 pass | same | `make check-bist` |
-| Slice setup and hold, every mode, SS and FF | 0 | +34.8 ps, +2.4 ps | +22.9 ps, +8.4 ps | `slice-signoff-5` |
-| Top setup and hold, every mode, SS and FF | 0 | +25.7 ps, +1.4 ps | +29.0 ps, +7.0 ps | `top-check-10` |
-| Flat setup and hold across both levels | 0 | +18.5 ps at SS, +5.1 ps at FF | +18.3 ps, +8.5 ps | `make check-flat` |
-| Clock insertion, flat | at most 650 ps | 526.7 ps | 513.8 ps | `make check-clock` |
+| Slice setup and hold, every mode, SS and FF | 0 | +34.8 ps, +2.4 ps | +22.9 ps, +8.4 ps | `slice-signoff-6` |
+| Top setup and hold, every mode, SS and FF | 0 | +24.6 ps, +2.0 ps | +29.0 ps, +7.0 ps | `top-signoff-4` |
+| Flat setup and hold across both levels | 0 | +24.1 ps at SS, +5.2 ps at FF | +18.3 ps, +8.5 ps | `make check-flat` |
+| Clock insertion, flat | at most 650 ps | 529.7 ps | 513.8 ps | `make check-clock` |
 | Skew within a slice | at most 60 ps | 24.9 ps [^skew] | 32.8 ps | `make check-clock` |
-| Skew across levels | at most 120 ps | 21.4 ps [^skew] | 30.9 ps | `make check-clock` |
+| Skew across levels | at most 120 ps | 23.5 ps [^skew] | 30.9 ps | `make check-clock` |
 | Every functional macro path, 72 macros | 714 ps | setup +79.8 ps, hold +5.2 ps (estimates) | +59.5 ps, +15.5 ps | `make check-macros` |
-| Slice outline | at most 25,000 um2 | 189.162 x 126.90 um, 24,004.7 um2 | 24,602.6 um2 | `slice-signoff-5` |
-| Die | at most 261,000 um2 | 814.266 x 309.69 um, 252,170 um2 | 255,768 um2 | `top-route-10` |
+| Slice outline | at most 25,000 um2 | 189.162 x 126.90 um, 24,004.7 um2 | 24,602.6 um2 | `slice-signoff-6` |
+| Die | at most 261,000 um2 | 814.266 x 309.69 um, 252,170 um2 | 255,768 um2 | `top-signoff-4` |
 | Top channels | at most 12 um | 10.42 um | 10.31 um | `make check-layout` |
-| SLVT share | at most 28% | slice 9.9%, top 10.0% | 11.9%, 14.5% | `make check-layout` |
+| SLVT share | at most 28% | slice 9.9%, top 11.3% | 11.9%, 14.5% | `make check-layout` |
 | Slice utilization after repair | 62 to 64% | 63.1% | 63.0% | `make check-layout` |
-| Static IR drop, slice share | at most 1% | 0.59% (estimate) | 0.54% | `slice-signoff-5` |
-| Static IR drop, top share | at most 2% | not run on release 1.1 | 1.72% | |
+| Static IR drop, slice share | at most 1% | 0.59% (estimate) | 0.54% | `slice-signoff-6` |
+| Static IR drop, top share | at most 2% | 1.96% on VDD, 1.34% on VSS (estimates) | 1.72% | `top-signoff-4` |
 | Slice scan chains | at most 1,450 flops, within 10% | 10 chains of 1,432 to 1,433 | same | `make check-scan` |
 | Top scan chains | at most 1,600 flops | 94 to 1,580 | same | `make check-scan` |
-| Slice DRC and LVS | no marker | pass | pass | `slice-signoff-5` |
-| Top DRC and LVS | no marker | not run on release 1.1 | pass | |
-| Hold cells, slice and top | at least halved | 196 and 969 | 5,587 and 5,808 | `make cell-classes` |
-| Slew and repair buffers, top | a third fewer | 7,892 | 12,325 | `make cell-classes` |
-| Timing views against the layout | 1 ps, no bound | top 0.26 ps and slice 0.54 ps with driving cells, 0.01 ps from the pins | 9.47 ps within bounds | `make check-views` |
-| Workload power at SS: slice, the top's own | falls or stays | 49.2 mW (rose), 17.8 mW (estimates) | 48.2 mW, 18.5 mW | `slice-signoff-5`, top record run of `top-route-8` |
+| Slice DRC and LVS | no marker | pass | pass | `slice-signoff-6` |
+| Top DRC and LVS | no marker | pass | pass | `top-signoff-4` |
+| Hold cells, slice and top | at least halved | 196 and 998 | 5,587 and 5,808 | `make cell-classes` |
+| Slew and repair buffers, top | a third fewer | 8,143 (-33.9%) | 12,325 | `make cell-classes` |
+| Top port nets, pin to its buffer | a few microns | median 4.9 um, longest 7.2 um | median 24.4 um, longest 145.0 um | routed DEF of `top-route-13` |
+| Timing views against the layout | 1 ps, no bound | top 0.14 ps and slice 0.54 ps with driving cells, 0.01 ps from the pins | 9.47 ps within bounds | `make check-views` |
+| Workload power at SS: block, slice, the top's own | falls or stays | 411.2 mW (rose), 49.2 mW (rose), 17.9 mW (estimates) | 404.4 mW, 48.2 mW, 18.5 mW | `top-signoff-4`, `slice-signoff-6` |
 
 [^skew]: Skew is the spread of the late arrivals of the rising `clk_core`
 edge at SS, with the 5% derate, in flat timing of the routed design: within
@@ -92,7 +93,7 @@ registers on both sides of its ports (worst of the eight slices).
 ## Closed and open
 
 Closed in release 1.1: both levels are built again from the frozen RTL with
-a tenth of the hold cells (the scan chains are stitched again along the
+196 hold cells in the slice for 5,587 and 998 at the top for 5,808 (the scan chains are stitched again along the
 clock tree and hold repair pads only the ends that miss its margin), without
 the router's own crosstalk cures, with every top port buffered at its pin,
 and with a slice outline derived again from the recovered area. The hand-off
@@ -102,20 +103,23 @@ cells, and `checks/view_limits.txt` keeps no row.
 Known limits:
 
 - Workload power at SS rose in the slice, from 48.2 to 49.2 mW, while the
-  top's own power fell from 18.5 to 17.8 mW; the block went from 404.4 to
-  411.1 mW (estimates, by the sign-off power check). The chains ordered along
+  top's own power fell from 18.5 to 17.9 mW; the block went from 404.4 to
+  411.2 mW (estimates, by the sign-off power check). The chains ordered along
   the clock tree add 37.5 mm of scan wire to the slice (402.7 to 440.2 mm),
   which hangs on the flops' outputs, and the slice's register and clock tree
   power rose by 0.7 and 0.5 mW. This target is open: no change in this
   release aimed at it, and no order of the chains was judged by its power.
 - Hold slack is thinner than in release 1.0.1, since hold repair now pads
   only the ends that miss its margin: +2.4 ps at FF in the slice and
-  +1.4 ps at the top in sign-off, +5.1 ps in flat timing.
-- The 148 decoder port buffers stand 24 to 26 um from their pins, at the
-  edge of the placement region that holds the decoder FIFOs at the east end
-  of the spine, which keeps other cells out. Every other port net is at
-  most 10 um long (median 5.3 um), and the view check reads all of them
-  within 0.26 ps.
+  +2.0 ps at the top in sign-off, +5.2 ps in flat timing.
+- The top's slew and repair buffers fell by 33.9%, just over the third that
+  was asked: the timing ECO's setup repair aims at 20 ps and adds 331
+  buffers, since at its earlier 10 ps a drain-buffer-to-arbiter path read
+  7.5 ps in flat timing, under half of release 1.0's +18.3 ps.
+- The top's static IR drop is 1.96% on VDD (estimate), worst at the supply
+  pins of `u_slice3`, within its 2% share by 0.04 points; release 1.0.1 read
+  1.72%. The grid keeps the pitches of release 1.0.1, and the rise was not
+  analysed further.
 - The ingress ports keep about 900 hold cells at the top. Their minimum
   input delay of 0 counts from the mean register's early arrival, while the
   skid registers take the late one with the 5% derate on some 300 ps of
@@ -124,7 +128,7 @@ Known limits:
 - The long spine nets keep about 4,600 buffers, most of them from the
   timing-driven placement's own repair, where the plan derives one repeater
   per 183 um on M6. The nets were not given layers of their own.
-- `clk_reg` now enters a buffer at its pin, and its tree puts 165 to 210 ps
+- `clk_reg` now enters a buffer at its pin, and its tree puts 167 to 213 ps
   at SS between the pin and the register front end, in place of 77 to 98 ps
   without a tree.
 - Survivor 96 of the top's mutant draw is argued equivalent but not proven,
