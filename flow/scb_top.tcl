@@ -1,13 +1,19 @@
 # PARTITIONS
+# The slice's views come from its own build, or from FLOW_SLICE_BUILD for a
+# revision of the slice made by ECO.
 set slice_master scb_slice
+set slice_build build/slice
+if {[info exists ::env(FLOW_SLICE_BUILD)]} {
+  set slice_build $::env(FLOW_SLICE_BUILD)
+}
 set slice_corner SS
 if {[info exists ::env(FLOW_CORNER)]} {
   set slice_corner $::env(FLOW_CORNER)
 }
 set block_masters [list $slice_master]
 set block_views [dict create $slice_master [dict create \
-  lef build/slice/scb_slice.lef lib build/slice/scb_slice_$slice_corner.lib \
-  lib_SS build/slice/scb_slice_SS.lib lib_FF build/slice/scb_slice_FF.lib]]
+  lef $slice_build/scb_slice.lef lib $slice_build/scb_slice_$slice_corner.lib \
+  lib_SS $slice_build/scb_slice_SS.lib lib_FF $slice_build/scb_slice_FF.lib]]
 
 # FLOORPLAN
 # About 1,100 east-west wires cross the spine at its east end on M2, M4 and
@@ -123,7 +129,7 @@ set scan_balance 0.10
 set scan_not_last {*first_stage*}
 set scan_chain_end {lockup_*/D scan_out_gate_*/A}
 set scan_order_band 2.5             ;# ps of clock arrival at FF
-set slice_chain_record build/slice/scan_chains.txt
+set slice_chain_record $slice_build/scan_chains.txt
 
 # PLACEMENT
 set place_density 0.60

@@ -2,7 +2,7 @@
 # Clock tree path of the slice view at SS, interpolated at the given slew at
 # its clk_core pin.
 proc slice_view_latency {type {slew 20.0}} {
-  set stream [open build/slice/scb_slice_SS.lib]
+  set stream [open $::slice_build/scb_slice_SS.lib]
   set library [read $stream]
   close $stream
   set text [string range $library [string first {pin("clk_core")} $library] end]
@@ -28,7 +28,7 @@ proc slice_view_latency {type {slew 20.0}} {
 # Own latency of the slice at SS, min or max, as its routed run measured it
 # from its clock port.
 proc slice_own_latency {which} {
-  set stream [open build/slice/reports/final.rpt]
+  set stream [open $::slice_build/reports/final.rpt]
   set text [read $stream]
   close $stream
   if {![regexp -line "^clock_latency_${which}_SS_ps (\\S+)" $text all latency]} {
