@@ -9,6 +9,29 @@ port on its own clock, and a slot strobe advances the deadlines. Everything
 here is visible at the pins of ``scb_top``. Structure and sizes are in
 *Junagadh-SCB plan*.
 
+Revisions
+=========
+
+Two revisions of the block exist, and software tells them apart by ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Release
+     - ID
+     - Difference
+   * - 1.1
+     - 0x5CB0_0100
+     - the first revision
+   * - 1.2
+     - 0x5CB0_0101
+     - ECO 1 of release 1.1: a write to REFUSED_COUNT or to one of the five
+       slice counters clears that counter (see "Counter clear")
+
+Everything else, ports and timing included, is the same in both. Where this
+document does not name a revision, the text holds for both.
+
 Ports
 =====
 
@@ -345,9 +368,11 @@ Registers
 =========
 
 All registers are 32 bits at word addresses on ``rp_addr``. Access types are
-RO (writes ignored), RW, RW1C (writing 1 clears the bit) and W (the write
-starts an action, reads return status). Writes to RO registers are ignored
-without an error, and bits that no field names read 0.
+RO (writes ignored), RW, RW1C (writing 1 clears the bit), W (the write
+starts an action, reads return status) and WC (reads return the value, and a
+write with any data clears it). Writes to RO registers are ignored
+without an error, and bits that no field names read 0. A register with two
+access types has the first in release 1.1 and the second in release 1.2.
 
 Top registers
 -------------
@@ -364,8 +389,8 @@ Top registers
    * - 0x0000
      - ID
      - RO
-     - 0x5CB0_0100
-     - identity
+     - see fields
+     - identity, 0x5CB0_0100 in release 1.1 and 0x5CB0_0101 in release 1.2
    * - 0x0001
      - STATUS
      - RO
@@ -383,7 +408,7 @@ Top registers
      - sticky: [0] a slice refused a row write (see its SLICE_ERROR), [1] a slice access was refused during BIST, [2] a BIST start was refused, [3] undefined address
    * - 0x0004
      - REFUSED_COUNT
-     - RO
+     - RO, WC
      - 0
      - [15:0] saturating count of row writes refused by a slice, slice accesses refused during BIST, and refused BIST starts
    * - 0x0010
@@ -466,32 +491,113 @@ Register ``a`` of slice ``s`` is at top address ``0x1000 + 0x400 s + a``.
      - sticky: [0] ROW_BUSY, [1] ROW_FIELD, [2] ROW_LATE
    * - 0x102
      - DROP_CLOSED
-     - RO
+     - RO, WC
      - 0
      - words dropped as closed
    * - 0x103
      - DROP_OFFSET
-     - RO
+     - RO, WC
      - 0
      - words dropped for their offset
    * - 0x104
      - DROP_HOP
-     - RO
+     - RO, WC
      - 0
      - words dropped for their hop
    * - 0x105
      - DONE_COUNT
-     - RO
+     - RO, WC
      - 0
      - occasions completed by count
    * - 0x106
      - TIMEOUT_COUNT
-     - RO
+     - RO, WC
      - 0
      - occasions completed by timeout
 
 The five counters are 32-bit and saturate. Every other ``a`` below 0x400
-reads 0 and ignores writes without an error. A slice is idle when every row
+reads 0 and ignores writes without an error.
+
+Counter clear
+-------------
+
+In release 1.2 a write to REFUSED_COUNT or to one of the five slice counters
+clears that counter, whatever its data. No other register, and no other
+slice's counter, changes. Outside BIST the write completes on ``rp_`` as usual
+and sets no error bit.
+
+The clear takes effect at one rising edge of ``clk_core``, the clear edge,
+which lies after ``rp_req`` rises and before ``rp_ack`` rises for the write.
+For a slice counter it is the edge that ends the slice's decode cycle of the
+write, and for REFUSED_COUNT the edge that ends the core's decode cycle. Seen
+at the pins:
+
+* an event whose count was complete before ``rp_req`` rose is erased
+* an event caused after ``rp_ack`` rose, by a word taken at ingress, a strobe
+  or the end of BIST, is counted after the clear
+* an event caused between the two may fall on either side, and which side it
+  falls on is free
+
+A word taken at ingress reaches its drop counter within the slice pipeline's
+latency (see *Junagadh-SCB plan*, section "Slice word path"), later if it
+waits in the slice's input FIFO. A strobe's timeouts are counted over the
+rows as its scan passes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome in release 1.2
+   * - an event of the counter in the cycle that ends at the clear edge
+     - the event is counted after the clear, so the counter holds 1 after
+       the clear edge (and 0 with no such event). No event is lost or
+       counted twice.
+   * - an event of the counter one cycle earlier
+     - it was counted before the clear and is erased
+   * - an event of the counter one cycle later
+     - it is counted after the clear, on top of the 0 or 1 above
+   * - a refusal and a clear of REFUSED_COUNT
+     - they never fall in one cycle, since a refusal is counted in the cycle
+       after the decode of its own access and accesses are served one at a
+       time. Every refusal of an earlier access is counted before the clear,
+       also one whose carry into the count's high byte lands a cycle later.
+   * - a clear of a saturated counter
+     - the counter reads 0 (or 1, see above) and counts on from there
+   * - a clear of a slice counter while BIST is busy
+     - refused like every slice access: the counter keeps its value, and
+       ERROR[1] is set and REFUSED_COUNT counts the refusal
+   * - a clear of a slice counter while BIST ends
+     - BIST busy is sampled at the core's decode of the access. The clear is
+       either refused as above or served, and ERROR[1] with REFUSED_COUNT
+       tells which. Words that waited in the FIFOs during BIST are dropped as
+       closed after it ends, on either side of a clear that is served.
+   * - a clear of REFUSED_COUNT while BIST is busy
+     - cleared, since top registers answer as usual during BIST
+   * - a clear in the first cycle after ``rst_core_n`` ends
+     - it waits with ``rp_ack`` low until every slice is ready, as every
+       core-register access does, and is then served once. The counter is 0
+       after the reset, and events between ``ingN_ready`` rising and
+       ``rp_ack`` rising may fall on either side of the clear.
+   * - a clear in the first cycle after ``rst_reg_n`` ends
+     - served once as a new access, so the counter is cleared once. The
+       counters keep their values over a register reset until then.
+   * - a clear in progress when ``rst_reg_n`` asserts
+     - the core finishes an access that it has already taken, so the counter
+       may be cleared without an answer. A request that is still high, or
+       raised again, when the reset ends is a new access and clears the
+       counter again.
+   * - a clear in progress when ``rst_core_n`` asserts
+     - aborted as "Resets" describes, with REG_STATUS[2] set. The counter is 0
+       after the reset in either case.
+   * - a clear raised while ``rst_core_n`` is asserted
+     - it waits, and is then served once, as in the first row after the reset
+   * - a read of a counter just after its clear
+     - returns the events counted since the clear
+
+In release 1.1 the same writes are ignored without an error outside BIST, and
+refused as every slice access during BIST. Its counters return to zero only
+in a core reset. A slice is idle when every row
 is idle and its input FIFO and pipeline are empty.
 
 Context rows
@@ -621,7 +727,9 @@ During the reset ``rp_req`` is not seen and no new access is accepted.
 Traffic on the ingress, decoder and strobe ports goes on undisturbed, and the
 core registers keep their values. An access in progress when the reset
 asserts is finished by the core without an answer, and a write in progress may
-or may not have taken effect. The host is expected to drop ``rp_req`` during
+or may not have taken effect. An access that the core has not yet taken, such
+as one that waits for the slices after a core reset, is dropped without
+effect, because the reset lowers the request level that the core sees. The host is expected to drop ``rp_req`` during
 the reset. A request that is high when the reset ends is served as a new
 access, once, and never receives the done or data of the access before the
 reset.
@@ -684,7 +792,9 @@ Requests that meet
    * - row write to a row that is not idle
      - refused, ROW_BUSY
    * - any slice access during BIST
-     - refused, ERROR[1]
+     - refused, ERROR[1], so in release 1.2 a counter clear is refused too
+   * - counter clear and an event of that counter in one cycle (release 1.2)
+     - the event counts after the clear, see "Counter clear"
    * - BIST start during traffic or while busy
      - refused unless STATUS[4] is 1 and BIST is not busy, ERROR[2]
    * - register read of a row while an event updates it

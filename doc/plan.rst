@@ -1169,3 +1169,78 @@ typical-only SRAM models and are estimates.
 Lanes per slice is the sizing parameter, accepted from 4 to 8. We keep 8
 (see "Cells"). At 4 the banks would become ``fakeram7_256x32`` and slice
 throughput would halve.
+
+ECO 1
+=====
+
+Release 1.2 is release 1.1 with one functional ECO. Firmware that measures
+drop and completion rates over an interval must clear the counters without a
+core reset, which would drop the occasions in flight, and must tell the
+revised block from release 1.1. The behaviour is in *Junagadh-SCB
+interface*, section "Counter clear".
+
+Release 1.1 is frozen: its RTL, bench and scripts stay as they are, and
+``make`` still rebuilds its routed databases. The RTL change and the new
+tests are patches in ``eco/``, which ``make`` applies to a copy under
+``build/eco1``. The copy is synthesized by the base flow's script, and that
+netlist is the reference of the equivalence proofs. The ECO itself is a
+script on each level's release 1.1 routed database. It finds the registers
+and decode nets by name, adds gates next to them in free sites, and routes
+only the nets that it touched. No register is added, so the chains, the BIST
+map and the clock trees stay as they are.
+
+Logic
+-----
+
+Every register here has only an inverted output, so the decodes start from
+the QN nets.
+
+* Slice. A write decode of the request register (access, write and address
+  0x100 to 0x107) and one select for each of 0x102 to 0x106 give five
+  active-low clears. The request register holds the access for exactly one
+  cycle, and only in the slice that the core addressed, so a refused access
+  never reaches it. Each clear is buffered at the centre of its 34
+  registers. Bits 1 to 31 of a counter and both of its flags (low half full,
+  count full) take an AND2 on their D input. Bit 0 takes an AO21 whose third
+  input, a NOR3, loads the event of the clear's own cycle outside reset. The
+  event is the counter's increment as the RTL has it, the output of its
+  source register in the word path (``drop_closed``, ``drop_offset``,
+  ``drop_hop``) or the timeline (``done_pulse``, ``timeout_pulse``), taken
+  from that register's QN.
+* Top. The decode state of the core's access sequence, outside reset, at
+  address 0x0000 or 0x0004 gives, with the write bit, a read of ID and a
+  write of REFUSED_COUNT. The read-data register loads at the edge that ends
+  the decode state and holds through a multiplexer on its D input, so an OR2
+  there sets bit 0 of the ID. The write's buffered clear takes an AND2 on
+  the 16 count registers and the pending carry.
+
+Every register that the ECO gates is a plain scan flop whose D input is its
+functional input, stores its true value and is clocked without a clock gate.
+The script stops if one of them is not. The equivalence proofs against the
+patched RTL cover the rest: polarity, reset priority, the hold of the
+read-data register and the increment enables.
+
+Estimate
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Cells added
+     - Nets routed again
+   * - slice
+     - 197: 165 AND2 and 5 AO21 on D inputs, 5 NOR3 for the events of bit 0,
+       22 in the decode, selects and clear buffers
+     - about 390: the 170 split D nets, their 170 new halves, 27 new decode
+       and event nets, and about 20 fan-in nets that gain a pin (request
+       register, events, reset)
+   * - top
+     - 29: 17 AND2 and one OR2 on D inputs, 11 in the decode and the clear
+       buffer
+     - about 68: 18 split D nets, their 18 new halves, 11 new decode nets
+       and 21 fan-in nets that gain a pin (state, address, write, reset)
+
+No cell is moved or resized, and fill is removed and placed again around the
+new gates. The sign-off goals allow twice these figures.
