@@ -52,7 +52,7 @@ help:
 # command's function groups need no layout, so they run beside the flow from
 # the start, and their log is printed once the other steps are done.
 CI_BACKGROUND := signoff-function signoff-function-eco1
-CI_STEPS := design-check docs model-test vectors-check unit prove-top-3 place-slice final-slice views-slice place-top final-top eco1 check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top equiv-slice-eco1 equiv-top-eco1 check-flat check-clock check-macros check-layout check-views signoff-early
+CI_STEPS := design-check docs model-test vectors-check unit eco1-unit prove-top-3 place-slice final-slice views-slice place-top final-top eco1 check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top equiv-slice-eco1 equiv-top-eco1 check-flat check-clock check-macros check-layout check-views signoff-early
 
 define ci_judge
 if [ $$status -eq 0 ]; then \

@@ -112,3 +112,19 @@ $(ECO1_TOP)/route.png: $(ECO1_TOP)/final.def flow/picture.tcl
 	mv $(ECO1_TOP)/picture_route/place.png $@
 
 eco1-top: $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.gds
+
+# SLICE UNIT BENCH OF THE REVISION
+# The patched unit bench on the patched slice RTL. It checks the clear against
+# an event one cycle before, in and one cycle after the clear's own cycle.
+ECO1_UNIT_DIR = $(ECO1_DIR)/slice_unit
+
+.PHONY: eco1-unit
+
+eco1-unit: $(ECO1_SOURCES)/design.json
+	mkdir -p $(ECO1_UNIT_DIR)
+	verilator --binary --timing --assert -j 4 -Wno-fatal --top-module slice_tb -Mdir $(ECO1_UNIT_DIR)/obj \
+	  $$(cat $(ECO1_SLICE_FILES)) macros/fakeram_256x64.v macros/fakeram7_128x64.v \
+	  $(ECO1_SOURCES)/tb/unit/slice_tb.sv > $(ECO1_UNIT_DIR)/build.log 2>&1 || (tail -20 $(ECO1_UNIT_DIR)/build.log; exit 1)
+	$(ECO1_UNIT_DIR)/obj/Vslice_tb +period_ns=0.714 | tee $(ECO1_UNIT_DIR)/verilator.log
+	grep -qx 'BENCH PASS' $(ECO1_UNIT_DIR)/verilator.log
+	! grep -q 'BENCH FAIL' $(ECO1_UNIT_DIR)/verilator.log
