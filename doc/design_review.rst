@@ -223,6 +223,137 @@ yet, and planned means that the check exists but has not been run.
        slack 8.4 ps at FF (run ``slice-signoff-1``)
      - passes
 
+ECO 1 review
+============
+
+Before release 1.2, one reviewer who had no part in ECO 1 and who was given
+only the requirements, the interface and the ECO plan worked the meeting
+cases through the change: a clear against an event in the same cycle and one
+cycle either side, saturation, REFUSED_COUNT against a refusal and its late
+carry, BIST, both resets, any data, and the gate-level logic of the plan.
+The review came after the first draft of the ECO scripts and before the
+tests. It found no wrong behaviour in the logic and thirteen faults in the
+documents, listed as ECO-1 to ECO-13. Each fix is in *Junagadh-SCB interface*,
+section "Counter clear", or *Junagadh-SCB plan*, section "ECO 1". The bench
+runs named below are those of the patched bench, where the counter tests run
+ahead of ``+test=regport``; the equivalence proofs are ``make equiv-eco1``
+and the sign-off command's ``equiv`` and ``rtl`` checks on the ECO
+configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 25 26 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ECO-1
+     - The clear was tied to the slice's decode cycle, which the pins do not
+       show, so a check of a counter cleared in traffic could not be written
+       from the text.
+     - high
+     - The clear edge lies between ``rp_req`` rising and ``rp_ack`` rising.
+       Events complete before ``rp_req`` rose are erased, events caused after
+       ``rp_ack`` rose are kept, and the rest may fall either way. Rows for an
+       event one cycle before and one cycle after were added.
+     - ``+test=regport``: each counter cleared in traffic, its read-back held
+       between those bounds; the slice unit bench: the clear one cycle
+       before, in and after an event of each of the five counters
+     - passes
+   * - ECO-2
+     - A register reset while a clear is under way could clear the counter
+       twice, which "cleared once" did not allow.
+     - high
+     - A row states that the core finishes an access it took, and that a
+       request still high after the reset clears again.
+     - not driven by a test; the text follows the existing rule of
+       "Register domain"
+     - open
+   * - ECO-3
+     - "A clear during a core reset is aborted" read two ways: an access
+       already taken, or one raised during the reset.
+     - medium
+     - Two rows: aborted with REG_STATUS[2] if taken, and served once after
+       the reset if raised during it.
+     - ``+test=regport``: a clear as the first access after a core reset
+     - passes
+   * - ECO-4
+     - After a core reset, words taken before the clear's answer could fall on
+       either side of it, which the text did not say.
+     - medium
+     - The row names that window as free.
+     - ``+test=regport``: after the core reset the clear is answered first
+       and the words follow it
+     - passes
+   * - ECO-5
+     - A clear that meets the end of BIST had no stated outcome.
+     - medium
+     - BIST busy is sampled at the core's decode, and ERROR[1] with
+       REFUSED_COUNT tells whether the clear was refused.
+     - not driven by a test
+     - open
+   * - ECO-6
+     - "Ignored without an error" in release 1.1, and "sets no error bit",
+       contradicted the refusal during BIST.
+     - medium
+     - Both sentences are limited to outside BIST.
+     - ``+test=regport``: a clear during BIST sets ERROR[1], counts in
+       REFUSED_COUNT and leaves the counter
+     - passes
+   * - ECO-7
+     - An access waiting in the core for the slices when a register reset
+       came was not described.
+     - medium
+     - "Register domain" states that such an access is dropped without
+       effect.
+     - not driven by a test
+     - open
+   * - ECO-8
+     - The plan's top decode named no read or write term, so a read of
+       REFUSED_COUNT would have cleared it.
+     - medium
+     - The plan names the write bit. The script had it from the start.
+     - ``+test=regport``: REFUSED_COUNT read twice; equivalence proofs
+     - passes
+   * - ECO-9
+     - The OR2 on the ID bit is right only if the read-data register loads at
+       the end of the decode state and holds through its D input.
+     - medium
+     - The plan states both.
+     - ID read in every run; equivalence proofs
+     - passes
+   * - ECO-10
+     - An AND2 on D clears a register only in a cycle in which it is clocked,
+       and a clock gate would keep it.
+     - medium
+     - The script stops if a gated register is a clock gate's sink or not a
+       plain scan flop. It was seen to stop on a flop behind a clock gate.
+     - the script's check; equivalence proofs
+     - passes
+   * - ECO-11
+     - The event on bit 0 must be the counter's own increment.
+     - medium
+     - The plan names the five source registers.
+     - the slice unit bench; equivalence proofs
+     - passes
+   * - ECO-12
+     - The estimate's labels did not match the logic: 170 split D nets, not
+       175, and the NOR3 feed no D input.
+     - low
+     - Labels corrected; the totals stand.
+     - the frozen check's figures (197 cells, 393 nets)
+     - passes
+   * - ECO-13
+     - Wording: the revisions table read as if one write cleared every
+       counter, and the carry sentence was unclear.
+     - low
+     - Reworded.
+     - none needed
+     - passes
+
 Mutant survivors
 ================
 

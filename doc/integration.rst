@@ -10,6 +10,33 @@ block's behaviour at its pins is given in
 *Junagadh-SCB interface*, and the derivation of the figures below in
 *Junagadh-SCB plan*, section "Sizes and margins".
 
+Release 1.2
+===========
+
+Release 1.2 is ECO 1 of release 1.1, made on the routed databases of both
+levels. At the SoC it differs only in the following.
+
+* ID (0x0000) reads 0x5CB0_0101, against 0x5CB0_0100 in release 1.1.
+* A write with any data to REFUSED_COUNT (0x0004) or to a slice's
+  DROP_CLOSED, DROP_OFFSET, DROP_HOP, DONE_COUNT or TIMEOUT_COUNT (slice
+  registers 0x102 to 0x106) clears that counter, outside BIST. In release 1.1
+  such writes are ignored. The rules where a clear meets an event, BIST or a
+  reset are in *Junagadh-SCB interface*, section "Counter clear".
+* Ports, pins, pin order, outlines, the LEF of both levels, the clocks, the
+  scan chains and the BIST macro map are those of release 1.1. The pin order
+  files and LEFs of ``make handoff`` equal release 1.1's (``make
+  handoff-base``) apart from the comment that names the source database.
+* The slice's Liberty arcs moved a little, and the top's by less. With each table read at 20 ps of slew and
+  2.88 fF (``eco/lib_compare.py``), the largest moves of the slice view are
+  at ``cfg_wdata[6]``: setup +5.5 ps and hold -4.7 ps at SS, +2.2 and -1.9 ps
+  at FF, +3.5 and -2.8 ps at TT. 224 of 1,510 slice arcs at SS moved by 0.1 ps
+  or more, every one of them below 5.5 ps. Of the top's 4,147 arcs, 58 moved
+  by 0.1 ps or more at SS, the largest by +0.42 ps (setup of ``scan_en``).
+* No ECO cell is a spare. The layout holds no spare cells, and fill is not
+  usable as logic, so a later metal-only change has no gates to use. Any
+  further change needs new cells in the base layers, as ECO 1 did, or a
+  spare-cell plan made before that ECO.
+
 Hand-off views
 ==============
 

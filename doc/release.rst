@@ -5,6 +5,58 @@ Junagadh-SCB release notes
 Releases are named by their commit, because a clone of the repository
 carries no tags.
 
+Release 1.2
+===========
+
+Release 1.2 is ECO 1 of release 1.1, made on release 1.1's routed databases
+as a chip team would change a block whose database has been taped out.
+Firmware can now clear the drop and completion counters without a core
+reset, and tells the revision by its ID. Release 1.1 stays buildable and
+signed off by ``make signoff-base``; ``make signoff`` now builds release 1.1
+and applies the ECO.
+
+What the SoC sees differently
+-----------------------------
+
+* ID reads 0x5CB0_0101.
+* A write with any data to REFUSED_COUNT or to one of the five slice counters
+  clears that counter, outside BIST. The outcomes where a clear meets an
+  event, BIST or a reset are in *Junagadh-SCB interface*, section "Counter
+  clear".
+* Pins, pin order, outlines, LEFs, clocks, scan chains and the BIST macro
+  map are unchanged. The Liberty views moved by at most 5.5 ps in the slice
+  and 0.42 ps at the top (*Junagadh-SCB integration notes*, section
+  "Release 1.2").
+
+What changed in the repository
+------------------------------
+
+* ``eco/`` holds the RTL patch, the test patch, the ECO scripts of both
+  levels and their make include. ``make`` applies the patches to a copy
+  under ``build/eco1``, and the project's ``rtl/``, ``tb/``, ``tests/cases/``
+  and ``sdc/`` are those of release 1.1.
+* The ECO adds 197 cells to the slice and 28 to the top in free sites next
+  to the registers that they drive, and routes 393 and 68 nets again. No
+  cell moved, no register was added, and the clock trees are untouched.
+* ``signoff/scb_slice_eco1.toml`` and ``signoff/scb_top_eco1.toml`` hold
+  the same locked limits, the patched copy as design and bench, the
+  resynthesized patched RTL as the equivalence reference, a ``[frozen]``
+  table against release 1.1 and goals on the ECO's size.
+* The counter tests run ahead of ``+test=regport`` in the patched bench, and
+  the slice unit bench checks a clear one cycle before, in and after an
+  event of each counter.
+* ``make handoff`` builds the views of release 1.2 and ``make handoff-base``
+  those of release 1.1.
+
+Sign-off
+--------
+
+Both levels of the ECO passed the sign-off command whole on the working
+build (``slice-signoff-eco1-1``, ``top-signoff-eco1-1``), and every own check
+passed on the ECO'd databases. The release run from a clean checkout with the
+release bars is not yet made, so release 1.2 is not yet named by a commit.
+Figures and the failures on the way are in ``runs/eco-1.rst``.
+
 Release 1.1
 ===========
 

@@ -33,6 +33,7 @@ name = "scb_slice"
 lef = "build/eco1/slice/scb_slice.lef"
 gds = "build/eco1/slice/final.gds"
 lib = { slow = "build/eco1/slice/scb_slice_SS.lib", typical = "build/eco1/slice/scb_slice_TT.lib", fast = "build/eco1/slice/scb_slice_FF.lib" }
+report = "build/signoff/scb_slice_eco1/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
