@@ -50,7 +50,8 @@ help:
 # signoff/pending lists it under its own name with the figure that misses,
 # and only if the step printed a failing figure and no error. The sign-off
 # command's function groups need no layout, so they run beside the flow from
-# the start, and their log is printed once the other steps are done.
+# the start, and their log is printed once the other steps are done. The
+# ECO's patched copy is written first, since steps on both sides read it.
 CI_BACKGROUND := signoff-function signoff-function-eco1
 CI_STEPS := design-check docs model-test vectors-check unit eco1-unit prove-top-3 place-slice final-slice views-slice place-top final-top eco1 check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top equiv-slice-eco1 equiv-top-eco1 check-flat check-clock check-macros check-layout check-views signoff-early
 
@@ -66,6 +67,7 @@ endef
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
+	$(MAKE) --no-print-directory eco1-sources > $(BUILD)/ci/eco1-sources.log 2>&1 || cat $(BUILD)/ci/eco1-sources.log; \
 	for step in $(CI_BACKGROUND); do \
 	  ( $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status ) & \
 	done; \
