@@ -42,3 +42,7 @@ top-route-13,scb_top,2f64d52,timing ECO on the routed top,20.4,0,5.3,0,0,6610.5,
 top-record-13,scb_top,b7e4577,sign-off record run (--only placement size slack exceptions routing power --record) on the working build,24.6,0,2.0,0,0,6610.5,34612,6 checks passed; power 411.2 mW with each slice at 49.17 mW from slice-signoff-5 (same DEF and GDS); the top's own 17.9 mW
 slice-signoff-6,scb_slice,7de4cd7,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout),34.8,0,2.4,0,0,8683.7,43162,SIGNOFF PASS; 28 checks passed; IR 0.59%; power 49.168 mW; gate-level sweep test 1099 to 1144 s of 1200 on a quiet machine; lock N/A in the clone and PASS in the working checkout
 top-signoff-4,scb_top,7de4cd7,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout),24.6,0,2.0,0,0,6610.5,34612,SIGNOFF PASS; 29 checks passed; IR 1.96% VDD and 1.34% VSS; port skew 27.2 ps SS; power 411.2 mW; DRC on 509 of 2542 windows
+slice-eco1-1,scb_slice,fd5f097,ECO 1 on the release 1.1 routed slice (eco/slice_eco1.tcl),26.0,0,5.2,0,0,8701.7,43359,197 cells added and 388 nets opened in 13 s; no cell moved; router clean; flow figures as release 1.1
+top-eco1-1,scb_top,fd5f097,ECO 1 on the release 1.1 routed top with the ECO'd slice views (eco/top_eco1.tcl),20.4,0,5.3,0,0,6613.2,34640,28 cells added and 67 nets opened in about a minute; no cell moved; router clean; flat +24.7 ps SS and +5.2 ps FF in ECO mode
+slice-signoff-eco1-1,scb_slice,0e8a89c,sign-off whole with --record on the working build (scb_slice_eco1),34.8,0,2.3,0,0,8701.7,43359,SIGNOFF PASS; 29 checks passed; frozen: 197 added and 393 nets rerouted; IR 0.59%; power 49.17 mW; first test patch (ID only)
+top-signoff-eco1-1,scb_top,0e8a89c,sign-off whole with --record on the working build (scb_top_eco1; with the slice report key committed in ea97a3c),24.4,0,2.0,0,0,6613.2,34640,SIGNOFF PASS; 30 checks passed; frozen: 28 added and 68 nets rerouted; IR 1.96% VDD; power 411.24 mW; level check on slice-signoff-eco1-1; first test patch (ID only)

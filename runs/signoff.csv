@@ -14,6 +14,21 @@ scb_slice,setup_slack_ns,0.034775
 scb_slice,synth_cells,38558
 scb_slice,timed_endpoints,105831
 scb_slice,wire_length_um,440189
+scb_slice_eco1,bench_bist_cycles,2579
+scb_slice_eco1,bench_ingress_words_per_cycle,4
+scb_slice_eco1,bench_ingress_words_per_cycle_random,3.246
+scb_slice_eco1,cell_area_um2,8701.68
+scb_slice_eco1,core_area_um2,15248.1
+scb_slice_eco1,die_area_um2,24004.7
+scb_slice_eco1,excepted_endpoints,0
+scb_slice_eco1,exceptions,3
+scb_slice_eco1,hold_slack_ns,0.002274
+scb_slice_eco1,period_ns,0.714
+scb_slice_eco1,power_mw,49.1715
+scb_slice_eco1,setup_slack_ns,0.034775
+scb_slice_eco1,synth_cells,38761
+scb_slice_eco1,timed_endpoints,105723
+scb_slice_eco1,wire_length_um,440717
 scb_top,bench_bist_cycles,2579
 scb_top,bench_ingress_words_per_cycle,4
 scb_top,bench_ingress_words_per_cycle_random,3.246
@@ -30,3 +45,19 @@ scb_top,setup_slack_ns,0.024599
 scb_top,synth_cells,24678
 scb_top,timed_endpoints,89258
 scb_top,wire_length_um,756989
+scb_top_eco1,bench_bist_cycles,2579
+scb_top_eco1,bench_ingress_words_per_cycle,4
+scb_top_eco1,bench_ingress_words_per_cycle_random,3.246
+scb_top_eco1,cell_area_um2,6613.18
+scb_top_eco1,core_area_um2,242534
+scb_top_eco1,die_area_um2,252170
+scb_top_eco1,excepted_endpoints,25054
+scb_top_eco1,exceptions,21
+scb_top_eco1,hold_slack_ns,0.002023
+scb_top_eco1,max_delays_ns,10.714
+scb_top_eco1,period_ns,0.714
+scb_top_eco1,power_mw,411.236
+scb_top_eco1,setup_slack_ns,0.024398
+scb_top_eco1,synth_cells,24570
+scb_top_eco1,timed_endpoints,89258
+scb_top_eco1,wire_length_um,757133

@@ -17,7 +17,22 @@ west edge, the decoder FIFOs' region at the east end of the spine, and the
 register port, slot strobe and scan pins on the south edge, with their
 buffers in a band of rows below the south slices.*
 
-**Status: release 1.1, signed off (commit `7de4cd7`).** Both levels are
+**Status: release 1.2 (ECO 1 of release 1.1) passes sign-off at both levels
+on the working build; its release run from a clean checkout is not yet
+made, so it is not yet signed off as a release.** Release 1.2 adds counters
+that clear on a write and reads ID 0x5CB0_0101. It is made as an ECO on the
+routed databases of release 1.1: the RTL and test changes are patches in
+`eco/`, applied by `make` to a copy, and `eco/slice_eco1.tcl` and
+`eco/top_eco1.tcl` add 197 cells to the slice and 28 to the top in free
+sites, with no cell moved and no register added. Whole sign-off runs on the
+ECO configurations (`signoff/scb_slice_eco1.toml`,
+`signoff/scb_top_eco1.toml`) gave SIGNOFF PASS at both levels, with the
+frozen checks against release 1.1 passing, and every own check passed on the
+ECO'd databases (`runs/eco-1.rst`). `make signoff` now builds release 1.1,
+applies the ECO and signs off release 1.2; `make signoff-base` signs off
+release 1.1 alone.
+
+**Release 1.1 is signed off (commit `7de4cd7`).** Both levels are
 rebuilt from the frozen RTL with most of the back end's added cells
 recovered. From a fresh clone of commit `7de4cd7` and an empty build folder,
 with nothing else running on the machine, `make signoff
@@ -85,6 +100,25 @@ estimates.
 | Timing views against the layout | 1 ps, no bound | top 0.14 ps and slice 0.54 ps with driving cells, 0.01 ps from the pins | 9.47 ps within bounds | `make check-views` |
 | Workload power at SS: block, slice, the top's own | falls or stays | 411.2 mW (rose), 49.2 mW (rose), 17.9 mW (estimates) | 404.4 mW, 48.2 mW, 18.5 mW | `top-signoff-4`, `slice-signoff-6` |
 
+Release 1.2 (ECO 1) against release 1.1, from the whole sign-off runs
+`slice-signoff-eco1-1` and `top-signoff-eco1-1` on the working build and the
+own checks on the ECO'd databases (`runs/eco-1.rst`). Every other figure of
+the table above is unchanged.
+
+| Target | Limit | Release 1.2 | Release 1.1 | Source |
+| --- | --- | --- | --- | --- |
+| Cells moved, slice and top | 0 | 0 and 0 | | frozen check |
+| Cells added, slice and top | twice the estimate (394, 58) | 197 and 28 (estimates 197, 29) | | frozen check |
+| Nets routed again, slice and top | twice the estimate (780, 136) | 393 and 68 (estimates about 390, 68) | | frozen check |
+| Pins, pin order, outline, clock tree | unchanged | unchanged at both levels | | frozen check |
+| Slice setup and hold, every mode, SS and FF | 0 | +34.8 ps, +2.3 ps | +34.8 ps, +2.4 ps | `slice-signoff-eco1-1` |
+| Top setup and hold, every mode, SS and FF | 0 | +24.4 ps, +2.0 ps | +24.6 ps, +2.0 ps | `top-signoff-eco1-1` |
+| Flat setup and hold across both levels | 0 | +24.7 ps at SS, +5.2 ps at FF | +24.1 ps, +5.2 ps | `make check-flat` |
+| Static IR drop, slice and top | 1%, 2% | 0.59%, 1.96% (estimates) | 0.59%, 1.96% | sign-off runs |
+| Workload power at SS: block, slice | falls or stays | 411.24 mW, 49.17 mW (estimates) | 411.2 mW, 49.17 mW | sign-off runs |
+| DRC and LVS, both levels | no marker | clean at both levels | pass | sign-off runs |
+| Timing views against the layout | 1 ps, no bound | pass, no bound | pass | `make handoff` |
+
 [^skew]: Skew is the spread of the late arrivals of the rising `clk_core`
 edge at SS, with the 5% derate, in flat timing of the routed design: within
 a slice over its flops and nine macros, across levels over the top and slice
@@ -99,6 +133,20 @@ the router's own crosstalk cures, with every top port buffered at its pin,
 and with a slice outline derived again from the recovered area. The hand-off
 views agree with the routed levels within 1 ps with and without driving
 cells, and `checks/view_limits.txt` keeps no row.
+
+Known limits of release 1.2:
+
+- Its release run from a clean checkout with the release bars has not been
+  made. The whole sign-off runs used the first test patch, which changed only
+  the expected ID; the counter tests came after them and passed the design
+  and bench groups and the unit bench, but their coverage, mutant and
+  gate-level runs are left to the release run.
+- Three review findings stay open without a test: a register reset during a
+  clear (ECO-2), a clear as BIST ends (ECO-5) and an access waiting for the
+  slices when a register reset comes (ECO-7). Their outcomes are described.
+- The layout holds no spare cells, so a later change cannot be metal-only.
+
+The limits of release 1.1 below stand in release 1.2 unchanged.
 
 Known limits:
 
@@ -155,7 +203,9 @@ full size through detailed routing at both levels, the
 floorplan and scan check, the simulation checks (unknown outputs after
 reset, latencies, BIST, scan shift), the equivalence proofs, the flat timing
 and layout checks, the check of the hand-off timing views against the
-routed levels, and the early sign-off run on each placed level. Its last line counts the steps that passed and failed; a step
+routed levels, and the early sign-off run on each placed level. For ECO 1 it
+also runs the ECO on both levels, its patched unit bench, its equivalence
+proofs, and the lock, design and bench groups on its configurations. Its last line counts the steps that passed and failed; a step
 of the project's own checks that signoff/pending lists is counted open.
 
 | Target | What it does |
@@ -165,19 +215,23 @@ of the project's own checks that signoff/pending lists is counted open.
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make final-slice`, `make views-slice` | the slice to GDS, and its views for the top |
 | `make final-top` | the top to GDS |
-| `make handoff` | GDS, netlists, LEF, Liberty, parasitics and constraints of both levels, their integration constraints and pin order, and the scan and BIST map, in build/handoff, from the routed levels (built first if missing), then `make check-views` |
+| `make handoff` | GDS, netlists, LEF, Liberty, parasitics and constraints of both levels of release 1.2, their integration constraints and pin order, and the scan and BIST map, in build/eco1/handoff, from the ECO'd levels (built first if missing), then `make check-views` on them |
 | `make check-views` | every port arc of both levels timed on the routed level and on its Liberty view, and the pin sets of all views compared |
 | `make equiv-mutants` | the equivalence proofs of the surviving mutants (outside CI; fails while top 96 is unproven) |
 | `make prove-top-3` | the miter proof of top mutant 3 in SymbiYosys |
 | `make checks`, `make layout-checks` | the project's own simulation and layout checks |
 | `make cell-classes` | the cells that the back end added to both routed levels, sorted by cause, with their area and workload power (an analysis, not a check) |
 | `make signoff-function`, `make signoff-early` | the sign-off groups used while working |
-| `make signoff` | both levels from their sources to GDS, the sign-off command whole on the slice and then on the top, and the project's own checks, `make check-views` among them |
+| `make eco1` | ECO 1 on the release 1.1 databases of both levels: the patched copy, its synthesis, the ECO scripts, the ECO'd slice's views and both GDS, in build/eco1 |
+| `make eco1-unit`, `make equiv-eco1` | the patched slice unit bench, and the equivalence proofs of both ECO'd levels against the patched RTL |
+| `make signoff` | release 1.2: both levels from their sources to GDS, ECO 1, the sign-off command whole on the ECO'd slice and then on the ECO'd top, and the project's own checks on the ECO'd databases (`ECO_MODE=eco1`), `make check-views` among them |
+| `make signoff-base`, `make handoff-base` | the same for release 1.1 |
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS counts as signed off. Where it is run whole, it
-is run as `signoff run signoff/scb_slice.toml`, then
-`signoff run signoff/scb_top.toml`. The tools that synthesize, place and
+is run as `signoff run signoff/scb_slice_eco1.toml`, then
+`signoff run signoff/scb_top_eco1.toml` (release 1.2), or on
+`signoff/scb_slice.toml` and `signoff/scb_top.toml` (release 1.1). The tools that synthesize, place and
 route, simulate and prove equivalence, with their versions and the step each
 one runs, are described in `tools/README.rst`.
 
