@@ -38,7 +38,7 @@ slice-signoff-5,scb_slice,45b5b33,sign-off (whole; fresh clone and empty build f
 top-check-10,scb_top,39c7a03,sign-off slack check (--only slack) on the working build,25.7,0,1.4,0,0,6569.9,34344,slack PASS in every mode and corner; the top's whole run on top-route-10 not run
 top-route-11,scb_top,b18d073,timing ECO on the routed top,7.5,0,5.3,0,0,6593.2,34408,decoder port buffers in the egress region's group (within 6.5 um of their pins); a drain-buffer-to-arbiter path left at 7.5 ps; sign-off slack check +16.1 ps setup and hold -2.9 ps at FF in shift on scan_en
 top-route-12,scb_top,b18d073,timing ECO on the routed top,7.5,0,5.3,0,0,6593.0,34403,trial ahead of the commit; port nets dont_touch (every one within 7.2 um) and scan_en repaired for hold 20 ps early; sign-off slack PASS +16.1 ps and +1.7 ps; flat setup +7.5 ps at SS
-top-route-13,scb_top,2f64d52,timing ECO on the routed top,20.4,0,5.3,0,0,6610.5,34612,release 1.1 layout; ECO setup margin 20 ps (18 and 25 ps tried on top-route-12: 13.2 ps, and 8232 slew and repair buffers); 998 hold cells; 8143 slew and repair buffers; flat setup +24.1 ps and hold +5.2 ps; check-views 0.14 ps
+top-route-13,scb_top,2f64d52,timing ECO on the routed top,20.4,0,5.3,0,0,6610.5,34612,"release 1.1 layout; ECO setup margin 20 ps (18 and 25 ps tried on top-route-12: 13.2 ps, and 8232 slew and repair buffers); 998 hold cells; 8143 slew and repair buffers; flat setup +24.1 ps and hold +5.2 ps; check-views 0.14 ps"
 top-record-13,scb_top,b7e4577,sign-off record run (--only placement size slack exceptions routing power --record) on the working build,24.6,0,2.0,0,0,6610.5,34612,6 checks passed; power 411.2 mW with each slice at 49.17 mW from slice-signoff-5 (same DEF and GDS); the top's own 17.9 mW
 slice-signoff-6,scb_slice,7de4cd7,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout),34.8,0,2.4,0,0,8683.7,43162,SIGNOFF PASS; 28 checks passed; IR 0.59%; power 49.168 mW; gate-level sweep test 1099 to 1144 s of 1200 on a quiet machine; lock N/A in the clone and PASS in the working checkout
 top-signoff-4,scb_top,7de4cd7,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout),24.6,0,2.0,0,0,6610.5,34612,SIGNOFF PASS; 29 checks passed; IR 1.96% VDD and 1.34% VSS; port skew 27.2 ps SS; power 411.2 mW; DRC on 509 of 2542 windows
