@@ -165,3 +165,9 @@ What failed on the way
   ``--only design,bench`` passed on the top configuration (16 items) and the
   slice unit bench passed, but coverage, mutants and gate-level runs of the
   new tests were not run on the working build. The release run runs them.
+* Hand-made mutants of the new logic, tried on the counter tests as a run of
+  their own: a clear decoding the wrong address, REFUSED_COUNT not cleared
+  and the old ID failed top-level runs; a clear that drops the event of its
+  own cycle, and clears that leave either flag set, passed every top-level
+  run and failed only the slice unit bench. The rest of the list stands on
+  the equivalence proofs for the netlists.

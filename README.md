@@ -144,6 +144,18 @@ Known limits of release 1.2:
 - Three review findings stay open without a test: a register reset during a
   clear (ECO-2), a clear as BIST ends (ECO-5) and an access waiting for the
   slices when a register reset comes (ECO-7). Their outcomes are described.
+- The rule that an event in the clear's own cycle counts after it cannot be
+  seen at the ports, since the clear's cycle is known only to within a
+  register round trip, and the flags' clear needs 65,536 events. Hand-made
+  mutants that break either passed every run of the top-level bench and
+  failed only the slice unit bench (RTL), so on the ECO'd netlists these
+  rules rest on the equivalence proofs. The mutants were tried with the
+  counter tests as a run of their own, before they were moved ahead of
+  `+test=regport`.
+- A read followed by a clear loses the events counted between the two, which
+  appear in neither value (about 49 dropped words in one bench run at one
+  word a cycle). A clear that returns the value it cleared would avoid this;
+  the interface as specified does not.
 - The layout holds no spare cells, so a later change cannot be metal-only.
 
 The limits of release 1.1 below stand in release 1.2 unchanged.
