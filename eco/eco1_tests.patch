@@ -327,8 +327,8 @@
        end
 -      "regport": test_regport();
 +      "regport": begin
-+        test_regport();
 +        test_counter_clear();
++        test_regport();
 +      end
        "reset_core": test_reset_core();
        "reset_reg": test_reset_reg();
