@@ -269,9 +269,12 @@ configurations.
      - high
      - A row states that the core finishes an access it took, and that a
        request still high after the reset clears again.
-     - not driven by a test; the text follows the existing rule of
-       "Register domain"
-     - open
+     - ``+test=regport``: a clear of DROP_CLOSED held high through a register
+       reset of twelve ``clk_reg`` cycles while the counter takes one
+       dropped word a cycle; the read-back holds no event counted before the
+       reset ended. A copy of the RTL whose register front end keeps its
+       state through the reset hung the run until the bench's watchdog
+     - passes
    * - ECO-3
      - "A clear during a core reset is aborted" read two ways: an access
        already taken, or one raised during the reset.
@@ -293,8 +296,12 @@ configurations.
      - medium
      - BIST busy is sampled at the core's decode, and ERROR[1] with
        REFUSED_COUNT tells whether the clear was refused.
-     - not driven by a test
-     - open
+     - ``+test=regport``: clears of DROP_OFFSET and DROP_HOP in turn from late
+       in a second BIST until one is served (four refused before it in the
+       RTL run); each counter agrees with the outcome that REFUSED_COUNT and
+       ERROR[1] give. A copy of the RTL that counts the refusal but passes
+       the access on to the slice failed there
+     - passes
    * - ECO-6
      - "Ignored without an error" in release 1.1, and "sets no error bit",
        contradicted the refusal during BIST.
@@ -309,8 +316,12 @@ configurations.
      - medium
      - "Register domain" states that such an access is dropped without
        effect.
-     - not driven by a test
-     - open
+     - ``+test=regport``: a commit of row 5 raised in the first cycle after a
+       core reset and dropped by a register reset while the slices clear
+       leaves the row idle, counts no refusal and sets no error. A copy of
+       the RTL whose front end takes the access while the slices clear and
+       keeps its request over the reset failed there
+     - passes
    * - ECO-8
      - The plan's top decode named no read or write term, so a read of
        REFUSED_COUNT would have cleared it.
@@ -480,3 +491,18 @@ slice, and a proof that passes covers any later reset too.
      - equivalent
      - The register slave reads ``row_refuse`` only with ``row_ack``, and both
        are loaded on the same edge of a decided operation.
+   * - slice ECO 1, 1
+     - in the patched RTL, the increment condition of DROP_CLOSED stuck at 0
+       where it enables the carry into the count's high half, so the count
+       wraps at 65,536
+     - caught
+     - The draw of the slice's ECO 1 runs (``slice-signoff-eco1-1`` and the
+       release run of commit 6d9b9ed) left it alive, since no run reached
+       65,536 events of one counter. ``+test=regport`` now ends its counter
+       tests with three slices counting one dropped word a cycle on ports
+       of their own, closed, past the row's length and off its hop mask,
+       65,560 times each, reads DROP_CLOSED, DROP_OFFSET and DROP_HOP back
+       exactly, and clears them. On a copy of the patched RTL with that
+       carry disabled for DROP_CLOSED the run failed on the read-back
+       (0x18 for 0x10018). DONE_COUNT and TIMEOUT_COUNT still have no test
+       past 65,536, which takes as many occasions or timeouts.

@@ -16,7 +16,7 @@
          core_cycles(2);
          decoder_flush = 1'b0;
        end
-@@ -1893,6 +1895,304 @@
+@@ -1893,6 +1895,473 @@
      check_quiet();
    endtask
  
@@ -107,6 +107,12 @@
 +    longint ack_cycle;
 +    longint started;
 +    longint released;
++    int released_count;
++    int status;
++    int address;
++    int attempts;
++    bit served;
++    bit refused;
 +    logic [31:0] data;
 +    logic [31:0] unused;
 +
@@ -270,6 +276,40 @@
 +    core_cycles(40);
 +    check_counters();
 +
++    // CLEAR HELD THROUGH A REGISTER RESET
++    // A clear of DROP_CLOSED is raised while the target counts one dropped word a cycle, and rp_req stays high through
++    // a register reset of twelve clk_reg cycles. Whether or not the core served the access it had taken, the request
++    // still high when the reset ends is a new access and clears the counter again. The read-back therefore holds no
++    // event counted before the reset ended. Words reach the counter at most 16 cycles after the reference counts them,
++    // so the reference's count at the end of the reset, less 16, is certainly counted before the second clear. A
++    // block that served the request only once would also hold the 80 or so events of the reset.
++    words.delete();
++    for (int n = 0; n < 480; n++) words.push_back(dropped_word(target, 127, n % 8, 0));
++    start_words = ingress_accepted[target_port];
++    send(target_port, words);
++    while (ingress_accepted[target_port] == start_words) @(negedge clk_core);
++    core_cycles(8);
++    u_regport.raise(1'b1, slice_address(target, DROP_CLOSED), 32'h0000_0003);
++    repeat (4) @(posedge clk_reg);
++    rst_reg_n <= 1'b0;
++    repeat (12) @(posedge clk_reg);
++    rst_reg_n <= 1'b1;
++    released_count = model.drop_closed[target];
++    fork
++      u_regport.complete(unused, status);
++      begin
++        @(posedge rp_ack);
++        at_ack[0] = model.drop_closed[target];
++      end
++    join
++    if (status != 1) fail("clear held through a register reset got no answer after it");
++    if (ingress_queue[target_port].size() == 0)
++      fail("bench: dropped words ran out before the clear held through a register reset was answered");
++    wait_drained(2000);
++    check_cleared(target, DROP_CLOSED, released_count - 16, model.drop_closed[target] - at_ack[0], "DROP_CLOSED");
++    reg_check(REG_STATUS_REG, 0, 32'h7, "REG_STATUS after a clear held through a register reset");
++    reg_check(REG_ERROR, 0, '1, "ERROR after a clear held through a register reset");
++
 +    // CLEARS DURING BIST
 +    // The clear of a slice counter is refused, so it goes around the reference. REFUSED_COUNT answers as usual.
 +    reg_write(REG_BIST_CONTROL, 1);
@@ -292,6 +332,62 @@
 +    reg_check(slice_address(target, DONE_COUNT), model.done_count[target], '1,
 +              "DONE_COUNT after its clear was refused during BIST");
 +    reg_check(REG_ERROR, 0, '1, "ERROR after BIST");
++
++    // CLEARS AS BIST ENDS
++    // BIST busy is sampled at the core's decode of each access. Clears of DROP_OFFSET and DROP_HOP in turn, from late
++    // in a second BIST on, go from refused to served as it ends, and REFUSED_COUNT with ERROR[1] tells each outcome.
++    // Each counter must agree: unchanged while its clears are refused, 0 once one is served, since neither counts
++    // during BIST or after it here. A sink row first gives both counters three events and completes, because BIST is
++    // refused while a row is open.
++    occasion = allocate(target, 8, 1, 1, 20);
++    open_occasion(occasion);
++    words.delete();
++    for (int n = 0; n < 3; n++) begin
++      words.push_back(dropped_word(target, occasion.row, 8 + n, 0));
++      words.push_back(dropped_word(target, occasion.row, n, 1));
++    end
++    words = {words, occasion_words(occasion, 1'b0)};
++    send(target_port, words);
++    wait_drained(4000);
++    core_cycles(40);
++    if (model.drop_offset[target] == 0 || model.drop_hop[target] == 0)
++      fail("bench: DROP_OFFSET or DROP_HOP is 0 before the second BIST");
++    reg_write(REG_BIST_CONTROL, 1);
++    started = cycle;
++    core_cycles(2000);
++    served = 1'b0;
++    attempts = 0;
++    while (!served && attempts < 40) begin
++      address = attempts % 2 == 0 ? DROP_OFFSET : DROP_HOP;
++      reg_access(1'b1, slice_address(target, address), 32'h0000_0000, unused);
++      reg_read(REG_REFUSED, data);
++      if (data[15:0] == 16'(refused_expected + 1)) refused = 1'b1;
++      else if (data[15:0] == 16'(refused_expected)) refused = 1'b0;
++      else fail($sformatf("REFUSED_COUNT reads %0d after a clear as BIST ends, expected %0d or %0d", data[15:0],
++                          refused_expected, refused_expected + 1));
++      reg_read(REG_ERROR, data);
++      if (data[1] !== refused)
++        fail($sformatf("ERROR reads %08h after a clear that REFUSED_COUNT shows as %s", data,
++                       refused ? "refused" : "served"));
++      if (refused) begin
++        refused_expected++;
++        reg_write(REG_ERROR, 32'h2);
++      end else begin
++        served = 1'b1;
++        model.set_counter(target, address, 0);
++      end
++      attempts++;
++    end
++    if (!served) fail("no clear served as BIST ends");
++    if (attempts < 2) fail("bench: the first clear after the wait was served, so none met BIST");
++    note($sformatf("clear %0d served as BIST ends, %0d refused before it", attempts, attempts - 1));
++    bist_finish(started, data);
++    if (!data[2]) fail("BIST_CONTROL pass bit low");
++    model.bist();
++    reg_check(slice_address(target, DROP_OFFSET), model.drop_offset[target], '1, "DROP_OFFSET after clears as BIST ends");
++    reg_check(slice_address(target, DROP_HOP), model.drop_hop[target], '1, "DROP_HOP after clears as BIST ends");
++    reg_check(REG_REFUSED, refused_expected, 32'hFFFF, "REFUSED_COUNT after clears as BIST ends");
++    reg_check(REG_ERROR, 0, '1, "ERROR after clears as BIST ends");
 +
 +    // CLEAR AS THE FIRST ACCESS AFTER A CORE RESET
 +    // Every counter is 0 after the reset. The clear waits until the slices have cleared, and the counter then counts
@@ -316,12 +412,85 @@
 +    reg_check(slice_address(mirror, DROP_CLOSED), model.drop_closed[mirror], '1, "mirror DROP_CLOSED after a core reset");
 +    reg_check(REG_REFUSED, refused_expected, 32'hFFFF, "REFUSED_COUNT after a core reset");
 +    reg_check(REG_ID, ID_VALUE, '1, "ID after a core reset");
++
++    // ACCESS WAITING FOR THE SLICES WHEN A REGISTER RESET COMES
++    // After a core reset a core-register access waits with rp_ack low until every slice is ready. A register reset in
++    // that wait lowers the request that the core sees, so the access is dropped without effect: the commit of row 5
++    // below leaves the row idle, counts no refusal and sets no error.
++    core_reset(40, target_port, 1'b0, dropped_word(target, 127, 0, 0));
++    u_regport.raise(1'b1, slice_address(target, 11), 32'd20);
++    repeat (3) @(posedge clk_reg);
++    if (ing_ready != 0) fail("bench: the slices were ready before the register reset");
++    if (rp_ack) fail("commit answered before the slices were ready after a core reset");
++    rst_reg_n <= 1'b0;
++    u_regport.drop();
++    repeat (6) @(posedge clk_reg);
++    rst_reg_n <= 1'b1;
++    while (ing_ready != 4'hF) @(posedge clk_core);
++    core_cycles(40);
++    reg_check(slice_address(target, 11), IDLE << 10, 32'h0000_0C00, "row 5 after a commit dropped by a register reset");
++    reg_check(REG_REFUSED, 0, 32'hFFFF, "REFUSED_COUNT after a commit dropped by a register reset");
++    reg_check(REG_ERROR, 0, '1, "ERROR after a commit dropped by a register reset");
++    reg_check(REG_STATUS_REG, 0, 32'h7, "REG_STATUS after a commit dropped by a register reset");
++
++    // COUNTS PAST 16 BITS
++    // Each count is two 16-bit halves, and the high half takes the low half's registered carry, so only an event past
++    // the 65,536th reaches it. Three slices count one dropped word a cycle on ports of their own, closed, past the
++    // row's length and off its hop mask, until each of the three counters has passed 65,536, and each reads back
++    // exactly. The two open rows complete behind their words, since BIST is refused while a row is open.
++    begin
++      int carry_slice [3];
++      int carry_port [3];
++      occasion_t carry_rows [3];
++      for (int k = 0; k < 3; k++) begin
++        carry_slice[k] = (target + k) % SLICES;
++        carry_port[k] = (target_port + k) % PORTS;
++      end
++      carry_rows[1] = allocate(carry_slice[1], 8, 1, 1, 20);
++      carry_rows[2] = allocate(carry_slice[2], 8, 1, 1, 20);
++      open_occasion(carry_rows[1]);
++      open_occasion(carry_rows[2]);
++      for (int k = 0; k < 3; k++) begin
++        words.delete();
++        for (int n = 0; n < 65560; n++) begin
++          if (k == 0) words.push_back(dropped_word(carry_slice[0], 127, n % 8, 0));
++          else if (k == 1) words.push_back(dropped_word(carry_slice[1], carry_rows[1].row, 8 + n % 200, 0));
++          else words.push_back(dropped_word(carry_slice[2], carry_rows[2].row, n % 8, 1));
++        end
++        if (k > 0) words = {words, occasion_words(carry_rows[k], 1'b0)};
++        send(carry_port[k], words);
++      end
++      wait_drained(70000);
++      core_cycles(40);
++      if (model.drop_closed[carry_slice[0]] < 65537 || model.drop_offset[carry_slice[1]] < 65537 ||
++          model.drop_hop[carry_slice[2]] < 65537)
++        fail("bench: a counter of the long streams stayed under 65,537");
++      reg_check(slice_address(carry_slice[0], DROP_CLOSED), model.drop_closed[carry_slice[0]], '1,
++                "DROP_CLOSED past 65,536");
++      reg_check(slice_address(carry_slice[1], DROP_OFFSET), model.drop_offset[carry_slice[1]], '1,
++                "DROP_OFFSET past 65,536");
++      reg_check(slice_address(carry_slice[2], DROP_HOP), model.drop_hop[carry_slice[2]], '1, "DROP_HOP past 65,536");
++      check_counters();
++      check_quiet();
++
++      // A clear takes both halves to 0.
++      reg_write(slice_address(carry_slice[0], DROP_CLOSED), 32'h0001_0000);
++      reg_write(slice_address(carry_slice[1], DROP_OFFSET), 32'h0001_0000);
++      reg_write(slice_address(carry_slice[2], DROP_HOP), 32'h0001_0000);
++      reg_check(slice_address(carry_slice[0], DROP_CLOSED), 0, '1, "DROP_CLOSED cleared past 65,536");
++      reg_check(slice_address(carry_slice[1], DROP_OFFSET), 0, '1, "DROP_OFFSET cleared past 65,536");
++      reg_check(slice_address(carry_slice[2], DROP_HOP), 0, '1, "DROP_HOP cleared past 65,536");
++    end
++
++    // The register-port test that follows counts from a core reset.
++    core_reset(40, target_port, 1'b0, dropped_word(target, 127, 0, 0));
++    reg_check(REG_ID, ID_VALUE, '1, "ID after the last core reset of the counter tests");
 +  endtask
 +
    // WATCHDOGS
    task automatic abandon(input string text);
      fail(text);
-@@ -1939,7 +2239,10 @@
+@@ -1939,7 +2408,10 @@
          test_backpressure();
          test_capture();
        end
@@ -386,6 +555,61 @@
        if (local_address >= 16'h100) return 0;
        if (local_address % 2 == 0) begin
          staged[slice] = data;
+--- a/tb/scb_tb_regport.sv
++++ b/tb/scb_tb_regport.sv
+@@ -81,4 +81,52 @@
+     accesses++;
+   endtask
+ 
++  // SPLIT ACCESS
++  // For requests held across a register reset: raise drives a request and returns, complete waits for its answer and
++  // its release, and drop lowers the request without an answer. Status as for access.
++  task automatic raise(input bit write, input int address, input logic [31:0] wdata);
++    @(negedge clk_reg);
++    rp_req = 1'b1;
++    rp_write = write;
++    rp_addr = address[15:0];
++    rp_wdata = wdata;
++    raised_cycle = cycle;
++  endtask
++
++  task automatic drop();
++    @(negedge clk_reg);
++    rp_req = 1'b0;
++  endtask
++
++  task automatic complete(output logic [31:0] rdata, output int status);
++    int cycles;
++    rdata = '0;
++    status = 1;
++    cycles = 0;
++    do begin
++      @(negedge clk_reg);
++      cycles++;
++    end while (!(rp_ack && rst_reg_n) && cycles < limit);
++    if (!rp_ack) begin
++      fail($sformatf("register access to %04h: no rp_ack in %0d clk_reg cycles", rp_addr, limit));
++      rp_req = 1'b0;
++      status = 2;
++      return;
++    end
++    rdata = rp_rdata;
++    acked_cycle = cycle;
++    rp_req = 1'b0;
++    cycles = 0;
++    do begin
++      @(negedge clk_reg);
++      cycles++;
++    end while (rp_ack && cycles < limit);
++    if (rp_ack) begin
++      fail($sformatf("register access to %04h: rp_ack held high after rp_req fell", rp_addr));
++      status = 2;
++      return;
++    end
++    accesses++;
++  endtask
++
+ endmodule
 --- a/tb/unit/slice_tb.sv
 +++ b/tb/unit/slice_tb.sv
 @@ -327,6 +327,201 @@
