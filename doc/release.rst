@@ -44,18 +44,23 @@ What changed in the repository
   table against release 1.1 and goals on the ECO's size.
 * The counter tests run ahead of ``+test=regport`` in the patched bench, and
   the slice unit bench checks a clear one cycle before, in and after an
-  event of each counter.
+  event of each counter. The bench also holds a clear through a register
+  reset, clears as BIST ends, an access dropped by a register reset while
+  the slices clear, and three drop counters driven past 65,536.
 * ``make handoff`` builds the views of release 1.2 and ``make handoff-base``
   those of release 1.1.
 
 Sign-off
 --------
 
-Both levels of the ECO passed the sign-off command whole on the working
-build (``slice-signoff-eco1-1``, ``top-signoff-eco1-1``), and every own check
-passed on the ECO'd databases. The release run from a clean checkout with the
-release bars is not yet made, so release 1.2 is not yet named by a commit.
-Figures and the failures on the way are in ``runs/eco-1.rst``.
+Release 1.2 is commit c249321. From a fresh clone of that commit and an
+empty build folder, with nothing else running, ``make signoff
+SIGNOFF_FLAGS=--release`` built release 1.1's databases, applied ECO 1, ran
+the sign-off command whole with its release bars on ``scb_slice_eco1`` and
+then on ``scb_top_eco1``, and ran every own check on the ECO'd databases:
+SIGNOFF PASS at both levels, with the frozen checks against release 1.1
+passing, and every own check passed (``runs/release-1-2.rst``). The ECO's
+figures and the failures on the way are in ``runs/eco-1.rst``.
 
 Release 1.1
 ===========

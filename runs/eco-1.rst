@@ -164,7 +164,14 @@ What failed on the way
   expected ID. The counter tests were added after them; with them,
   ``--only design,bench`` passed on the top configuration (16 items) and the
   slice unit bench passed, but coverage, mutants and gate-level runs of the
-  new tests were not run on the working build. The release run runs them.
+  new tests were not run on the working build. The release runs ran them
+  (*Release 1.2 run*).
+* The first release-bar run, of commit 6d9b9ed, passed at both levels, but
+  its slice mutant check, like that of ``slice-signoff-eco1-1``, left the
+  carry into DROP_CLOSED's high half alive, since no run reached 65,536
+  events of one counter. Commit c249321 drives three drop counters past
+  65,536 and adds tests for ECO-2, ECO-5 and ECO-7; in its release run the
+  slice mutant check left only survivor 104, which is proved equivalent.
 * Hand-made mutants of the new logic, tried on the counter tests as a run of
   their own: a clear decoding the wrong address, REFUSED_COUNT not cleared
   and the old ID failed top-level runs; a clear that drops the event of its

@@ -46,3 +46,7 @@ slice-eco1-1,scb_slice,fd5f097,ECO 1 on the release 1.1 routed slice (eco/slice_
 top-eco1-1,scb_top,fd5f097,ECO 1 on the release 1.1 routed top with the ECO'd slice views (eco/top_eco1.tcl),20.4,0,5.3,0,0,6613.2,34640,28 cells added and 67 nets opened in about a minute; no cell moved; router clean; flat +24.7 ps SS and +5.2 ps FF in ECO mode
 slice-signoff-eco1-1,scb_slice,0e8a89c,sign-off whole with --record on the working build (scb_slice_eco1),34.8,0,2.3,0,0,8701.7,43359,SIGNOFF PASS; 29 checks passed; frozen: 197 added and 393 nets rerouted; IR 0.59%; power 49.17 mW; first test patch (ID only)
 top-signoff-eco1-1,scb_top,0e8a89c,sign-off whole with --record on the working build (scb_top_eco1; with the slice report key committed in ea97a3c),24.4,0,2.0,0,0,6613.2,34640,SIGNOFF PASS; 30 checks passed; frozen: 28 added and 68 nets rerouted; IR 1.96% VDD; power 411.24 mW; level check on slice-signoff-eco1-1; first test patch (ID only)
+slice-signoff-eco1-2,scb_slice,6d9b9ed,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; first release-bar run),34.8,0,2.3,0,0,8701.7,43359,SIGNOFF PASS; 29 checks passed; frozen 197 added and 393 nets rerouted; mutants 96.7% and 95%; survivor 1 (carry into DROP_CLOSED's high half) answered by a test in c249321
+top-signoff-eco1-2,scb_top,6d9b9ed,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; first release-bar run),24.4,0,2.0,0,0,6613.2,34640,SIGNOFF PASS; 30 checks passed; frozen 28 added and 68 nets rerouted; whole command 5956 s with every own check passed
+slice-signoff-eco1-3,scb_slice,c249321,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.2),34.8,0,2.3,0,0,8701.7,43359,SIGNOFF PASS; 29 checks passed; frozen 197 added and 393 nets rerouted; IR 0.59%; power 49.17 mW; mutants 100% and 95%; lines 99.79%; lock N/A in the clone and PASS in the working checkout
+top-signoff-eco1-3,scb_top,c249321,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.2),24.4,0,2.0,0,0,6613.2,34640,SIGNOFF PASS; 30 checks passed; frozen 28 added and 68 nets rerouted; IR 1.96% VDD; power 411.24 mW; DRC on 509 of 2542 windows; whole command 6297 s with every own check passed (641 lines)

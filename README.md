@@ -17,18 +17,22 @@ west edge, the decoder FIFOs' region at the east end of the spine, and the
 register port, slot strobe and scan pins on the south edge, with their
 buffers in a band of rows below the south slices.*
 
-**Status: release 1.2 (ECO 1 of release 1.1) passes sign-off at both levels
-on the working build; its release run from a clean checkout is not yet
-made, so it is not yet signed off as a release.** Release 1.2 adds counters
+**Status: release 1.2 (ECO 1 of release 1.1) is signed off at both levels
+(commit `c249321`).** From a fresh clone of commit `c249321` and an empty
+build folder, with nothing else running on the machine, `make signoff
+SIGNOFF_FLAGS=--release` built the release 1.1 databases, applied ECO 1, ran
+the sign-off command whole with its release bars on `scb_slice_eco1`
+(`slice-signoff-eco1-3`) and then on `scb_top_eco1` (`top-signoff-eco1-3`),
+and ran every own check on the ECO'd databases: SIGNOFF PASS at both levels
+with the frozen checks passing, every own check passed, and
+`signoff/pending` is empty (`runs/release-1-2.rst`). Release 1.2 adds counters
 that clear on a write and reads ID 0x5CB0_0101. It is made as an ECO on the
 routed databases of release 1.1: the RTL and test changes are patches in
 `eco/`, applied by `make` to a copy, and `eco/slice_eco1.tcl` and
 `eco/top_eco1.tcl` add 197 cells to the slice and 28 to the top in free
-sites, with no cell moved and no register added. Whole sign-off runs on the
-ECO configurations (`signoff/scb_slice_eco1.toml`,
-`signoff/scb_top_eco1.toml`) gave SIGNOFF PASS at both levels, with the
-frozen checks against release 1.1 passing, and every own check passed on the
-ECO'd databases (`runs/eco-1.rst`). `make signoff` now builds release 1.1,
+sites, with no cell moved and no register added (`runs/eco-1.rst`). The
+ECO configurations are `signoff/scb_slice_eco1.toml` and
+`signoff/scb_top_eco1.toml`. `make signoff` now builds release 1.1,
 applies the ECO and signs off release 1.2; `make signoff-base` signs off
 release 1.1 alone.
 
@@ -100,10 +104,11 @@ estimates.
 | Timing views against the layout | 1 ps, no bound | top 0.14 ps and slice 0.54 ps with driving cells, 0.01 ps from the pins | 9.47 ps within bounds | `make check-views` |
 | Workload power at SS: block, slice, the top's own | falls or stays | 411.2 mW (rose), 49.2 mW (rose), 17.9 mW (estimates) | 404.4 mW, 48.2 mW, 18.5 mW | `top-signoff-4`, `slice-signoff-6` |
 
-Release 1.2 (ECO 1) against release 1.1, from the whole sign-off runs
-`slice-signoff-eco1-1` and `top-signoff-eco1-1` on the working build and the
-own checks on the ECO'd databases (`runs/eco-1.rst`). Every other figure of
-the table above is unchanged.
+Release 1.2 (ECO 1) against release 1.1, from the release run of commit
+`c249321`: the sign-off runs `slice-signoff-eco1-3` and `top-signoff-eco1-3`
+and the own checks on the ECO'd databases in the same run
+(`runs/release-1-2.rst`, `runs/eco-1.rst`). Every other figure of the table
+above is unchanged.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Source |
 | --- | --- | --- | --- | --- |
@@ -111,8 +116,8 @@ the table above is unchanged.
 | Cells added, slice and top | twice the estimate (394, 58) | 197 and 28 (estimates 197, 29) | | frozen check |
 | Nets routed again, slice and top | twice the estimate (780, 136) | 393 and 68 (estimates about 390, 68) | | frozen check |
 | Pins, pin order, outline, clock tree | unchanged | unchanged at both levels | | frozen check |
-| Slice setup and hold, every mode, SS and FF | 0 | +34.8 ps, +2.3 ps | +34.8 ps, +2.4 ps | `slice-signoff-eco1-1` |
-| Top setup and hold, every mode, SS and FF | 0 | +24.4 ps, +2.0 ps | +24.6 ps, +2.0 ps | `top-signoff-eco1-1` |
+| Slice setup and hold, every mode, SS and FF | 0 | +34.8 ps, +2.3 ps | +34.8 ps, +2.4 ps | `slice-signoff-eco1-3` |
+| Top setup and hold, every mode, SS and FF | 0 | +24.4 ps, +2.0 ps | +24.6 ps, +2.0 ps | `top-signoff-eco1-3` |
 | Flat setup and hold across both levels | 0 | +24.7 ps at SS, +5.2 ps at FF | +24.1 ps, +5.2 ps | `make check-flat` |
 | Static IR drop, slice and top | 1%, 2% | 0.59%, 1.96% (estimates) | 0.59%, 1.96% | sign-off runs |
 | Workload power at SS: block, slice | falls or stays | 411.24 mW, 49.17 mW (estimates) | 411.2 mW, 49.17 mW | sign-off runs |
@@ -136,14 +141,14 @@ cells, and `checks/view_limits.txt` keeps no row.
 
 Known limits of release 1.2:
 
-- Its release run from a clean checkout with the release bars has not been
-  made. The whole sign-off runs used the first test patch, which changed only
-  the expected ID; the counter tests came after them and passed the design
-  and bench groups and the unit bench, but their coverage, mutant and
-  gate-level runs are left to the release run.
-- Three review findings stay open without a test: a register reset during a
-  clear (ECO-2), a clear as BIST ends (ECO-5) and an access waiting for the
-  slices when a register reset comes (ECO-7). Their outcomes are described.
+- DONE_COUNT and TIMEOUT_COUNT have no test past 65,536 events, which would
+  take as many occasions or timeouts; the three drop counters are driven
+  past it. The slice's surviving mutant of the first release-bar run (the
+  carry into DROP_CLOSED's high half, *Junagadh-SCB design review*, section
+  "Mutant survivors") is caught by that test.
+- The clears that meet the end of BIST (ECO-5) follow one another about
+  three register accesses apart, so the bench checks the outcome on either
+  side of the end of BIST but not in each cycle around the core's decode.
 - The rule that an event in the clear's own cycle counts after it cannot be
   seen at the ports, since the clear's cycle is known only to within a
   register round trip, and the flags' clear needs 65,536 events. Hand-made
