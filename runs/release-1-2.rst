@@ -173,6 +173,18 @@ ECO-7); each was seen to fail on a hand-edited copy of the RTL
 (*Junagadh-SCB design review*, sections "ECO 1 review" and "Mutant
 survivors"). The release run above is the run of that commit.
 
+Hand-off views
+--------------
+
+``check-views`` in the release run built the ECO revision's views of both
+levels in ``build/eco1/handoff`` and passed on them. In the release run's
+build, the pin order files written from the ECO'd DEFs equal those written
+by the same script from release 1.1's DEFs apart from the comment line that
+names the source DEF, at both levels, and the slice LEF of the ECO equals
+release 1.1's byte for byte. The top's LEF of release 1.1 was not built in
+this run; its comparison is the one in *Junagadh-SCB integration notes*,
+section "Release 1.2".
+
 Gate-level time
 ---------------
 
