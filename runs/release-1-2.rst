@@ -198,8 +198,14 @@ the same runs took 46 to 47 s and 65 to 66 s.
 Continuous integration
 ----------------------
 
-``.ci/run`` on a fresh clone of the commit that records this run:
-see the runs table (``ci-1-2``).
+``.ci/run`` on a fresh clone of commit 9711523, which records this run,
+with an empty HOME and nothing else running, passed all 30 of its steps in
+1,436 s (24 minutes), within the 30-minute aim; the ECO steps ran at both
+levels, with their equivalence proofs and ``--only lock,design,bench`` on
+both ECO configurations. A first attempt, started in the folder of an
+aborted earlier start, failed the two function groups: a sign-off process
+of that start had written into the new clone's output folder, and the
+command refused the folder. It is not counted as a CI result.
 
 Not run
 -------

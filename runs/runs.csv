@@ -50,3 +50,4 @@ slice-signoff-eco1-2,scb_slice,6d9b9ed,sign-off with the release bars (whole; ma
 top-signoff-eco1-2,scb_top,6d9b9ed,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; first release-bar run),24.4,0,2.0,0,0,6613.2,34640,SIGNOFF PASS; 30 checks passed; frozen 28 added and 68 nets rerouted; whole command 5956 s with every own check passed
 slice-signoff-eco1-3,scb_slice,c249321,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.2),34.8,0,2.3,0,0,8701.7,43359,SIGNOFF PASS; 29 checks passed; frozen 197 added and 393 nets rerouted; IR 0.59%; power 49.17 mW; mutants 100% and 95%; lines 99.79%; lock N/A in the clone and PASS in the working checkout
 top-signoff-eco1-3,scb_top,c249321,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.2),24.4,0,2.0,0,0,6613.2,34640,SIGNOFF PASS; 30 checks passed; frozen 28 added and 68 nets rerouted; IR 1.96% VDD; power 411.24 mW; DRC on 509 of 2542 windows; whole command 6297 s with every own check passed (641 lines)
+ci-1-2,both,9711523,continuous integration (.ci/run on a fresh clone with an empty HOME),,,,,,,,30 of 30 steps passed in 1436 s; ECO steps at both levels with equivalence proofs and lock design bench on the ECO configurations
