@@ -9,13 +9,8 @@ THREADS ?= 4
 
 
 include tools/tools.mk
-ifeq ($(ECO_MODE),eco1)
-include eco/eco1_mode.mk
-else
 include flow/flow.mk
 include flow/backend.mk
-include eco/eco1.mk
-endif
 include tb/bench.mk
 include tb/unit/wordpath.mk
 include tb/unit/slice.mk
@@ -26,7 +21,7 @@ include checks/views.mk
 include tests/mutants/mutants.mk
 include runs/classes.mk
 
-.PHONY: help ci handoff design-check docs vectors-check unit signoff-function signoff-function-eco1 signoff-early signoff clean
+.PHONY: help ci handoff design-check docs vectors-check unit signoff-function signoff-early signoff clean
 
 help:
 	@echo "make ci               everything that CI runs (the README's test command)"
@@ -37,12 +32,10 @@ help:
 	@echo "make final-slice      the slice through clock tree, routing, fill and GDS"
 	@echo "make views-slice      the routed slice's LEF and Liberty for the top"
 	@echo "make place-top        the top flow through detailed placement"
-	@echo "make handoff          the hand-off views of both levels of release 1.2, checked by check-views"
+	@echo "make handoff          the hand-off views of both levels, checked by check-views"
 	@echo "make check-views      the hand-off timing views against the routed levels, and their pin sets"
-	@echo "make eco1             ECO 1 on the release 1.1 databases of both levels (release 1.2)"
-	@echo "make handoff-base     the hand-off views of release 1.1"
-	@echo "make signoff          release 1.2 at both levels through sign-off (SIGNOFF_FLAGS=--release for the release bars)"
-	@echo "make signoff-base     release 1.1 at both levels through sign-off"
+	@echo "make bench-sources    the project's bench: the locked bench with tests/patches applied, in build/bench"
+	@echo "make signoff          both levels from their sources through sign-off (SIGNOFF_FLAGS=--release for the release bars)"
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
@@ -51,9 +44,9 @@ help:
 # and only if the step printed a failing figure and no error. The sign-off
 # command's function groups need no layout, so they run beside the flow from
 # the start, and their log is printed once the other steps are done. The
-# ECO's patched copy is written first, since steps on both sides read it.
-CI_BACKGROUND := signoff-function signoff-function-eco1
-CI_STEPS := design-check docs model-test vectors-check unit eco1-unit prove-top-3 place-slice final-slice views-slice place-top final-top eco1 check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top equiv-slice-eco1 equiv-top-eco1 check-flat check-clock check-macros check-layout check-views signoff-early
+# bench copy is written first, since steps on both sides read it.
+CI_BACKGROUND := signoff-function
+CI_STEPS := design-check docs model-test vectors-check unit prove-top-3 place-slice final-slice views-slice place-top final-top check-floorplan check-xstate check-latency check-bist check-scan equiv-slice equiv-top check-flat check-clock check-macros check-layout check-views signoff-early
 
 define ci_judge
 if [ $$status -eq 0 ]; then \
@@ -67,7 +60,7 @@ endef
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
-	$(MAKE) --no-print-directory eco1-sources > $(BUILD)/ci/eco1-sources.log 2>&1 || cat $(BUILD)/ci/eco1-sources.log; \
+	$(MAKE) --no-print-directory bench-sources > $(BUILD)/ci/bench-sources.log 2>&1 || cat $(BUILD)/ci/bench-sources.log; \
 	for step in $(CI_BACKGROUND); do \
 	  ( $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status ) & \
 	done; \
@@ -109,7 +102,7 @@ unit: wordpath-unit slice-unit
 
 # SIGN-OFF GROUPS USED WHILE WORKING
 # The two levels run side by side, each in a folder of its own.
-signoff-function:
+signoff-function: bench-sources
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run signoff/scb_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_slice \
@@ -121,31 +114,14 @@ signoff-function:
 	cat $(BUILD)/signoff/function_slice.log $(BUILD)/signoff/function_top.log; \
 	exit $$status
 
-# The ECO's configurations with the patched copy as design and bench.
-signoff-function-eco1: eco1-sources
-	@mkdir -p $(BUILD)/signoff
-	status=0; \
-	signoff run signoff/scb_slice_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/function_slice_eco1 \
-	  > $(BUILD)/signoff/function_slice_eco1.log 2>&1 & slice=$$!; \
-	signoff run signoff/scb_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/function_top_eco1 \
-	  > $(BUILD)/signoff/function_top_eco1.log 2>&1 & top=$$!; \
-	wait $$slice || status=1; \
-	wait $$top || status=1; \
-	cat $(BUILD)/signoff/function_slice_eco1.log $(BUILD)/signoff/function_top_eco1.log; \
-	exit $$status
-
-signoff-early: place-slice place-top
+signoff-early: place-slice place-top bench-sources
 	signoff run signoff/scb_slice.toml --early $(BUILD)/slice/3_3_place_dp.def --out $(BUILD)/signoff/early_slice
 	signoff run signoff/scb_top.toml --early $(BUILD)/top/3_3_place_dp.def --out $(BUILD)/signoff/early_top
 
 # HAND-OFF VIEWS
 # The rules are in flow/handoff.mk. A view that is missing, or that a step
-# left empty, fails the target before the README lists the files. make
-# handoff gives the views of the current revision, release 1.2, which are
-# ECO 1 of release 1.1; make handoff-base gives release 1.1's.
-ECO1_MODE = $(MAKE) --no-print-directory ECO_MODE=eco1 HANDOFF=build/eco1/handoff HANDOFF_WORK=build/eco1/handoff_work
-
-.PHONY: handoff-views handoff-base check-views-eco1 signoff-base
+# left empty, fails the target before the README lists the files.
+.PHONY: handoff-views
 
 handoff-views: $(HANDOFF_VIEWS) flow/handoff_readme.py
 	@status=0; \
@@ -156,34 +132,15 @@ handoff-views: $(HANDOFF_VIEWS) flow/handoff_readme.py
 	$(MAKE) --no-print-directory check-views
 	python3 flow/handoff_readme.py --folder $(HANDOFF) --tt-note "$(TT_NOTE)" --out $(HANDOFF)/README.rst $(HANDOFF_VIEWS)
 
-ifeq ($(ECO_MODE),eco1)
 handoff: handoff-views
-else
-handoff: eco1
-	$(ECO1_MODE) handoff-views
-
-handoff-base: handoff-views
-
-check-views-eco1: eco1
-	$(ECO1_MODE) check-views
-endif
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, then the command on each level, slice
 # first, and the project's own checks. Every part runs, and the exit code
-# tells whether all passed. make signoff builds release 1.1, applies ECO 1
-# and signs off release 1.2, whose own checks read the ECO'd databases.
-# make signoff-base signs off release 1.1 alone.
-# SIGNOFF_FLAGS=--release applies the command's release bars in the same run.
+# tells whether all passed. SIGNOFF_FLAGS=--release applies the command's
+# release bars in the same run.
 SIGNOFF_FLAGS ?=
-signoff: final-slice views-slice final-top eco1
-	status=0; \
-	signoff run signoff/scb_slice_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/scb_top_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(ECO1_MODE) -k checks layout-checks check-views || status=1; \
-	exit $$status
-
-signoff-base: final-slice views-slice final-top
+signoff: final-slice views-slice final-top bench-sources
 	status=0; \
 	signoff run signoff/scb_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/scb_top.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \

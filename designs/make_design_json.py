@@ -7,13 +7,15 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
+# The project's bench is the locked bench in tb/ with tests/patches applied,
+# as make bench-sources writes it.
 BENCH_FILES = [
-    "tb/scb_tb_pkg.sv",
-    "tb/scb_tb_ingress.sv",
-    "tb/scb_tb_decoder.sv",
-    "tb/scb_tb_regport.sv",
-    "tb/scb_tb_protocol.sv",
-    "tb/scb_tb.sv",
+    "build/bench/tb/scb_tb_pkg.sv",
+    "build/bench/tb/scb_tb_ingress.sv",
+    "build/bench/tb/scb_tb_decoder.sv",
+    "build/bench/tb/scb_tb_regport.sv",
+    "build/bench/tb/scb_tb_protocol.sv",
+    "build/bench/tb/scb_tb.sv",
 ]
 
 RUNS = [
@@ -26,6 +28,8 @@ RUNS = [
     "+test=regport",
     "+test=reset_core",
     "+test=reset_reg",
+    "+test=reset_ports",
+    "+test=reset_regport",
     "+test=bist",
     "+test=vectors",
     "+test=sweep",

@@ -47,6 +47,8 @@
       "+test=regport",
       "+test=reset_core",
       "+test=reset_reg",
+      "+test=reset_ports",
+      "+test=reset_regport",
       "+test=bist",
       "+test=vectors",
       "+test=sweep"
@@ -54,6 +56,7 @@
     "files": [
       "rtl/scb_sync2.sv",
       "rtl/scb_reset_sync.sv",
+      "rtl/scb_reset_guard.sv",
       "rtl/scb_core_reset.sv",
       "rtl/scb_ingress_skid.sv",
       "rtl/scb_ingress_switch.sv",
@@ -67,12 +70,12 @@
       "rtl/scb_core_regs.sv",
       "rtl/scb_bist_ctrl.sv",
       "rtl/scb_top.sv",
-      "tb/scb_tb_pkg.sv",
-      "tb/scb_tb_ingress.sv",
-      "tb/scb_tb_decoder.sv",
-      "tb/scb_tb_regport.sv",
-      "tb/scb_tb_protocol.sv",
-      "tb/scb_tb.sv"
+      "build/bench/tb/scb_tb_pkg.sv",
+      "build/bench/tb/scb_tb_ingress.sv",
+      "build/bench/tb/scb_tb_decoder.sv",
+      "build/bench/tb/scb_tb_regport.sv",
+      "build/bench/tb/scb_tb_protocol.sv",
+      "build/bench/tb/scb_tb.sv"
     ],
     "instance": "dut.u_slice0"
   },

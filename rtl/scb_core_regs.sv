@@ -12,6 +12,7 @@ module scb_core_regs
   output logic                               done,
   output logic [31:0]                        rdata,        // held while done is high
   output logic                               clearing,
+  output logic                               taken,        // the core has taken the current request level
   // SLICE REGISTER BUS
   output logic [SLICES-1:0]                  cfg_req,
   output logic                               cfg_write,
@@ -40,7 +41,7 @@ module scb_core_regs
   input  logic [SLICES*MACROS_PER_SLICE-1:0] bist_fail
 );
 
-  localparam logic [31:0] IDENTITY = 32'h5CB0_0100;
+  localparam logic [31:0] IDENTITY = 32'h5CB0_0102;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
@@ -76,6 +77,7 @@ module scb_core_regs
   logic [15:0] refused_count;
   logic        refused_carry;
   logic        refuse;         // counted one cycle later: slice access in BIST, BIST start, refused row write
+  logic        refused_clear;
   logic        return_ack;
   logic        return_err;
   logic [31:0] return_rdata;
@@ -257,9 +259,16 @@ module scb_core_regs
   // REFUSAL COUNT
   // The high byte takes its carry a cycle late to keep the saturating
   // increment short. Refusals are at least one register access apart, so the
-  // carry always lands before the next one.
+  // carry always lands before the next one. A write to REFUSED_COUNT clears
+  // it in its decode cycle, which no refusal or carry of an earlier access
+  // can share.
+  assign refused_clear = (state == DECODE) && access_write && (access_addr == ADDR_REFUSED);
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      refused_count <= '0;
+      refused_carry <= 1'b0;
+    end else if (refused_clear) begin
       refused_count <= '0;
       refused_carry <= 1'b0;
     end else begin
@@ -271,6 +280,18 @@ module scb_core_regs
       if (refused_carry) begin
         refused_count[15:8] <= refused_count[15:8] + 1'b1;
       end
+    end
+  end
+
+  // TAKEN LEVEL
+  // No core reset: the front end reads it after a core reset to tell an
+  // access that the core may have started, which is aborted, from one that
+  // it never saw, which waits and is served once. It falls with the request.
+  always_ff @(posedge clk_core) begin
+    if (!req_sync) begin
+      taken <= 1'b0;
+    end else if (rst_n && (state == IDLE) && (rise || rise_pending) && all_ready) begin
+      taken <= 1'b1;
     end
   end
 

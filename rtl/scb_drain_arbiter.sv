@@ -4,6 +4,7 @@ module scb_drain_arbiter
 (
   input  logic                               clk_core,
   input  logic                               rst_n,
+  input  logic                               rst_async_n,  // raw core reset pin
   input  logic [SLICES-1:0]                  head_valid,
   input  logic [SLICES-1:0]                  head_first,
   input  logic [SLICES-1:0][BEAT_BITS-1:0]   head_data,
@@ -90,25 +91,27 @@ module scb_drain_arbiter
 
   // OUTPUT STAGES
   scb_stream_out u_out0 (
-    .clk_core  (clk_core),
-    .rst_n     (rst_n),
-    .in_valid  (send[0]),
-    .in_ready  (stage_ready[0]),
-    .in_data   (send_data[0]),
-    .out_valid (dec0_valid),
-    .out_ready (dec0_ready),
-    .out_data  (dec0_data)
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .rst_async_n (rst_async_n),
+    .in_valid    (send[0]),
+    .in_ready    (stage_ready[0]),
+    .in_data     (send_data[0]),
+    .out_valid   (dec0_valid),
+    .out_ready   (dec0_ready),
+    .out_data    (dec0_data)
   );
 
   scb_stream_out u_out1 (
-    .clk_core  (clk_core),
-    .rst_n     (rst_n),
-    .in_valid  (send[1]),
-    .in_ready  (stage_ready[1]),
-    .in_data   (send_data[1]),
-    .out_valid (dec1_valid),
-    .out_ready (dec1_ready),
-    .out_data  (dec1_data)
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .rst_async_n (rst_async_n),
+    .in_valid    (send[1]),
+    .in_ready    (stage_ready[1]),
+    .in_data     (send_data[1]),
+    .out_valid   (dec1_valid),
+    .out_ready   (dec1_ready),
+    .out_data    (dec1_data)
   );
 
 endmodule

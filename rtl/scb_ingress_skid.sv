@@ -2,6 +2,7 @@
 module scb_ingress_skid (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        rst_async_n,  // raw core reset pin
   input  logic        open,        // registered: slices ready and no BIST
   input  logic        in_valid,
   output logic        in_ready,
@@ -25,6 +26,16 @@ module scb_ingress_skid (
   logic [1:0]       count;
   logic [1:0]       count_next;
   logic             push;
+  logic             hold;
+
+  // RESET STOP
+  // Ready falls from the raw pin, because the stretched reset arrives four
+  // cycles later and a word taken meanwhile would be flushed.
+  scb_reset_guard u_reset_guard (
+    .clk         (clk_core),
+    .rst_async_n (rst_async_n),
+    .hold        (hold)
+  );
 
   assign push = in_valid && in_ready;
   assign head_valid = (count != 2'd0);
@@ -55,7 +66,7 @@ module scb_ingress_skid (
         read_pointer <= !read_pointer;
       end
       count <= count_next;
-      in_ready <= open && (count_next != 2'd2);
+      in_ready <= open && !hold && (count_next != 2'd2);
     end
   end
 

@@ -74,7 +74,17 @@ module scb_slice_regs (
   logic [COUNTERS-1:0] low_full;
   logic [COUNTERS-1:0] count_full;
 
+  logic [COUNTERS-1:0] count_clear;
+
   assign count_pulse = {timeout_pulse, done_pulse, drop_hop, drop_offset, drop_closed};
+
+  // A write to a counter's address clears it, whatever the data. An event in
+  // the cycle of the clear is counted after it, so the counter then reads 1.
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      count_clear[index] = access && access_write && (access_addr == ADDR_DROP_CLOSED + 10'(index));
+    end
+  end
 
   // Each count is two 16-bit halves. Registered flags say that the low half or the whole count
   // is all ones, so no increment waits for a wide compare or a 32-bit carry.
@@ -87,7 +97,11 @@ module scb_slice_regs (
       count_full <= '0;
     end else begin
       for (int index = 0; index < COUNTERS; index++) begin
-        if (count_pulse[index] && !count_full[index]) begin
+        if (count_clear[index]) begin
+          count[index] <= {31'd0, count_pulse[index]};
+          low_full[index] <= 1'b0;
+          count_full[index] <= 1'b0;
+        end else if (count_pulse[index] && !count_full[index]) begin
           count[index][15:0] <= count[index][15:0] + 16'd1;
           low_full[index] <= count[index][15:0] == 16'hfffe;
           count_full[index] <= count[index] == 32'hffff_fffe;

@@ -11,13 +11,17 @@ module scb_slot_counter
 
   logic strobe_in;
 
+  // The input flop has no reset, so a strobe sampled on the edge that the
+  // synchronized reset releases is still counted one edge later.
+  always_ff @(posedge clk_core) begin
+    strobe_in <= slot_strobe;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      strobe_in <= 1'b0;
       strobe <= 1'b0;
       slot_number <= '0;
     end else begin
-      strobe_in <= slot_strobe;
       strobe <= strobe_in;
       if (strobe_in) begin
         slot_number <= slot_number + 1'b1;

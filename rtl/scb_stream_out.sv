@@ -4,6 +4,7 @@ module scb_stream_out
 (
   input  logic                 clk_core,
   input  logic                 rst_n,
+  input  logic                 rst_async_n,  // raw core reset pin
   input  logic                 in_valid,
   output logic                 in_ready,
   input  logic [BEAT_BITS-1:0] in_data,
@@ -21,6 +22,16 @@ module scb_stream_out
   logic [1:0]                count;
   logic                      push;
   logic                      pop;
+  logic                      hold;
+
+  // RESET STOP
+  // The buffer empties from the raw pin, so valid falls before the stretched
+  // reset arrives and no beat leaves after a short reset.
+  scb_reset_guard u_reset_guard (
+    .clk         (clk_core),
+    .rst_async_n (rst_async_n),
+    .hold        (hold)
+  );
 
   assign in_ready = (count != 2'd2);
   assign push = in_valid && in_ready;
@@ -29,7 +40,7 @@ module scb_stream_out
   assign out_data = entry[read_pointer];
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || hold) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;

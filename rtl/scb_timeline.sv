@@ -115,8 +115,6 @@ module scb_timeline (
 
   // COMMIT CHECKS
   logic       request_seen;
-  logic       row_event_clash;
-  logic [6:0] evt_busy_next_row;  // row of the event in flight next cycle
   logic       check_busy;
   logic       check_field;
   logic       check_late;
@@ -128,14 +126,12 @@ module scb_timeline (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
-      row_event_clash <= 1'b0;
       check_busy <= 1'b0;
       check_field <= 1'b0;
       check_late <= 1'b0;
       check_expire <= 1'b0;
     end else begin
       request_seen <= row_req;
-      row_event_clash <= (evt_busy || evt_pop) && (evt_busy_next_row == row_sel);
       check_busy <= open_rows[row_sel] || pending[row_sel];
       check_field <= (row_length == 9'd0) || (row_length > 9'd256) || (row_reps == 4'd0) || (row_reps > 4'd8) || (row_hop_mask == 2'b00);
       check_late <= !late_distance[9];
@@ -199,6 +195,7 @@ module scb_timeline (
   // so neither the scan nor the register bus waits more than four cycles for the table.
   logic [1:0]  phase;
   logic        event_write_pending;
+  logic        event_write_skip;   // a commit has rewritten the row since the event read it
   logic [6:0]  event_write_row;
   logic [63:0] event_write_data;
   logic        row_inflight;
@@ -214,7 +211,7 @@ module scb_timeline (
   assign want_event_write = event_write_pending;
   assign want_event_read = evt_valid && !evt_busy;
   assign want_scan = scan_req && (scan_delay == 2'd0);
-  assign want_row = row_req && request_seen && !row_inflight && !row_event_clash;
+  assign want_row = row_req && request_seen && !row_inflight;
   assign want_header = hdr_req && !header_inflight;
   assign grant_enable = !stall && !table_hold;
 
@@ -284,7 +281,7 @@ module scb_timeline (
         tbl_addr = evt_row;
       end
       OP_EVENT_WRITE: begin
-        tbl_ce = 1'b1;
+        tbl_ce = !event_write_skip;
         tbl_we = 1'b1;
         tbl_addr = event_write_row;
         tbl_wdata = event_write_data;
@@ -320,6 +317,7 @@ module scb_timeline (
   logic [2:0] op1_refuse;
   logic       op1_open;
   logic       op1_expire;
+  logic       op1_merge;
   logic [2:0] op2_kind;
   logic [6:0] op2_row;
   logic [2:0] op2_rep;
@@ -328,7 +326,9 @@ module scb_timeline (
   logic [2:0] op2_refuse;
   logic       op2_open;
   logic       op2_expire;
+  logic       op2_merge;
   logic [6:0] grant_row;
+  logic       event_on_row;
 
   always_comb begin
     case (grant)
@@ -371,11 +371,13 @@ module scb_timeline (
       op1_hop <= evt_hop;
       op1_word <= row_word;
       op1_refuse <= refuse;
+      op1_merge <= event_on_row && !event_write_skip;
       op2_row <= op1_row;
       op2_rep <= op1_rep;
       op2_hop <= op1_hop;
       op2_word <= op1_word;
       op2_refuse <= op1_refuse;
+      op2_merge <= op1_merge;
     end
   end
 
@@ -402,6 +404,8 @@ module scb_timeline (
   logic        commit_accept;
   logic [63:0] event_row_next;
   logic [1:0]  row_state;
+  logic [3:0]  reply_count;
+  logic [15:0] reply_received;
 
   assign row_base_read = tbl_rdata[BASE_LSB +: 11];
   assign row_length_read = tbl_rdata[LENGTH_LSB +: 9];
@@ -427,6 +431,10 @@ module scb_timeline (
     event_row_next[RECEIVED_LSB +: 16] = received_next;
   end
 
+  // Read reply
+  assign reply_count = op2_merge ? event_write_data[COUNT_LSB +: 4] : row_count_read;
+  assign reply_received = op2_merge ? event_write_data[RECEIVED_LSB +: 16] : row_received_read;
+
   // Deadline
   assign reach_distance = slot_now - row_deadline_read - 10'd1;
   assign deadline_reached = !reach_distance[9];
@@ -437,9 +445,10 @@ module scb_timeline (
   assign commit_accept = decide && (op2_kind == OP_COMMIT) && (op2_refuse == 3'b000);
 
   // Row state
+  // drain_done counts as draining because the pending bit clears one edge later.
   always_comb begin
     if (open_rows[op2_row]) row_state = 2'd1;
-    else if (pending[op2_row] && drain_active && (drain_row == op2_row)) row_state = 2'd3;
+    else if (pending[op2_row] && (drain_active || drain_done) && (drain_row == op2_row)) row_state = 2'd3;
     else if (pending[op2_row]) row_state = 2'd2;
     else row_state = 2'd0;
   end
@@ -469,13 +478,22 @@ module scb_timeline (
   end
 
   // EVENT WRITE-BACK
-  assign evt_busy_next_row = evt_pop ? evt_row : evt_busy_row;
+  // A commit granted while an event of its row is in flight cancels that event's write-back, which
+  // would overwrite the committed row. A read granted then takes the count and received bits from
+  // the event's result, because the row state it reports already includes the event.
+  assign event_on_row = evt_busy && (evt_busy_row == row_sel);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evt_busy <= 1'b0;
       event_write_pending <= 1'b0;
+      event_write_skip <= 1'b0;
     end else begin
+      if (grant == OP_EVENT_WRITE) begin
+        event_write_skip <= 1'b0;
+      end else if ((grant == OP_COMMIT) && (refuse == 3'b000) && event_on_row) begin
+        event_write_skip <= 1'b1;
+      end
       if (grant == OP_EVENT_READ) begin
         evt_busy <= 1'b1;
       end else if (grant == OP_EVENT_WRITE) begin
@@ -570,7 +588,7 @@ module scb_timeline (
       if (op2_kind != OP_ROW_READ) begin
         row_rdata <= '0;
       end else if (op2_word) begin
-        row_rdata <= {row_received_read, row_count_read, row_state, row_deadline_read};
+        row_rdata <= {reply_received, reply_count, row_state, row_deadline_read};
       end else begin
         row_rdata <= {row_reps_read, row_mask_read, 1'b0, row_length_read, 5'd0, row_base_read};
       end

@@ -145,6 +145,7 @@ module scb_top
   logic                                    core_done;
   logic [31:0]                             core_rdata;
   logic                                    core_clearing;
+  logic                                    core_taken;
   logic [SLICES-1:0]                       cfg_req;
   logic                                    cfg_write;
   logic [9:0]                              cfg_addr;
@@ -195,18 +196,19 @@ module scb_top
 
   for (genvar port = 0; port < 4; port++) begin : g_skid
     scb_ingress_skid u_skid (
-      .clk_core   (clk_core),
-      .rst_n      (rst_ingress_n),
-      .open       (ingress_open),
-      .in_valid   (ingress_valid[port]),
-      .in_ready   (ingress_ready[port]),
-      .in_llr     (ingress_llr[port]),
-      .in_tag     (ingress_tag[port]),
-      .head_valid (head_valid[port]),
-      .head_llr   (head_llr[port]),
-      .head_tag   (head_tag[port]),
-      .head_pop   (head_pop[port]),
-      .empty      (skid_empty[port])
+      .clk_core    (clk_core),
+      .rst_n       (rst_ingress_n),
+      .rst_async_n (rst_core_n),
+      .open        (ingress_open),
+      .in_valid    (ingress_valid[port]),
+      .in_ready    (ingress_ready[port]),
+      .in_llr      (ingress_llr[port]),
+      .in_tag      (ingress_tag[port]),
+      .head_valid  (head_valid[port]),
+      .head_llr    (head_llr[port]),
+      .head_tag    (head_tag[port]),
+      .head_pop    (head_pop[port]),
+      .empty       (skid_empty[port])
     );
   end
 
@@ -599,24 +601,28 @@ module scb_top
   end
 
   scb_drain_arbiter u_drain_arbiter (
-    .clk_core   (clk_core),
-    .rst_n      (rst_drain_n),
-    .head_valid (drain_head_valid),
-    .head_first (drain_head_first),
-    .head_data  (drain_head_data),
-    .head_pop   (drain_head_pop),
-    .dec0_valid (dec0_valid),
-    .dec0_ready (dec0_ready),
-    .dec0_data  (dec0_data),
-    .dec1_valid (dec1_valid),
-    .dec1_ready (dec1_ready),
-    .dec1_data  (dec1_data)
+    .clk_core    (clk_core),
+    .rst_n       (rst_drain_n),
+    .rst_async_n (rst_core_n),
+    .head_valid  (drain_head_valid),
+    .head_first  (drain_head_first),
+    .head_data   (drain_head_data),
+    .head_pop    (drain_head_pop),
+    .dec0_valid  (dec0_valid),
+    .dec0_ready  (dec0_ready),
+    .dec0_data   (dec0_data),
+    .dec1_valid  (dec1_valid),
+    .dec1_ready  (dec1_ready),
+    .dec1_data   (dec1_data)
   );
 
   // SLOT
+  // The counter leaves reset with the synchronizer rather than the stretched
+  // reset, so that a strobe counts from the third clk_core edge after the
+  // release.
   scb_slot_counter u_slot (
     .clk_core    (clk_core),
-    .rst_n       (rst_regs_n),
+    .rst_n       (rst_core_sync_n),
     .slot_strobe (slot_strobe),
     .strobe      (slot_pulse),
     .slot_number (slot_number)
@@ -639,7 +645,8 @@ module scb_top
     .core_done     (core_done),
     .core_rdata    (core_rdata),
     .core_in_reset (core_in_reset),
-    .core_clearing (core_clearing)
+    .core_clearing (core_clearing),
+    .core_taken    (core_taken)
   );
 
   scb_core_regs u_core_regs (
@@ -652,6 +659,7 @@ module scb_top
     .done            (core_done),
     .rdata           (core_rdata),
     .clearing        (core_clearing),
+    .taken           (core_taken),
     .cfg_req         (cfg_req),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),

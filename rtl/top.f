@@ -1,5 +1,6 @@
 rtl/scb_sync2.sv
 rtl/scb_reset_sync.sv
+rtl/scb_reset_guard.sv
 rtl/scb_core_reset.sv
 rtl/scb_ingress_skid.sv
 rtl/scb_ingress_switch.sv

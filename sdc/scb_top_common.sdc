@@ -188,6 +188,15 @@ set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_core_n] -t
 # the synchronizer resolves the timing of either edge
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_first
 
+# The port guards sample the raw core reset so that ready and valid fall
+# before the synchronized reset arrives. A late or metastable sample moves the
+# stop by one cycle, which the stretched reset covers, so the same bound holds.
+set core_reset_guards [get_pins {*u_reset_guard.seen_n?0?*/D}]
+# asynchronous rst_core_n into the port guards
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_guards
+# sampled asynchronously, no hold relation
+set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_guards
+
 set reg_reset_first [get_pins u_reg_reset_sync.first_stage*/D]
 # asynchronous rst_reg_n into its synchronizer
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_reg_n] -to $reg_reset_first
@@ -227,8 +236,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] 
 # held stable across the capture, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to $held_read
 
-set status_first [get_pins {u_reg_frontend.u_sync_in_reset.first_stage*/D u_reg_frontend.u_sync_clearing.first_stage*/D}]
-# core reset and clearing levels for the register status page
+set status_first [get_pins {u_reg_frontend.u_sync_in_reset.first_stage*/D u_reg_frontend.u_sync_clearing.first_stage*/D u_reg_frontend.u_sync_taken.first_stage*/D}]
+# core reset, clearing and taken levels for the front end and the status page
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $status_first
 # synchronized, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to $status_first

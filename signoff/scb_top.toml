@@ -79,6 +79,13 @@ load_ff = 5
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["*u_reset_guard.seen_n*"]
+modes = ["func", "mbist"]
+reason = "the port guards sample the raw core reset so that ingN_ready and decN_valid fall a cycle after it asserts; a metastable sample moves the stop by one cycle, and at the release the stretched reset holds both ports, so no value of the sample can let a port take a word while the logic behind it is in reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "mbist"]
@@ -97,8 +104,8 @@ reason = "request level of the register port, two flops in clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs.done*", "u_core_regs.clearing*", "u_core_reset.core_in_reset*"]
-reason = "done, clearing and core-in-reset levels of the core, two flops each in clk_reg"
+from = ["u_core_regs.done*", "u_core_regs.clearing*", "u_core_regs.taken*", "u_core_reset.core_in_reset*"]
+reason = "done, clearing, taken and core-in-reset levels of the core, two flops each in clk_reg"
 
 [[crossing]]
 scheme = "qualified"

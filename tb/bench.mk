@@ -4,14 +4,32 @@ BENCH_PERIOD_NS := 0.714
 BENCH_JOBS ?= 4
 BENCH_TIMEOUT ?= 300
 
-BENCH_FILES := tb/scb_tb_pkg.sv tb/scb_tb_ingress.sv tb/scb_tb_decoder.sv tb/scb_tb_regport.sv \
-               tb/scb_tb_protocol.sv tb/scb_tb.sv
+# THE PROJECT'S BENCH
+# The files in tb/ are the locked bench. The project's tests go in as patches,
+# applied in this order to a copy under build/bench, and every run of the
+# bench, the unit bench and the sign-off command reads that copy.
+BENCH_COPY := build/bench
+BENCH_PATCHES := tests/patches/counter_clear.patch tests/patches/identity.patch \
+                 tests/patches/reset_regport.patch tests/patches/row_state.patch
+
+$(BENCH_COPY)/sources.sha: $(sort $(wildcard tb/*.sv tb/unit/*.sv)) $(BENCH_PATCHES) tests/bench_sources.py FORCE
+	$(refresh_hash)
+
+$(BENCH_COPY)/done: $(BENCH_COPY)/sources.sha
+	python3 tests/bench_sources.py --out $(BENCH_COPY) --patch $(BENCH_PATCHES)
+
+BENCH_FILES := $(addprefix $(BENCH_COPY)/tb/,scb_tb_pkg.sv scb_tb_ingress.sv scb_tb_decoder.sv scb_tb_regport.sv \
+               scb_tb_protocol.sv scb_tb.sv)
+$(BENCH_FILES) $(BENCH_COPY)/tb/unit/slice_tb.sv: $(BENCH_COPY)/done ;
+
+.PHONY: bench-sources
+bench-sources: $(BENCH_COPY)/done
 BENCH_RTL = $(shell cat rtl/slice.f rtl/top.f | awk 'NF && !seen[$$0]++') $(wildcard macros/*.v)
 
 # Runs are named as the sign-off names them, with commas between plusargs.
 BENCH_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=timeout test=events \
-              test=backpressure test=regport test=reset_core test=reset_reg test=bist test=vectors \
-              test=sweep
+              test=backpressure test=regport test=reset_core test=reset_reg test=reset_ports \
+              test=reset_regport test=bist test=vectors test=sweep
 
 # The slot counter wrap takes 1,019 strobes, too long for the sign-off budget.
 BENCH_LONG_RUNS := test=slot_wrap
