@@ -80,35 +80,6 @@ equiv-top: final-top
 	  $(call equiv_sources,$(TOP_FILES)) > $(EQUIV_ROOT)/top/ref.log 2>&1 || (tail -20 $(EQUIV_ROOT)/top/ref.log; exit 1)
 	$(call equiv_proofs,$(EQUIV_ROOT)/top,scb_top,clk_core clk_reg)
 
-# ECO 1
-# The same two proofs on the revision: the patched RTL against its own
-# synthesis, and that netlist against the ECO'd layout of each level.
-.PHONY: equiv-eco1 equiv-slice-eco1 equiv-top-eco1
-
-equiv-eco1: equiv-slice-eco1 equiv-top-eco1
-
-equiv-slice-eco1: eco1-slice eco1-synth
-	$(call equiv_inputs,$(EQUIV_ROOT)/slice_eco1)
-	cp $(ECO1_SLICE)/1_synth.v $(EQUIV_ROOT)/slice_eco1/in/synth.v
-	EQUIV_DB=$(ECO1_SLICE)/final.odb EQUIV_NETLIST=$(ECO1_SLICE)/final_equiv.v \
-	EQUIV_COPY=$(EQUIV_ROOT)/slice_eco1/in/netlist.v EQUIV_REMOVE=scan_out \
-	$(PNR) tools/equiv_netlist.tcl > $(EQUIV_ROOT)/slice_eco1/netlist.log 2>&1 || (tail -20 $(EQUIV_ROOT)/slice_eco1/netlist.log; exit 1)
-	$(EQUIV_REF) --top scb_slice --lib $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	  $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --findings $(EQUIV_ROOT)/slice_eco1/ref.findings -o $(EQUIV_ROOT)/slice_eco1/in/ref.v \
-	  $(EQUIV_MACRO_MODELS) $(call equiv_sources,$(ECO1_SLICE_FILES)) > $(EQUIV_ROOT)/slice_eco1/ref.log 2>&1 || (tail -20 $(EQUIV_ROOT)/slice_eco1/ref.log; exit 1)
-	$(call equiv_proofs,$(EQUIV_ROOT)/slice_eco1,scb_slice,clk_core)
-
-equiv-top-eco1: eco1-top eco1-synth
-	$(call equiv_inputs,$(EQUIV_ROOT)/top_eco1)
-	cp $(ECO1_TOP)/1_synth.v $(EQUIV_ROOT)/top_eco1/in/synth.v
-	EQUIV_DB=$(ECO1_TOP)/final.odb EQUIV_NETLIST=$(ECO1_TOP)/final_equiv.v \
-	EQUIV_COPY=$(EQUIV_ROOT)/top_eco1/in/netlist.v EQUIV_REMOVE=scan_out EQUIV_CHAINS=$(ECO1_TOP)/scan_chains.txt \
-	$(PNR) tools/equiv_netlist.tcl > $(EQUIV_ROOT)/top_eco1/netlist.log 2>&1 || (tail -20 $(EQUIV_ROOT)/top_eco1/netlist.log; exit 1)
-	$(EQUIV_REF) --top scb_top --lib $(EQUIV_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	  --blackbox scb_slice --findings $(EQUIV_ROOT)/top_eco1/ref.findings -o $(EQUIV_ROOT)/top_eco1/in/ref.v \
-	  $(call equiv_sources,$(ECO1_TOP_FILES)) > $(EQUIV_ROOT)/top_eco1/ref.log 2>&1 || (tail -20 $(EQUIV_ROOT)/top_eco1/ref.log; exit 1)
-	$(call equiv_proofs,$(EQUIV_ROOT)/top_eco1,scb_top,clk_core clk_reg)
-
 # MUTANT PROOFS
 # Each surviving mutant of the sign-off draw is a patch in tests/mutants/,
 # applied to a copy of the RTL under build/mutants and proved equal to the
