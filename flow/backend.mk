@@ -1,13 +1,13 @@
 PYTHON_EXE ?= python3
 
-.PHONY: cts-slice route-slice final-slice views-slice
+.PHONY: cts-slice route-slice final-slice views-slice judge-route-slice
 
 slice_backend_env = $(slice_env) FLOW_THREADS=$(BACKEND_THREADS)
 slice_backend_common = flow/setup_backend.tcl $(slice_common)
 
 # SLICE
 cts-slice: $(SLICE_DIR)/4_cts.odb
-route-slice: $(SLICE_DIR)/5_2_route.odb
+route-slice: judge-route-slice
 final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/route.png
 
 $(SLICE_DIR)/4_cts.sha: $(SLICE_DIR)/3_3_place_dp.sha flow/cts.tcl flow/scan_order.tcl $(slice_backend_common) FORCE
@@ -25,9 +25,17 @@ $(SLICE_DIR)/5_1_route_global.odb: $(SLICE_DIR)/5_1_route_global.sha $(SLICE_DIR
 	$(slice_backend_env) $(PNR_BACKEND) flow/route_global.tcl > $(SLICE_DIR)/5_1_route_global.log 2>&1 || (tail -20 $(SLICE_DIR)/5_1_route_global.log; exit 1)
 $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.sha $(SLICE_DIR)/5_1_route_global.odb
 	$(slice_backend_env) $(PNR_BACKEND) flow/route_detail.tcl > $(SLICE_DIR)/5_2_route.log 2>&1 || (tail -20 $(SLICE_DIR)/5_2_route.log; exit 1)
-$(SLICE_DIR)/final.odb: $(SLICE_DIR)/6_final.sha $(SLICE_DIR)/5_2_route.odb
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/6_final.sha $(SLICE_DIR)/5_2_route.odb | judge-route-slice
 	$(slice_backend_env) $(PNR_BACKEND) flow/finish.tcl > $(SLICE_DIR)/6_final.log 2>&1 || (tail -20 $(SLICE_DIR)/6_final.log; exit 1)
 $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb ;
+
+# ROUTER MARKERS
+# A routed stage with DRC markers that signoff/pending doesn't list under the
+# stage's CI step, or without its count, stops the flow before the next stage.
+# The judge runs on every call, also when the database is up to date, so that
+# it follows the pending list.
+judge-route-slice: $(SLICE_DIR)/5_2_route.odb
+	python3 flow/route_judge.py --step final-slice $(SLICE_DIR)/reports/route.rpt
 
 # GDS
 # The standard cells come from the kit's GDS. The memories have no layout in
@@ -61,7 +69,7 @@ $(SLICE_DIR)/views_final.txt: $(slice_views)
 	cat $(SLICE_DIR)/reports/clock_slew_TT.rpt > $@
 
 # TOP
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top final-top judge-eco-top
 
 top_backend_env = $(top_env) FLOW_THREADS=$(BACKEND_THREADS)
 top_backend_common = flow/setup_backend.tcl flow/scb_top_backend.tcl $(top_common)
@@ -89,9 +97,14 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.sha $(TOP_DIR)/5_1_route_global.o
 	$(top_backend_env) $(PNR_BACKEND) flow/route_detail.tcl > $(TOP_DIR)/5_2_route.log 2>&1 || (tail -20 $(TOP_DIR)/5_2_route.log; exit 1)
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.sha $(TOP_DIR)/5_2_route.odb
 	$(top_backend_env) $(PNR_BACKEND) flow/route_eco.tcl > $(TOP_DIR)/5_3_eco.log 2>&1 || (tail -20 $(TOP_DIR)/5_3_eco.log; exit 1)
-$(TOP_DIR)/final.odb: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_3_eco.odb
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_final.sha $(TOP_DIR)/5_3_eco.odb | judge-eco-top
 	$(top_backend_env) FLOW_ROUTED_STAGE=5_3_eco $(PNR_BACKEND) flow/finish.tcl > $(TOP_DIR)/6_final.log 2>&1 || (tail -20 $(TOP_DIR)/6_final.log; exit 1)
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
+
+# The top's first detailed route is routed again by the timing ECO, which
+# repairs its markers, so the ECO's count is the one judged.
+judge-eco-top: $(TOP_DIR)/5_3_eco.odb
+	python3 flow/route_judge.py --step final-top $(TOP_DIR)/reports/eco.rpt
 
 # The slices come from their own GDS, which holds the memories as empty cells.
 top_lefs = $(slice_lefs) $(abspath $(SLICE_DIR)/scb_slice.lef)

@@ -8,9 +8,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route
 
 # DETAILED ROUTE
+# A report left by an earlier run is removed, so that a router that writes
+# none stops the stage instead of passing on the old count.
+set drc_report $build/reports/route_drc.rpt
+file delete -force $drc_report
 detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer \
-  -output_drc $build/reports/route_drc.rpt
-set violations [count_markers $build/reports/route_drc.rpt]
+  -output_drc $drc_report
+set violations [count_markers $drc_report]
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

@@ -92,9 +92,11 @@ puts "repair: $added cells added, [dict size $changed] nets routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE
+set drc_report $build/reports/eco_drc.rpt
+file delete -force $drc_report
 detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer \
-  -output_drc $build/reports/eco_drc.rpt
-set violations [count_markers $build/reports/eco_drc.rpt]
+  -output_drc $drc_report
+set violations [count_markers $drc_report]
 save_stage 5_3_eco
 
 # TIMING ON EXTRACTED WIRES

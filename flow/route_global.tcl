@@ -4,8 +4,10 @@ read_constraints_after_tree
 file mkdir $build/reports
 
 # GLOBAL ROUTE
+set congestion_report $build/reports/route_global_congestion.rpt
+file delete -force $congestion_report
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -congestion_report_file $build/reports/route_global_congestion.rpt -verbose
+global_route -congestion_report_file $congestion_report -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -23,5 +25,5 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes SS -format full_clock_expanded > $build/reports/route_global_setup_path.rpt
 report_checks -path_delay min -scenes FF -format full_clock_expanded > $build/reports/route_global_hold_path.rpt
-write_stage_report route_global [list overflow [count_markers $build/reports/route_global_congestion.rpt]]
+write_stage_report route_global [list overflow [route_overflow $congestion_report]]
 save_stage 5_1_route_global

@@ -94,15 +94,26 @@ proc worst_slack_at {corner min_max} {
 }
 
 # Markers in a report of the router or of the congestion map. Each marker
-# starts with its violation type, and a report that is not there has none.
+# starts with its violation type. A report that is not there stops the stage,
+# since a router that wrote none has not shown a clean result.
 proc count_markers {file} {
-  if {![file exists $file]} {
-    return 0
+  if {![file readable $file]} {
+    error "marker report $file is missing or unreadable"
   }
   set stream [open $file]
   set count [regexp -all -line {^\s*violation type} [read $stream]]
   close $stream
   return $count
+}
+
+# Global route writes its congestion report only when congestion remains, so
+# a route without a report has none. The report is removed before each route,
+# so that one left by an earlier run is never read as this run's.
+proc route_overflow {file} {
+  if {[file exists $file]} {
+    return [count_markers $file]
+  }
+  return 0
 }
 
 proc write_stage_report {stage {extra {}}} {
