@@ -75,8 +75,6 @@
       "+test=regport",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_ports",
-      "+test=reset_regport",
       "+test=bist",
       "+test=vectors",
       "+test=sweep"

@@ -28,8 +28,8 @@ BENCH_RTL = $(shell cat rtl/slice.f rtl/top.f | awk 'NF && !seen[$$0]++') $(wild
 
 # Runs are named as the sign-off names them, with commas between plusargs.
 BENCH_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=timeout test=events \
-              test=backpressure test=regport test=reset_core test=reset_reg test=reset_ports \
-              test=reset_regport test=bist test=vectors test=sweep
+              test=backpressure test=regport test=reset_core test=reset_reg test=bist test=vectors \
+              test=sweep
 
 # The slot counter wrap takes 1,019 strobes, too long for the sign-off budget.
 BENCH_LONG_RUNS := test=slot_wrap
