@@ -90,7 +90,7 @@ MUTANT_WALL ?= 600
 MUTANT_RESET ?= 16
 # Top 3 gave no answer here within 1,800 s on the boundary below and is
 # proved by a miter instead (make prove-top-3); name it to try it again.
-MUTANTS ?= slice_104 top_96 top_106
+MUTANTS ?= slice_104 top_97 top_107
 MUTANT_PATCHES ?= tests/mutants
 
 mutant_module_slice_104 = scb_march
@@ -98,12 +98,12 @@ mutant_clock_slice_104 = clk
 mutant_module_top_3 = scb_combine_banks
 mutant_clock_top_3 = clk_core
 mutant_sources_top_3 = tests/mutants/scb_combine_banks.sv
-mutant_module_top_96 = scb_top
-mutant_clock_top_96 = clk_core clk_reg
-mutant_reset_top_96 = rst_core_n rst_reg_n
-mutant_module_top_106 = scb_timeline_regs
-mutant_sources_top_106 = tests/mutants/scb_timeline_regs.sv
-mutant_clock_top_106 = clk
+mutant_module_top_97 = scb_top
+mutant_clock_top_97 = clk_core clk_reg
+mutant_reset_top_97 = rst_core_n rst_reg_n
+mutant_module_top_107 = scb_timeline_regs
+mutant_sources_top_107 = tests/mutants/scb_timeline_regs.sv
+mutant_clock_top_107 = clk
 
 .PHONY: equiv-mutants
 
