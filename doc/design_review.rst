@@ -382,6 +382,11 @@ before an output, because the checker gave no answer on a whole slice within
 600 s. The reset length is the one the top's reset stretcher gives every
 slice, and a proof that passes covers any later reset too.
 
+The draw on the release 1.3 RTL left the same four faults alive. Slice 104
+and top 3 kept their numbers, and the faults that were top 96 and top 106 in
+release 1.2 are now top 97 and top 107. The table gives each survivor its
+release 1.3 number and each caught fault the number of the draw that found it.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 12 50
@@ -468,7 +473,7 @@ slice, and a proof that passes covers any later reset too.
        idle cycle after its read. After a drain that ends at address 0 that
        fold is zero, which equals the cleared memory, and a bank enabled
        while idle adds its enable bit to the sums.
-   * - top 96
+   * - top 97
      - ``bist_busy`` of slice 1 stuck at 0
      - equivalent
      - The top starts BIST only with the skid buffers, the spine and every
@@ -486,7 +491,7 @@ slice, and a proof that passes covers any later reset too.
      - the macro enable of slice 2 bank 6 stuck at 1
      - caught
      - ``+test=backpressure``, after the backpressure cases, as for top 15.
-   * - top 106
+   * - top 107
      - ``row_refuse`` of slice 0 loaded on every cycle instead of on decide
      - equivalent
      - The register slave reads ``row_refuse`` only with ``row_ack``, and both

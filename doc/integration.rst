@@ -416,9 +416,10 @@ over two rising edges of its own running clock.
   later. The SoC may poll REG_STATUS[1], which reads 0 once the core is ready,
   and core registers answer only from then on.
 * A reset of the core domain alone loses every occasion and every word in
-  flight, cuts a packet that is going out, and aborts a register access in
-  progress (REG_STATUS[2]). The decoders should discard a packet cut in this
-  way.
+  flight and cuts a packet that is going out. A register access in progress
+  is aborted (REG_STATUS[2]) if the core had already taken it, and otherwise
+  waits and is served once the core is ready. The decoders should discard a
+  packet cut in this way.
 * A reset of the register domain alone leaves traffic undisturbed.
 
 BIST

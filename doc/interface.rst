@@ -12,7 +12,7 @@ here is visible at the pins of ``scb_top``. Structure and sizes are in
 Revisions
 =========
 
-Two revisions of the block exist, and software tells them apart by ID.
+Three revisions of the block exist, and software tells them apart by ID.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +28,15 @@ Two revisions of the block exist, and software tells them apart by ID.
      - 0x5CB0_0101
      - ECO 1 of release 1.1: a write to REFUSED_COUNT or to one of the five
        slice counters clears that counter (see "Counter clear")
+   * - 1.3
+     - 0x5CB0_0102
+     - release 1.2 with earlier stops at a core reset, register accesses at a
+       core reset served once unless the core has taken them, strobes counted
+       soon after the reset, row accesses that do not wait for events, and a
+       drained row that goes from draining straight to idle
 
-Everything else, ports and timing included, is the same in both. Where this
-document does not name a revision, the text holds for both.
+Ports and packets are the same in all three. Where this document does not
+name a revision, the text holds for release 1.3.
 
 Ports
 =====
@@ -188,7 +194,7 @@ No access has a fixed latency. ``rp_rdata`` has no meaning after a write.
 Accesses to the ``clk_reg`` page are answered without waiting for the core
 domain. An access to a core register waits, with ``rp_ack`` low, until the core
 domain is out of reset and every slice has cleared. Outside reset and BIST the
-time from ``rp_req`` high to ``rp_ack`` high is about:
+time from ``rp_req`` high to ``rp_ack`` high is at most:
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +206,14 @@ time from ``rp_req`` high to ``rp_ack`` high is about:
      - 1
    * - top register
      - 4
-   * - slice register
+   * - slice register other than a row word
      - 5
+   * - row word, read or commit
+     - 7
+
+A row access waits for no event of its row. It takes 6 cycles, and the
+seventh allows for a slot strobe that stalls the slice's context table
+during the access.
 
 Slot strobe
 -----------
@@ -348,9 +360,10 @@ repetitions expected, the occasion completes by count, with the timeout flag
 0, and ``DONE_COUNT`` goes up by one.
 
 At a strobe, an open row whose deadline is reached completes by timeout, with
-the timeout flag 1, and ``TIMEOUT_COUNT`` goes up by one. Words of the slot
-after the deadline are dropped as closed from the first cycle after the
-strobe reaches the slice. The rule is given once, in *Junagadh-SCB plan*,
+the timeout flag 1, and ``TIMEOUT_COUNT`` goes up by one. A word for that row
+taken at ingress after the ``clk_core`` edge that samples the strobe is
+dropped as closed. A word taken on that edge or earlier is judged when it
+reaches the slice's map stage. The rule is given once, in *Junagadh-SCB plan*,
 section "Deadline". An event for a row that has completed still updates its
 received bits and count, which the header then carries, but never completes
 it again.
@@ -360,9 +373,14 @@ are applied. In each slice, completed rows drain one at a time, round robin
 starting with the row after the last one drained. Every data word is cleared
 to zero after it is read. The row reads as complete (state 2) until its
 drain starts, draining (state 3) while the packet goes out, and idle (state 0)
-after the last clear. Packets of one slice leave in drain order. The order of
-packets from different slices, and which output carries a packet, is free,
-so a checker matches packets by occasion.
+after the last clear. An address range is free for a new occasion once the
+row of the occasion that used it reads idle. A drained row reads idle from
+the rising ``clk_core`` edge that transfers the last beat of its packet on
+``decN_``, or earlier, so a row read or commit raised after that beat finds
+it idle. The exception is a last clear held off by combine words to the same
+bank, since the drain has the lowest bank priority. Packets of one slice
+leave in drain order. The order of packets from different slices, and which
+output carries a packet, is free, so a checker matches packets by occasion.
 
 Registers
 =========
@@ -372,7 +390,7 @@ RO (writes ignored), RW, RW1C (writing 1 clears the bit), W (the write
 starts an action, reads return status) and WC (reads return the value, and a
 write with any data clears it). Writes to RO registers are ignored
 without an error, and bits that no field names read 0. A register with two
-access types has the first in release 1.1 and the second in release 1.2.
+access types has the first in release 1.1 and the second from release 1.2 on.
 
 Top registers
 -------------
@@ -390,7 +408,8 @@ Top registers
      - ID
      - RO
      - see fields
-     - identity, 0x5CB0_0100 in release 1.1 and 0x5CB0_0101 in release 1.2
+     - identity, 0x5CB0_0100 in release 1.1, 0x5CB0_0101 in release 1.2 and
+       0x5CB0_0102 in release 1.3
    * - 0x0001
      - STATUS
      - RO
@@ -521,8 +540,8 @@ reads 0 and ignores writes without an error.
 Counter clear
 -------------
 
-In release 1.2 a write to REFUSED_COUNT or to one of the five slice counters
-clears that counter, whatever its data. No other register, and no other
+From release 1.2 on a write to REFUSED_COUNT or to one of the five slice
+counters clears that counter, whatever its data. No other register, and no other
 slice's counter, changes. Outside BIST the write completes on ``rp_`` as usual
 and sets no error bit.
 
@@ -548,7 +567,7 @@ rows as its scan passes them.
    :widths: 35 65
 
    * - Case
-     - Outcome in release 1.2
+     - Outcome from release 1.2 on
    * - an event of the counter in the cycle that ends at the clear edge
      - the event is counted after the clear, so the counter holds 1 after
        the clear edge (and 0 with no such event). No event is lost or
@@ -588,9 +607,10 @@ rows as its scan passes them.
        raised again, when the reset ends is a new access and clears the
        counter again.
    * - a clear in progress when ``rst_core_n`` asserts
-     - aborted as "Resets" describes, with REG_STATUS[2] set. The counter is 0
-       after the reset in either case.
-   * - a clear raised while ``rst_core_n`` is asserted
+     - aborted with REG_STATUS[2] set, or served once after the reset, as
+       "Resets" describes. The counter is 0 after the reset in either case.
+   * - a clear first sampled on the second ``clk_reg`` edge after
+       ``rst_core_n`` asserts, or later, while the reset lasts
      - it waits, and is then served once, as in the first row after the reset
    * - a read of a counter just after its clear
      - returns the events counted since the clear
@@ -627,6 +647,9 @@ Row r of a slice (r 0 to 127) is seen as two words.
    * - 1, written
      - 9:0
      - deadline slot
+   * -
+     - 31:10
+     - ignored
    * - 1, read
      - 9:0
      - deadline slot
@@ -644,7 +667,9 @@ A write of word 0 goes to the slice's staging register, one per slice (reset
 0), and leaves every row unchanged. A read of word 0 returns the stored
 fields of row r, not the staging register. A write of word 1 commits row r
 with the staging register's fields, whichever row's word 0 wrote them last,
-and the deadline from its own data. Unused bits read 0. The timeout flag is
+and the deadline from its own data. Unused bits read 0. After its drain, word 1
+of an idle row keeps the deadline, repetitions received and received bits of
+its last occasion until the next accepted commit. The timeout flag is
 not readable here and travels in header beat 0.
 
 The commit is refused, leaving the row unchanged, when any of these holds.
@@ -679,7 +704,8 @@ failed, BIST_FAIL0 to BIST_FAIL2 hold the failing macros, and bits 31:16 hold
 the cycle count, which must stay below 4,000. Every memory is zero,
 every row idle and every map entry closed, so words that waited in a FIFO are
 dropped as closed. Done, pass and the fail bits stay until the next start or
-core reset. Counters and the slot number are not changed by BIST.
+core reset. Counters, the slices' staging registers and the slot number are
+not changed by BIST.
 
 Resets
 ======
@@ -694,26 +720,36 @@ While ``rst_core_n`` is asserted, and for the stretch and the clearing that
 follow (about 280 ``clk_core`` cycles after its release), the core domain
 takes nothing:
 
-* ``ingN_ready`` falls two to three ``clk_core`` cycles after
-  ``rst_core_n`` asserts, when the synchronized reset arrives, and a word
-  taken in those cycles is lost with the rest. It rises again when every
-  slice is ready.
-* ``decN_valid`` falls, and a packet that was going out is cut without its
-  last beat and never sent again.
+* ``ingN_ready`` and ``decN_valid`` fall at the second rising ``clk_core``
+  edge after ``rst_core_n`` asserts, or at the third when the assertion falls
+  within a flop's setup time of the first. A word or beat transferred up to
+  that edge is lost with the rest, and a packet that was going out is cut
+  without its last beat and never sent again. After a reset held low over at
+  least two rising edges, no word or beat is transferred until ``ingN_ready``
+  rises again when every slice is ready.
 * Every occasion, accumulator, metric and counter, the slot number, ERROR,
   REFUSED_COUNT and the BIST results return to zero.
-* A strobe during the reset is lost. From the first cycle after the reset
-  every strobe counts, and in a slice that is still clearing it changes
-  nothing else.
-* A register access already passed to the core is aborted. ``rp_ack`` rises
-  with ``rp_rdata`` 0 and REG_STATUS[2] (ABORTED) is set, and an aborted write
-  may or may not have taken effect. An access whose done the front end has
-  already seen is not aborted. The core's read-data register has no reset,
-  so such a read still returns its data.
-* A new core-register access waits with ``rp_ack`` low until the core is out
-  of reset and every slice has cleared, and is then served once.
-* The ``clk_reg`` page answers throughout, with REG_STATUS[0] high during the
-  reset and REG_STATUS[1] high until every slice is ready.
+* A strobe on the third rising ``clk_core`` edge after ``rst_core_n`` ends, or
+  later, counts, and so does one on the second edge when the first edge
+  samples the release cleanly. An earlier strobe may be lost. In a slice that
+  is still clearing a strobe changes nothing else.
+* A core-register access that the block first samples on the second rising
+  ``clk_reg`` edge after ``rst_core_n`` asserts, or later, waits with
+  ``rp_ack`` low until the core is out of reset and every slice has cleared,
+  and is then served once.
+* An access in progress at the assertion, or first sampled on the first
+  ``clk_reg`` edge after it, is served once in the same way if the core had
+  not yet taken it, and is aborted otherwise. An aborted access ends with
+  ``rp_ack`` high, ``rp_rdata`` 0 and REG_STATUS[2] (ABORTED) set, and an
+  aborted write may or may not have taken effect. An access whose done the
+  front end has already seen is not aborted. The core's read-data register
+  has no reset, so such a read still returns its data.
+* The ``clk_reg`` page answers throughout. A read of REG_STATUS that the block
+  samples on the fourth rising ``clk_reg`` edge after ``rst_core_n`` asserts,
+  or later, returns 1 in bits 0 and 1 (on the third edge either value).
+  Bit 0 stays 1 until the stretch ends, and bit 1 until every slice is ready.
+  A read sampled on the third rising ``clk_reg`` edge after ``ingN_ready``
+  rises, or later, returns 0 in bit 1. Bit 0 never reads 1 without bit 1.
 
 A testbench waits for ``ingN_ready`` or REG_STATUS[1] low rather than count
 cycles.
@@ -757,7 +793,8 @@ First cycle after a reset
      - answered
      - answered once the synchronized reset ends
    * - ``slot_strobe``
-     - counted
+     - counted from the third rising edge after the release, or from the
+       second when the first samples the release cleanly
      - not affected
 
 Requests that meet
@@ -785,15 +822,14 @@ Requests that meet
      - words to the completed occasion are dropped as closed, words of other
        occasions proceed, and the bank priority is deferred write, combine,
        drain
-   * - two open occasions whose address ranges overlap
-     - their words add into the same accumulators, and the first drain reads
-       and clears the common words, so software keeps the ranges of open
-       occasions apart
+   * - two occasions of one slice whose address ranges overlap
+     - forbidden while either row is open, complete or draining. The values
+       that either packet carries on the common words are undefined.
    * - row write to a row that is not idle
      - refused, ROW_BUSY
    * - any slice access during BIST
-     - refused, ERROR[1], so in release 1.2 a counter clear is refused too
-   * - counter clear and an event of that counter in one cycle (release 1.2)
+     - refused, ERROR[1], so from release 1.2 on a counter clear is refused too
+   * - counter clear and an event of that counter in one cycle (release 1.2 on)
      - the event counts after the clear, see "Counter clear"
    * - BIST start during traffic or while busy
      - refused unless STATUS[4] is 1 and BIST is not busy, ERROR[2]

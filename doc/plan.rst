@@ -121,8 +121,11 @@ Edges count from the ingress handshake (E0). The top spends E1 to E3.
 
 Without contention, ingress to accumulator write is 10 cycles for columns 2
 and 3, whose words pass the midway register, and 9 for columns 0 and 1, which
-the top feeds one edge earlier (limit 12). Read to write-back is 4 cycles, or 5 for a deferred write (limit
-5). The weight multiply (eight lanes of 8 by 7 bits,
+the top feeds one edge earlier (limit 12). Under contention outside BIST a
+word reaches the map at most 90 cycles after E0, a bound set by the two-entry
+skid buffer, the round robin at the switch, the 12 credits and the full event
+FIFO's one word per four cycles. Read to write-back is 4 cycles, or 5 for a
+deferred write (limit 5). The weight multiply (eight lanes of 8 by 7 bits,
 rounded and saturated back to 8 bits) runs from E5 to E8 beside the read, so
 the loop holds only select, add and saturate.
 
@@ -278,7 +281,12 @@ Top output
 ----------
 
 Each slice's drain stream (72-bit beats, credits back) runs east along the
-spine into a 12-beat buffer per slice at the east end. Two packet arbiters
+spine into a 12-beat buffer per slice at the east end. A beat holds one of its
+slice's 12 credits from its read until it leaves the buffer, so at most 12
+beats of a slice lie between its drain and the buffer's head, spine registers
+included. Each output adds a two-beat stage, so at most 14 beats of a slice
+lie between its drain and the pins, or 16 while the last two beats of its
+previous packet still wait at the other output. Two packet arbiters
 there serve ``dec0_`` and ``dec1_``, round robin over slices and one whole
 packet at a time, each packet going to the first free output. The top writes
 the slice number into every beat and into the occasion field of header beat 0
@@ -299,19 +307,22 @@ Accesses to core registers wait with ``rp_ack`` low until the core domain is
 out of reset and every slice has cleared its memories. The port keeps these
 rules across a reset of either side:
 
-* When the core domain enters reset with an access outstanding, the front
-  end ends that access itself, with ``rp_ack`` high and ``rp_rdata`` zero,
-  and sets the sticky ABORTED bit of the ``clk_reg`` page. It never retries,
-  so an aborted write may or may not have taken effect.
+* The core raises a taken level, which has no core reset, when it accepts a
+  request, and drops it with the request. When the front end sees the core
+  enter reset with an access outstanding, it reads taken one cycle later. A
+  taken access is ended by the front end itself, with ``rp_ack`` high and
+  ``rp_rdata`` zero, and sets the sticky ABORTED bit of the ``clk_reg`` page,
+  so an aborted write may or may not have taken effect. An access that the
+  core never took is withdrawn and started again once the core is ready.
 * After either reset the front end raises no request until it sees the core's
-  done level low, and the core takes a request only on a rising level seen
-  after its own reset.
+  done and taken levels low and the core out of reset and clearing, and the
+  core takes a request only on a rising level seen after its own reset.
 * When the request level falls before done, as it does after a reset of the
   register side, the core finishes that access without raising done, and only
   then serves a request level that has risen since.
 
-So no access is replayed, and no access is paired with the done or data of
-another.
+So no access that the core has taken is served again, and no access is
+paired with the done or data of another.
 
 Slot strobe
 -----------
@@ -355,7 +366,8 @@ Modelling settled these rules, and the RTL follows each of them:
   row, with the registered busy query covering the event FIFO
 * a write-back that meets the deferred write in its bank is deferred as well,
   and the map stalls a word whose bank takes a deferred write on the next edge
-* a core reset that aborts an outstanding register access, and an access
+* a core reset that aborts an outstanding register access that the core
+  has taken, and an access
   abandoned by a register-side reset that is finished without done
 * the front end keeps its address and data registers through a register reset,
   because the core may still take the abandoned request
@@ -419,8 +431,13 @@ Resets
 ``rst_core_n`` and ``rst_reg_n`` are asserted low and may assert
 asynchronously. Each is synchronized at the top by a ``scb_reset_sync``
 wrapper, and every flop has a synchronous reset, because the ASAP7 scan flops
-have none. The ports behind a reset therefore close only when the
-synchronized reset arrives, a few cycles after the reset asserts. The core
+have none. The synchronized reset arrives a few cycles after the reset
+asserts, so each ingress skid buffer and each decoder output stage also
+samples the raw ``rst_core_n`` in a four-flop guard, which closes the port
+one edge after the first sample and holds it until the stretched reset takes
+over. The slot counter leaves reset with the synchronized reset rather than
+the stretched one, and its input flop has no reset, so strobes count from the
+third edge after the release. The core
 reset is stretched at the top by at least 16 cycles, the depth of the spine
 in both directions, so that words and credits in flight are flushed, and is
 then pipelined to the slices as ``rst_n``.

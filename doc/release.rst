@@ -5,15 +5,55 @@ Junagadh-SCB release notes
 Releases are named by their commit, because a clone of the repository
 carries no tags.
 
+Release 1.3
+===========
+
+Release 1.3 mends the behaviour at a core reset, on the register port and in
+the row state where release 1.2 broke rules of *Junagadh-SCB interface*.
+Both levels are laid out again from the RTL, so the ECO of release 1.2 is
+folded into the RTL and the layout is a new one.
+
+What the SoC sees differently
+-----------------------------
+
+* ID reads 0x5CB0_0102.
+* ``ingN_ready`` and ``decN_valid`` fall on the second ``clk_core`` edge
+  after ``rst_core_n`` asserts, and no word or beat is transferred after a
+  short core reset ends until the block is ready again.
+* A slot strobe counts from the third ``clk_core`` edge after a core reset
+  ends.
+* REG_STATUS[1] is high whenever REG_STATUS[0] is. A register access that
+  the core had not taken when its reset arrived waits and is served once,
+  and only an access that the core took is aborted.
+* A register read or commit of a row is answered in a few cycles while that
+  row's events keep arriving, and a drained row reads draining until it reads
+  idle.
+* The figures are in *Junagadh-SCB interface*, sections "Resets" and
+  "Register port". Pins and the LEF outline of the slice are unchanged; the
+  layouts, Liberty views and scan chains are new.
+
+What changed in the repository
+------------------------------
+
+* ``rtl/`` holds the release 1.3 RTL. ``eco/`` keeps the scripts and RTL
+  patch of ECO 1, which run only at commit c249321; ``make`` no longer
+  includes them.
+* The project's testbench is the locked bench with the patches of
+  ``tests/patches`` applied to a copy under ``build/bench``: the counter
+  tests of release 1.2, the ID, the reset and register-port tests
+  (``+test=reset_ports``, ``+test=reset_regport``) and the row-state tests
+  of the slice unit bench.
+* The routing stages stop the flow on router DRC markers that
+  ``signoff/pending`` does not list, and on a missing DRC report.
+
 Release 1.2
 ===========
 
 Release 1.2 is ECO 1 of release 1.1, made on release 1.1's routed databases
 as a chip team would change a block whose database has been taped out.
 Firmware can now clear the drop and completion counters without a core
-reset, and tells the revision by its ID. Release 1.1 stays buildable and
-signed off by ``make signoff-base``; ``make signoff`` now builds release 1.1
-and applies the ECO.
+reset, and tells the revision by its ID. The ECO's make include and
+scripts run at commit c249321.
 
 What the SoC sees differently
 -----------------------------
