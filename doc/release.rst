@@ -46,6 +46,16 @@ What changed in the repository
 * The routing stages stop the flow on router DRC markers that
   ``signoff/pending`` does not list, and on a missing DRC report.
 
+Sign-off
+--------
+
+Release 1.3 is not signed off. Its release run on a fresh clone of commit
+4c84865 passed every check of the sign-off command on the slice except the
+record check, which compared the new layout's figures with those recorded
+for release 1.1 (wire length 4.9% above, limit 2%), and the top's run (``top-signoff-5``) had passed all 24 of its checks that had ended, among them equiv, gatesim, mutants, slack, IR and LVS, when the session's time ran out with DRC and record still running, so its verdict is not known. The release 1.3
+slice's figures are now recorded in ``runs/signoff.csv``, and one more whole run at
+each level is needed (``runs/release-1-3.rst``).
+
 Release 1.2
 ===========
 

@@ -51,3 +51,8 @@ top-signoff-eco1-2,scb_top,6d9b9ed,sign-off with the release bars (whole; make s
 slice-signoff-eco1-3,scb_slice,c249321,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.2),34.8,0,2.3,0,0,8701.7,43359,SIGNOFF PASS; 29 checks passed; frozen 197 added and 393 nets rerouted; IR 0.59%; power 49.17 mW; mutants 100% and 95%; lines 99.79%; lock N/A in the clone and PASS in the working checkout
 top-signoff-eco1-3,scb_top,c249321,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.2),24.4,0,2.0,0,0,6613.2,34640,SIGNOFF PASS; 30 checks passed; frozen 28 added and 68 nets rerouted; IR 1.96% VDD; power 411.24 mW; DRC on 509 of 2542 windows; whole command 6297 s with every own check passed (641 lines)
 ci-1-2,both,9711523,continuous integration (.ci/run on a fresh clone with an empty HOME),,,,,,,,30 of 30 steps passed in 1436 s; ECO steps at both levels with equivalence proofs and lock design bench on the ECO configurations
+slice-route-4,scb_slice,4c84865,detailed route,13.8,0,8.9,0,0,8749.9,43535,release 1.3 layout of the mended RTL; worst path in the weight unit (untouched); utilization 63.3%; routed DEF equal in the working build and the clean clone
+top-route-14,scb_top,4c84865,timing ECO on the routed top,26.9,0,5.2,0,0,6628.8,34068,release 1.3 layout; first detailed route left 1 marker (Rect Only on a clock branch on M7) cleared by the ECO route; 919 cells added by the ECO; flat setup +3.2 ps and hold +5.2 ps
+slice-signoff-7,scb_slice,4c84865,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.3),21.5,0,7.3,0,0,8749.9,43535,SIGNOFF FAIL on record alone (wire length 461640 um against release 1.1's recorded 440189 um); 27 checks passed; IR 0.55%; power 49.25 mW; mutants 100% and 95%; lines 99.58%
+ci-1-3,both,4c84865,continuous integration (.ci/run on a fresh clone with an empty HOME),,,,,,,,25 of 25 steps passed in 2452 s beside the release run
+top-signoff-5,scb_top,4c84865,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.3),,,,,,,,"unfinished: 24 checks passed (equiv, gatesim, mutants, slack, ir, lvs among them) and none failed when the session ended, with drc, record and levels still running"

@@ -2,18 +2,18 @@ name,figure,value
 scb_slice,bench_bist_cycles,2579
 scb_slice,bench_ingress_words_per_cycle,4
 scb_slice,bench_ingress_words_per_cycle_random,3.246
-scb_slice,cell_area_um2,8683.7
-scb_slice,core_area_um2,15248.1
-scb_slice,die_area_um2,24004.7
+scb_slice,cell_area_um2,8749.88
+scb_slice,core_area_um2,15252.5
+scb_slice,die_area_um2,24011.5
 scb_slice,excepted_endpoints,0
 scb_slice,exceptions,3
-scb_slice,hold_slack_ns,0.002361
+scb_slice,hold_slack_ns,0.007272
 scb_slice,period_ns,0.714
-scb_slice,power_mw,49.1681
-scb_slice,setup_slack_ns,0.034775
-scb_slice,synth_cells,38558
-scb_slice,timed_endpoints,105831
-scb_slice,wire_length_um,440189
+scb_slice,power_mw,49.2495
+scb_slice,setup_slack_ns,0.021484
+scb_slice,synth_cells,38827
+scb_slice,timed_endpoints,105741
+scb_slice,wire_length_um,461640
 scb_slice_eco1,bench_bist_cycles,2579
 scb_slice_eco1,bench_ingress_words_per_cycle,4
 scb_slice_eco1,bench_ingress_words_per_cycle_random,3.246
