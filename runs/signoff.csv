@@ -32,19 +32,19 @@ scb_slice_eco1,wire_length_um,440717
 scb_top,bench_bist_cycles,2579
 scb_top,bench_ingress_words_per_cycle,4
 scb_top,bench_ingress_words_per_cycle_random,3.246
-scb_top,cell_area_um2,6610.54
-scb_top,core_area_um2,242534
-scb_top,die_area_um2,252170
-scb_top,excepted_endpoints,25054
-scb_top,exceptions,21
-scb_top,hold_slack_ns,0.002023
+scb_top,cell_area_um2,6628.75
+scb_top,core_area_um2,242566
+scb_top,die_area_um2,252203
+scb_top,excepted_endpoints,25150
+scb_top,exceptions,23
+scb_top,hold_slack_ns,0.002926
 scb_top,max_delays_ns,10.714
 scb_top,period_ns,0.714
 scb_top,power_mw,411.208
-scb_top,setup_slack_ns,0.024599
-scb_top,synth_cells,24678
-scb_top,timed_endpoints,89258
-scb_top,wire_length_um,756989
+scb_top,setup_slack_ns,0.026363
+scb_top,synth_cells,24688
+scb_top,timed_endpoints,89447
+scb_top,wire_length_um,754253
 scb_top_eco1,bench_bist_cycles,2579
 scb_top_eco1,bench_ingress_words_per_cycle,4
 scb_top_eco1,bench_ingress_words_per_cycle_random,3.246
