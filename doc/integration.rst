@@ -537,10 +537,11 @@ The sign-off analysis takes the cell power from the activity of the
 workload run at SS, and each macro's power from its Liberty view (about
 3.9 mW each, above the specification's 3 mW per ``fakeram_256x64`` and 2 mW
 per ``fakeram7_128x64``). At the top each slice draws its own run's power
-at its supply pins. In release 1.1 a slice draws 49.2 mW
-(``slice-signoff-6``) and drops 0.59% inside, and the top's own cells draw
-17.9 mW, so the block draws 411.2 mW (``top-signoff-4``). With the M8 straps
-at 10.8 um and the M7 straps over the slices at 5.4 um the top drops
-1.96% on VDD, worst at the supply pins of ``u_slice3``, and 1.34% on VSS
-(1.72% in release 1.0.1), close to its 2% share.
+at its supply pins. In release 1.3 a slice draws 49.25 mW
+(``slice-signoff-8``) and drops 0.55% inside, and the top's own cells draw
+18.1 mW, so the block draws 412.1 mW (``top-signoff-7``; release 1.1:
+49.2 mW, 0.59%, 17.9 mW and 411.2 mW). With the M8 straps at 10.8 um and
+the M7 straps over the slices at 5.4 um the top drops 1.96% on VDD, worst at
+the supply pins of ``u_slice3``, and 1.34% on VSS (1.72% in release 1.0.1),
+close to its 2% share.
 These figures rest on the typical-only SRAM models and are estimates.

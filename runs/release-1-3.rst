@@ -253,8 +253,11 @@ two figures was not broken down.
 Continuous integration
 ----------------------
 
-``.ci/run`` on a fresh clone of commit 4c84865 with an empty HOME, beside the
-release run: 25 of 25 steps passed in 2,452 s (41 minutes). The lock check
+``.ci/run`` on a fresh clone of commit eb78560 (the second release run's
+sources and the records of this page) with an empty HOME and nothing else
+running: 25 of 25 steps passed in about 31 minutes (``ci-1-3b``). On a fresh
+clone of commit 4c84865, beside the first release run: 25 of 25 steps in
+2,452 s (41 minutes). The lock check
 was N/A in the clone; ``signoff run signoff/scb_slice.toml --only lock`` and
 the same for the top passed in the working checkout.
 

@@ -59,3 +59,4 @@ top-signoff-5,scb_top,4c84865,sign-off with the release bars (whole; make signof
 top-signoff-6,scb_top,a51171b,sign-off (whole; signoff run --record on the working build of top-route-14; release 1.3),26.4,0,2.9,0,0,6628.8,34068,"SIGNOFF FAIL on levels alone (the slice's whole run of this layout was in another build folder); 28 checks passed incl. drc (509 of 2542 windows), lvs, ir (0.61% VDD, 0.60% VSS), gatesim, mutants; figures written to runs/signoff.csv except power_mw, which kept release 1.1's 411.208 mW since this run counted the slices from Liberty only (18.09 mW, the top's own logic)"
 slice-signoff-8,scb_slice,f2f2386,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.3),21.5,0,7.3,0,0,8749.9,43535,SIGNOFF PASS; 28 checks passed; 17 record figures within 2%; IR 0.55%; power 49.25 mW; mutants 100% and 95%; 77 minutes on a quiet machine
 top-signoff-7,scb_top,f2f2386,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.3),26.4,0,2.9,0,0,6628.8,34068,SIGNOFF PASS; 29 checks passed incl. levels on slice-signoff-8 and 18 record figures within 2%; IR 1.96% VDD and 1.34% VSS; power 412.09 mW; DRC 509 of 2542 windows clean; 87 minutes; own checks then passed in 9 minutes
+ci-1-3b,both,eb78560,continuous integration (.ci/run on a fresh clone with an empty HOME),,,,,,,,25 of 25 steps passed in about 1830 s on a quiet machine after the second release run
