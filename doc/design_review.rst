@@ -178,10 +178,17 @@ yet, and planned means that the check exists but has not been run.
      - A core reset while a register access is inside the core. Done never
        comes, and ``rp_ack`` stays low for good.
      - high
-     - The front end aborts the access, acknowledges with data 0 and sets
-       ABORTED, and never retries.
+     - The core raises a taken level, which has no core reset, when it
+       accepts the request. An access that it took is aborted: the front end
+       acknowledges with data 0 and sets ABORTED. One that it never took is
+       withdrawn and served once after the reset.
      - ``+test=reset_core`` (three resets with a read outstanding, at least
-       one aborted), lifecycle model
+       one aborted; ID reads, ERROR writes and row commits first sampled 2 to
+       30 ``clk_reg`` edges after the assertion, each answered only after
+       the slices are ready and a commit counted once in REFUSED_COUNT; six
+       reads sampled on edge 1, aborted or served),
+       lifecycle model (an aborted access is one that the core took, a
+       withdrawn one is not, and none is taken twice)
      - passes
    * - R2-3
      - Words of the slot after the deadline are accepted until the strobe scan

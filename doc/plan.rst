@@ -335,9 +335,10 @@ Protocol models
 ===============
 
 The occasion lifecycle with the register handshake, and the combine
-pipeline, were model-checked before their RTL (``make model``, outside CI).
-Their sizes, and what each leaves out, are given in *Models*. Both pass on
-four threads:
+pipeline, are model-checked (``make model``, outside CI). Both models were
+written before the RTL, and the register front end of the lifecycle model is
+that of release 1.3. Their sizes, and what each leaves out, are given in
+*Models*. Both pass on four threads:
 
 .. list-table::
    :header-rows: 1
@@ -347,11 +348,11 @@ four threads:
      - States
      - Time
    * - lifecycle and register handshake
-     - 25 million
-     - 61 s
+     - 36 million
+     - 88 s
    * - combine pipeline
      - 1.5 million
-     - 123 s
+     - 158 s
 
 Modelling settled these rules, and the RTL follows each of them:
 
@@ -367,8 +368,9 @@ Modelling settled these rules, and the RTL follows each of them:
 * a write-back that meets the deferred write in its bank is deferred as well,
   and the map stalls a word whose bank takes a deferred write on the next edge
 * a core reset that aborts an outstanding register access that the core
-  has taken, and an access
-  abandoned by a register-side reset that is finished without done
+  has taken, and withdraws one that it never took and starts it again once
+  the core is ready, told apart by a taken level that has no core reset
+* an access abandoned by a register-side reset that is finished without done
 * the front end keeps its address and data registers through a register reset,
   because the core may still take the abandoned request
 * a level crossing a synchronizer counts only after the synchronizer has

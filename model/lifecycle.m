@@ -61,7 +61,7 @@ type
   end;
 
   host_t: enum { HOST_IDLE, HOST_REQ, HOST_DROP };
-  front_t: enum { FRONT_IDLE, FRONT_WAIT_CORE, FRONT_REQ, FRONT_ACK, FRONT_WAIT_LOW };
+  front_t: enum { FRONT_IDLE, FRONT_WAIT_CORE, FRONT_RESET_CHECK, FRONT_ACK };
   core_t: enum { CORE_IDLE, CORE_BUSY, CORE_DONE };
 
 var
@@ -87,6 +87,8 @@ var
   request_level: boolean;
   done_seen: boolean;          -- synchronized done
   done_known: boolean;         -- synchronizer sampled since the register reset
+  taken_seen: boolean;         -- synchronized taken
+  taken_known: boolean;        -- synchronizer sampled since the register reset
   core_down_seen: boolean;     -- front end has seen the core in reset
   aborted: boolean;
   register_reset: boolean;
@@ -99,6 +101,7 @@ var
   armed: boolean;              -- a low request seen since the last take or reset
   done_level: boolean;
   done_id: id_t;               -- ghost: access of the last done
+  taken_level: boolean;        -- no core reset; falls with the request
   core_reset: boolean;
 
   -- BUDGETS AND GHOSTS
@@ -242,6 +245,9 @@ begin
   request_level := false;
   done_seen := false;
   done_known := true;
+  taken_level := false;
+  taken_seen := false;
+  taken_known := true;
   core_down_seen := false;
   aborted := false;
   register_reset := false;
@@ -269,7 +275,8 @@ begin
   host_access.row := r;
   host_access.reps := EXPECTED;
   host_access.deadline := (slot + ahead + SLOTS - 1) % SLOTS;   -- ahead 0 is already late
-  undefine host_access.id;
+  host_access.id := next_id;
+  next_id := (next_id + 1) % IDS;
   host := HOST_REQ;
   accesses_left := accesses_left - 1;
 end;
@@ -281,6 +288,8 @@ rule "host starts BIST"
 begin
   undefine host_access;
   host_access.kind := BIST_START;
+  host_access.id := next_id;
+  next_id := (next_id + 1) % IDS;
   host := HOST_REQ;
   accesses_left := accesses_left - 1;
 end;
@@ -303,38 +312,28 @@ end;
 
 -- FRONT END
 
-procedure raise_request();
+-- The front end starts a core access only when the done and taken levels of
+-- any earlier access have fallen and the core is out of reset and clearing.
+-- An access keeps the identity that the host gave it, also when it is
+-- withdrawn and started again.
+function core_free(): boolean;
+begin
+  return done_known & !done_seen & taken_known & !taken_seen & !core_down_seen;
+end;
+
+rule "front end starts a core access"
+  front = FRONT_IDLE & host = HOST_REQ & !rp_ack & !register_reset & core_free()
+==>
 begin
   front_access := host_access;
-  front_access.id := next_id;
-  next_id := (next_id + 1) % IDS;
   request_level := true;
-  front := FRONT_REQ;
-end;
-
-rule "front end takes the host request"
-  front = FRONT_IDLE & host = HOST_REQ & !rp_ack & !register_reset
-==>
-begin
-  if core_down_seen then
-    front := FRONT_WAIT_CORE;
-  else
-    raise_request();
-  end;
-end;
-
-rule "front end sees the core ready"
-  front = FRONT_WAIT_CORE & !core_down_seen
-==>
-begin
-  raise_request();
+  front := FRONT_WAIT_CORE;
 end;
 
 rule "front end sees done"
-  done_known & done_seen & front != FRONT_WAIT_LOW & front != FRONT_ACK & !register_reset
+  front = FRONT_WAIT_CORE & !core_down_seen & done_known & done_seen & !register_reset
 ==>
 begin
-  assert front = FRONT_REQ "done without a request";
   assert done_id = front_access.id "done paired with another access";
   request_level := false;
   rp_ack := true;
@@ -347,13 +346,6 @@ rule "front end sees the host drop its request"
 begin
   rp_ack := false;
   undefine front_access;
-  front := FRONT_WAIT_LOW;
-end;
-
-rule "front end sees done low"
-  front = FRONT_WAIT_LOW & done_known & !done_seen & !register_reset
-==>
-begin
   front := FRONT_IDLE;
 end;
 
@@ -362,11 +354,33 @@ rule "front end sees the core in reset"
 ==>
 begin
   core_down_seen := true;
-  if front = FRONT_REQ then
-    request_level := false;
+end;
+
+rule "front end sees a core reset during an access"
+  front = FRONT_WAIT_CORE & core_down_seen & !register_reset
+==>
+begin
+  front := FRONT_RESET_CHECK;
+end;
+
+-- The taken level never rises later than the core's reset level, and the
+-- front end reads it one clk_reg cycle after it has seen that reset, which
+-- covers the one edge by which its synchronizer may lag. Here the read waits
+-- until the synchronizer carries the current level, which stays constant
+-- while the core is in reset and the request is high.
+rule "front end reads taken"
+  front = FRONT_RESET_CHECK & taken_known & taken_seen = taken_level & !register_reset
+==>
+begin
+  request_level := false;
+  if taken_seen then
+    assert last_taken = front_access.id "untaken access aborted";
     rp_ack := true;
     aborted := true;
     front := FRONT_ACK;
+  else
+    assert last_taken != front_access.id "taken access withdrawn";
+    front := FRONT_IDLE;
   end;
 end;
 
@@ -377,12 +391,27 @@ begin
   core_down_seen := false;
 end;
 
+-- The core raises taken two core cycles before done, and every crossing to
+-- clk_reg arrives within one core period, so a clk_reg edge that samples done
+-- high also samples taken at its level of that time.
 rule "done crosses to clk_reg"
   !register_reset & (!done_known | done_seen != done_level)
 ==>
 begin
   done_seen := done_level;
   done_known := true;
+  if done_level then
+    taken_seen := taken_level;
+    taken_known := true;
+  end;
+end;
+
+rule "taken crosses to clk_reg"
+  !register_reset & (!taken_known | taken_seen != taken_level)
+==>
+begin
+  taken_seen := taken_level;
+  taken_known := true;
 end;
 
 
@@ -394,7 +423,10 @@ rule "request crosses to clk_core"
 begin
   request_seen := request_level;
   request_known := true;
-  if !request_level then armed := true; end;
+  if !request_level then
+    armed := true;
+    taken_level := false;
+  end;
 end;
 
 rule "core takes a request"
@@ -405,6 +437,7 @@ begin
   last_taken := front_access.id;
   core_access := front_access;
   armed := false;
+  taken_level := true;
   core := CORE_BUSY;
 end;
 
@@ -574,10 +607,11 @@ begin
 end;
 
 -- The core stays in reset and clearing far longer than the front end takes
--- to see it and lower its request, and its request synchronizer runs while
--- the memories clear, so it leaves only after it has sampled that low level.
+-- to see it, read taken and lower its request, and its request synchronizer
+-- runs while the memories clear, so it leaves only after it has sampled that
+-- low level.
 rule "core leaves reset"
-  core_reset & core_down_seen & request_known & !request_seen
+  core_reset & core_down_seen & !request_level & request_known & !request_seen
 ==>
 begin
   core_reset := false;
@@ -594,10 +628,12 @@ begin
   host := HOST_IDLE;
   undefine host_access;
   rp_ack := false;
-  front := FRONT_WAIT_LOW;
+  front := FRONT_IDLE;
   request_level := false;
   done_known := false;
   undefine done_seen;
+  taken_known := false;
+  undefine taken_seen;
   core_down_seen := false;
   aborted := false;
 end;
