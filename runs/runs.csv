@@ -61,3 +61,4 @@ slice-signoff-8,scb_slice,f2f2386,sign-off with the release bars (whole; make si
 top-signoff-7,scb_top,f2f2386,sign-off with the release bars (whole; make signoff SIGNOFF_FLAGS=--release from a clean checkout; release 1.3),26.4,0,2.9,0,0,6628.8,34068,SIGNOFF PASS; 29 checks passed incl. levels on slice-signoff-8 and 18 record figures within 2%; IR 1.96% VDD and 1.34% VSS; power 412.09 mW; DRC 509 of 2542 windows clean; 87 minutes; own checks then passed in 9 minutes
 ci-1-3b,both,eb78560,continuous integration (.ci/run on a fresh clone with an empty HOME),,,,,,,,25 of 25 steps passed in about 1830 s on a quiet machine after the second release run
 lifecycle-model-1-3,model,3c3a093,model check (make -f model/model.mk model; 4 threads),,,,,,,,"lifecycle model with the release 1.3 register front end: pass, 36,027,534 states in 88 s; pipeline model pass, 1,470,702 states in 158 s; 5 of 6 wrong rules found (arming at reset not found); RTL, bench and layouts not run"
+ci-30,both,9fbf334,continuous integration (.ci/run on a fresh clone with an empty HOME),,,,,,,,25 of 25 steps passed in about 2380 s after the lifecycle model run
